@@ -1,0 +1,438 @@
+Cieza-CE interface
+==================
+
+Cieza-CE takes one video tile frame by frame on the activation stream,
+convolves each frame with a 3x3 spatial kernel from 16 input channels to up
+to 48 intermediate channels, requantizes to INT8, convolves the last three
+frames with a three-tap temporal kernel to up to 16 output channels,
+requantizes again and sends one 128-bit beat per output pixel to the pooling
+unit. Layer settings arrive over the register ring, weights over the weight
+stream. This page gives everything that is visible at the ports and in the
+ring registers. The timing figures of each port are in the specification.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` except the ring ports, which are
+synchronous to ``ring_clk``, and the two reset inputs, which may change at
+any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.066 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``act_valid``
+     - in
+     - ``clk``
+     - activation beat offered
+   * - ``act_ready``
+     - out
+     - ``clk``
+     - activation beat taken when ``act_valid`` and ``act_ready`` are both high at a rising edge
+   * - ``act_data[127:0]``
+     - in
+     - ``clk``
+     - one pixel of 16 INT8 input channels, channel *i* in bits 8\ *i*\ +7 to 8\ *i*
+   * - ``act_last``
+     - in
+     - ``clk``
+     - high on the last beat (beat 179) of each frame
+   * - ``wgt_valid``
+     - in
+     - ``clk``
+     - weight beat offered
+   * - ``wgt_ready``
+     - out
+     - ``clk``
+     - weight beat taken when ``wgt_valid`` and ``wgt_ready`` are both high
+   * - ``wgt_data[255:0]``
+     - in
+     - ``clk``
+     - one weight memory word; the temporal memory takes bits 127 to 0
+   * - ``wgt_last``
+     - in
+     - ``clk``
+     - high on the last beat of a load
+   * - ``wgt_dest``
+     - in
+     - ``clk``
+     - destination of a load: 0 spatial weights, 1 temporal weights
+   * - ``out_valid``
+     - out
+     - ``clk``
+     - output beat offered
+   * - ``out_ready``
+     - in
+     - ``clk``
+     - output beat taken when ``out_valid`` and ``out_ready`` are both high
+   * - ``out_data[127:0]``
+     - out
+     - ``clk``
+     - one output pixel, output channel *o* in bits 8\ *o*\ +7 to 8\ *o*
+   * - ``out_last``
+     - out
+     - ``clk``
+     - high on the last beat (beat 127) of each frame
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, 200 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring reset, active low
+   * - ``ring_shift``
+     - in
+     - ``ring_clk``
+     - shift the ring segment by one bit
+   * - ``ring_update``
+     - in
+     - ``ring_clk``
+     - commit the settings field of the ring segment
+   * - ``ring_capture``
+     - in
+     - ``ring_clk``
+     - load the held settings and the status into the ring segment
+   * - ``ring_in``
+     - in
+     - ``ring_clk``
+     - serial input from the previous ring segment
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - serial output to the next ring segment
+   * - ``scan_en``
+     - in
+     - both
+     - scan shift enable; also the test enable of every clock gate
+   * - ``scan_in[8:0]``
+     - in
+     - both
+     - scan chain inputs; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
+   * - ``scan_out[8:0]``
+     - out
+     - both
+     - scan chain outputs
+
+Each stream uses the usual valid/ready rules. A source must hold its beat
+until it is taken, and ``act_ready``, ``wgt_ready`` and ``out_valid`` are
+registered, so a ready can fall while valid is low. Every output is driven
+from a register, gated only by the reset synchronizer of its domain.
+
+Data formats
+------------
+
+Activation frames
+~~~~~~~~~~~~~~~~~
+
+A frame is the 10 x 18 haloed input tile in row-major order: beat *n*
+carries input row *n* / 18, column *n* mod 18 (integer division), for *n*
+from 0 to 179. The halo is part of the data, so you send zeros where the
+tile touches the picture edge. ``act_last`` must be high on beat 179 and
+low on the other beats. The block always counts 180 beats a frame. An
+``act_last`` on any other beat, or a beat 179 without it, sets the sticky
+``framing_error`` status bit and changes nothing else.
+
+The frames of a tile follow each other, tile after tile, with no gap or
+marker. The sequencer counts ``tile_frames`` frames a tile and
+``layer_tiles`` tiles a layer. Input buffers are filled in order, so the
+first frames of the next layer can arrive while the current layer runs.
+
+Output frames
+~~~~~~~~~~~~~
+
+Each input frame gives one output frame of 128 beats, pixel (*r*, *c*) of
+the 8 x 16 tile at beat 16\ *r* + *c*. Channels from ``out_channels`` to
+15 are zero. ``out_last`` is high on beat 127.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are two's complement. For output pixel (*r*, *c*) of frame *f*
+and intermediate channel *m*:
+
+.. math::
+
+   a_f[m] = \sum_{d_r=0}^{2}\sum_{d_c=0}^{2}\sum_{i=0}^{15}
+            x_f[r+d_r][c+d_c][i] \cdot W_s[m][3d_r+d_c][i]
+
+   y_f[m] = q(a_f[m], \mathit{sp\_mult}, \mathit{sp\_shift})
+
+and for output channel *o*:
+
+.. math::
+
+   z_f[o] = \sum_{\tau=0}^{2}\sum_{m=0}^{M-1} y_{f-\tau}[m] \cdot W_t[o][\tau][m]
+
+   \mathit{out}_f[o] = q(z_f[o], \mathit{tp\_mult}, \mathit{tp\_shift})
+
+*M* is ``mid_channels``. Tap τ = 0 is the current frame, τ = 1 the one
+before, τ = 2 the one before that. In frame *k* of a tile (counting from
+0), every tap with τ > *k* reads zero.
+
+The requantizer *q* multiplies the accumulator (24 bits) by the unsigned
+16-bit multiplier, rounds half up at the shift and clamps:
+
+.. math::
+
+   v = \begin{cases} a\cdot\mathit{mult} & \mathit{shift} = 0 \\
+       \lfloor (a\cdot\mathit{mult} + 2^{\mathit{shift}-1}) / 2^{\mathit{shift}} \rfloor
+       & \mathit{shift} > 0 \end{cases}
+
+   q = \min(\max(v, -128), 127)
+
+No intermediate result overflows: the product fits in 40 bits.
+
+Spatial weights
+~~~~~~~~~~~~~~~
+
+With *C* spatial columns (``SPATIAL_COLUMNS``, 8 in this block) the
+intermediate channels are computed in *G* = ⌈*M* / *C*⌉ groups of *C*. The
+spatial array runs 36 cycles a group, cycle *k* = 36\ *g* + 4\ *t* + *p*
+for group *g*, tap *t* = 3\ *d_r* + *d_c* and input channel quarter *p*
+(channels 4\ *p* to 4\ *p* + 3). Column *c* then uses the four weights
+W_s[*Cg* + *c*][*t*][4\ *p* + *j*], *j* = 0 to 3. The weights are stored in
+this order, 32 to a word: weight *j* of column *c* in cycle *k* has index
+*n* = 4\ *Ck* + 4\ *c* + *j* and sits in word *n* / 32, bits 8(*n* mod 32)
++ 7 to 8(*n* mod 32). At eight columns word *k* holds cycle *k*, column *c*
+in bits 32\ *c* + 31 to 32\ *c*. Weights of channels at or above *M* in the
+last group are read but their results are dropped. A layer of *M*
+intermediate channels uses 36\ *G* words at eight columns (216 at 48
+channels).
+
+Temporal weights
+~~~~~~~~~~~~~~~~
+
+The temporal array computes four output channels at a time, one a lane,
+in *R* = ``out_channels`` / 4 rounds of 3\ *H* cycles, *H* = *M* / 4. Word
+*w* = (3\ *r* + τ)\ *H* + *h* holds W_t[4\ *r* + *l*][τ][4\ *h* + *j*] for
+lane *l* and *j* = 0 to 3 in bits 8(4\ *l* + *j*) + 7 to 8(4\ *l* + *j*). A
+layer uses 3\ *RH* words (144 at 48 intermediate and 16 output channels).
+
+Weight loads
+~~~~~~~~~~~~
+
+A load is a run of beats that ends with ``wgt_last``. Its destination is
+the ``wgt_dest`` of its first beat, and ``wgt_dest`` is ignored on the
+other beats. Beat *n* of a load is written to word *n* mod 256 of that
+memory, so every load starts at word 0. ``wgt_ready`` is low while a layer
+runs (from its start until it has drained through the temporal array) and
+while the core is in reset. A weight beat offered during a layer waits
+until the layer has ended; it is never dropped and never written while the
+memories are read.
+
+Register ring
+-------------
+
+The ring segment is a 78-bit shift register on ``ring_clk``. The bits
+leave at ``ring_out`` from bit 0 and enter at ``ring_in`` into bit 77, so
+a word is shifted in and out least significant bit first and takes 78
+shifts. At each rising edge of ``ring_clk``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - inputs
+     - effect on the segment
+   * - ``ring_capture`` high
+     - bits 72 to 0 take the held settings, bits 77 to 73 the status;
+       ``ring_shift`` is ignored at this edge
+   * - ``ring_shift`` high, ``ring_capture`` low
+     - bit 77 takes ``ring_in``, bit *b* takes bit *b* + 1
+   * - both low
+     - unchanged
+
+``ring_update`` is judged at the same edge against the segment as it was
+before the edge. If no commit is open it copies bits 72 to 0 into the held
+settings and opens a commit. If a commit is open it is refused and
+nothing changes, so a second write can neither replace nor tear the first.
+``ring_out`` always shows bit 0.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``mid_groups``
+     - intermediate channels / 8, 1 to 6 (``mid_channels`` 8 to 48); 0 and 7 are reserved
+   * - 4:3
+     - ``out_groups``
+     - output channels / 4 - 1 (``out_channels`` 4 to 16)
+   * - 12:5
+     - ``tile_frames``
+     - frames a tile, 1 to 255; 0 stands for 256
+   * - 28:13
+     - ``layer_tiles``
+     - tiles a layer, 1 to 65,535; 0 stands for 65,536
+   * - 44:29
+     - ``sp_mult``
+     - spatial requantizer multiplier, unsigned
+   * - 49:45
+     - ``sp_shift``
+     - spatial requantizer shift, 0 to 31
+   * - 65:50
+     - ``tp_mult``
+     - temporal requantizer multiplier, unsigned
+   * - 70:66
+     - ``tp_shift``
+     - temporal requantizer shift, 0 to 31
+   * - 71
+     - ``keep_sp_weights``
+     - the layer uses the spatial weights already in memory
+   * - 72
+     - ``keep_tp_weights``
+     - the layer uses the temporal weights already in memory
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - bit
+     - field
+     - meaning
+   * - 73
+     - ``commit_open``
+     - a commit is open on the ring side; ``ring_update`` is refused
+   * - 74
+     - ``pending_full``
+     - the core holds a committed setting that it has not applied yet
+   * - 75
+     - ``layer_running``
+     - a layer has started and has not drained yet
+   * - 76
+     - ``framing_error``
+     - sticky: an ``act_last`` disagreed with the beat count since the last core reset
+   * - 77
+     - ``saturation``
+     - reserved for the sticky saturation flag; reads 0
+
+Bits 74 to 76 come from the core clock through two-flop synchronizers, so
+a capture shows them two or three ring clock cycles late.
+
+Committing settings
+~~~~~~~~~~~~~~~~~~~
+
+A commit crosses to the core with a four-phase request and acknowledge.
+The held settings stay unchanged while the commit is open, and the core
+copies them into its pending register only when that register is empty.
+The commit closes once the core has copied the settings and the ring side
+has seen the acknowledge rise and fall again. ``commit_open`` covers the
+whole handshake, so you poll it before the next ``ring_update``.
+
+The core applies the pending settings when no layer runs: at once if it is
+idle, else at the end of the running layer. A commit made while a layer
+runs is held in the pending register for the next layer; a third commit
+stays open on the ring side, with ``commit_open`` high, until the pending
+register has been applied and is free again. Settings therefore apply in
+commit order, and none is lost or merged.
+
+Layers
+~~~~~~
+
+A layer starts when all of these hold:
+
+1. no layer is running, and pending settings have been applied;
+2. for each weight memory, either its ``keep_*_weights`` bit is set, or a
+   load into it has ended with ``wgt_last`` since the previous layer
+   started (or since the core reset);
+3. no weight load is in progress.
+
+While the layer runs, ``wgt_ready`` is low, the frames are processed in
+order, and each frame starts once its 180 beats have arrived. The layer
+ends when its last frame has drained through the temporal array. Its
+output beats may still wait at the output port. The next layer then
+waits for its own settings and weights as above.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - weight beat offered while a layer runs
+     - waits with ``wgt_ready`` low until the layer has ended
+   * - layer ready to start while a weight load is in progress
+     - the layer waits for the load's ``wgt_last``
+   * - ``ring_update`` while a commit is open
+     - refused; the held settings keep the first commit
+   * - ``ring_update`` and ``ring_shift`` at one edge
+     - the update takes the segment from before the shift
+   * - ``ring_capture`` and ``ring_shift`` at one edge
+     - the capture wins and the shift is lost
+   * - ``ring_capture`` while a layer runs
+     - allowed; status bits may be two or three ring cycles old
+   * - commit arriving in the cycle that a layer ends
+     - the end of the layer applies the old pending settings first; the
+       new commit is copied in a later cycle and waits for the next layer
+   * - commit while the pending register is full
+     - stays open on the ring side until the pending register is applied
+   * - slot bank write against a temporal read of the same bank
+     - the write wins; a read of a word in the slot being written is
+       issued only after that word has been written
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low and may fall and rise at any
+time. Each passes a two-flop synchronizer in its own domain. The
+synchronizer output gates ``act_ready``, ``wgt_ready`` and ``out_valid``
+(core) and ``ring_out`` and the ring controls (ring) directly, so these
+ports fall in the first cycle in which the logic is in reset, two clock
+edges after the reset input falls. Nothing is accepted from then until the
+reset has ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 4 ``ring_clk`` periods plus 4 ``clk`` periods (24 ``clk`` cycles at
+       the nominal clocks)
+     - clears the core: layer state, running and pending settings, input
+       buffers, frames in flight, the output stream and ``framing_error``.
+       Weight memory contents are kept, but loads count again from zero.
+       The ring segment keeps running.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods
+     - clears the ring segment and drops an open commit. The held settings
+       are kept. The core keeps its running and pending settings and goes
+       on with its layer.
+
+The core reset is long enough for the acknowledge to reach the ring side
+and for the request to settle in the core before the reset ends. A
+request that is still open when the core reset ends counts as a new
+request: the core copies the held settings and acknowledges them. After
+a ring reset, ``ring_update`` is refused for 4 ``ring_clk`` cycles and
+then until the synchronized acknowledge is low, so the held settings
+cannot change while the core may still copy them. A commit that a ring
+reset interrupts is either taken by the core or dropped; you read
+``pending_full`` to tell which. After a core reset you commit the
+settings again before the next layer.
