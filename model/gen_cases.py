@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+# Cieza-CE test case generator
+
+import argparse
+import copy
+import math
+import pathlib
+import sys
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+import cieza_model as model
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+SEED = 1066
+RAILS = (-129, -128, 127, 128)
+
+
+@dataclass
+class Layer:
+    settings: model.Settings
+    frames: list
+    spatial: np.ndarray = None
+    temporal: np.ndarray = None
+    spatial_share: float = None
+    temporal_share: float = None
+    rail_search: bool = False
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    layers: list = field(default_factory=list)
+
+
+# Random data
+
+def int8_values(generator, shape, spread, extremes=0.003):
+    values = np.clip(np.rint(generator.normal(0.0, spread, shape)), -128, 127).astype(np.int64)
+
+    # sprinkle a few full-scale values
+    mask = generator.random(shape) < extremes
+    values[mask] = generator.choice([-128, 127], size=int(mask.sum()))
+    return values
+
+
+def small_values(generator, shape, bound):
+    return generator.integers(-bound, bound + 1, shape)
+
+
+def zero_picture_edges(frame, sides):
+    # The halo is sent as zeros where the tile touches the picture edge
+    if "top" in sides:
+        frame[0, :, :] = 0
+    if "bottom" in sides:
+        frame[-1, :, :] = 0
+    if "left" in sides:
+        frame[:, 0, :] = 0
+    if "right" in sides:
+        frame[:, -1, :] = 0
+    return frame
+
+
+def video_frames(generator, tiles, frames_per_tile, spread, tile_sides=None):
+    frames = []
+    for tile in range(tiles):
+        sides = tile_sides[tile] if tile_sides else ()
+        for _ in range(frames_per_tile):
+            frame = int8_values(generator, (model.HALO_ROWS, model.HALO_COLUMNS, model.INPUT_CHANNELS), spread)
+            frames.append(zero_picture_edges(frame, sides))
+    return frames
+
+
+def spatial_kernel(generator, spread=30):
+    # Draw all 48 rows, so rows past mid_channels fill the dropped columns at six columns
+    return int8_values(generator, (model.MAX_MID_CHANNELS, model.SPATIAL_TAPS, model.INPUT_CHANNELS), spread)
+
+
+def temporal_kernel(generator, settings, spread=30):
+    return int8_values(generator, (settings.out_channels, model.TEMPORAL_TAPS, settings.mid_channels), spread)
+
+
+# Multiplier choice
+
+def fit_multiplier(accumulators, share):
+    """Multiplier and shift that saturate about `share` of the values."""
+    magnitude = max(float(np.quantile(np.abs(accumulators), 1.0 - share)), 1.0)
+    ratio = 127.5 / magnitude
+    shift = min(31, max(0, math.floor(math.log2(0xFFFF / ratio))))
+    multiplier = min(0xFFFF, max(1, round(ratio * (1 << shift))))
+    return multiplier, shift
+
+
+def saturated_share(scaled):
+    scaled = np.asarray(scaled)
+    return float(np.mean((scaled < -128) | (scaled > 127)))
+
+
+def fit_rails(accumulators, share):
+    """Multiplier near the fitted one that gives the most results on and just past both rails."""
+    base, shift = fit_multiplier(accumulators, share)
+    values = np.asarray(accumulators).reshape(-1)
+    best = None
+    for multiplier in range(max(1, base * 3 // 4), min(0xFFFF, base * 5 // 4) + 1):
+        scaled = model.scale(values, multiplier, shift)
+        hits = min(int(np.count_nonzero(scaled == rail)) for rail in RAILS)
+        if best is None or hits > best[0]:
+            best = (hits, multiplier)
+    if best[0] < 2:
+        raise RuntimeError("no multiplier gives results on both rails")
+    return best[1], shift
+
+
+def trial_run(engine, layer, settings):
+    trial = copy.deepcopy(engine)
+    load_layer_weights(trial, layer)
+    return trial.run_layer(settings, frame_beats(layer.frames))
+
+
+def calibrate(engine, layer):
+    """Replace automatic multipliers by fitted ones, using trial runs of the layer."""
+    settings = layer.settings
+    if layer.spatial_share is not None:
+        result = trial_run(engine, layer, settings)
+        multiplier, shift = fit_multiplier(np.concatenate(result.spatial_accumulators), layer.spatial_share)
+        settings = replace(settings, sp_mult=multiplier, sp_shift=shift)
+    if layer.temporal_share is not None:
+        result = trial_run(engine, layer, settings)
+        accumulators = np.concatenate(result.temporal_accumulators)
+        if layer.rail_search:
+            multiplier, shift = fit_rails(accumulators, layer.temporal_share)
+        else:
+            multiplier, shift = fit_multiplier(accumulators, layer.temporal_share)
+        settings = replace(settings, tp_mult=multiplier, tp_shift=shift)
+    layer.settings = settings
+
+
+# Cases
+
+def workload_case(generator):
+    settings = model.Settings(mid_channels=24, out_channels=16, tile_frames=4, layer_tiles=2,
+                              sp_mult=0, sp_shift=0, tp_mult=0, tp_shift=0)
+    layer = Layer(settings,
+                  video_frames(generator, 2, 4, 40, tile_sides=[("top", "left"), ("top",)]),
+                  spatial_kernel(generator), temporal_kernel(generator, settings),
+                  spatial_share=0.02, temporal_share=0.02)
+    return Case("workload", "sustained throughput at the planned channel counts", [layer])
+
+
+def channels_small_case(generator):
+    settings = model.Settings(mid_channels=8, out_channels=4, tile_frames=3, layer_tiles=1,
+                              sp_mult=0, sp_shift=0, tp_mult=0, tp_shift=0)
+    layer = Layer(settings, video_frames(generator, 1, 3, 40),
+                  spatial_kernel(generator), temporal_kernel(generator, settings),
+                  spatial_share=0.02, temporal_share=0.02)
+    return Case("channels_small", "fewest channels, one spatial group and one temporal round", [layer])
+
+
+def channels_large_case(generator):
+    settings = model.Settings(mid_channels=48, out_channels=16, tile_frames=3, layer_tiles=1,
+                              sp_mult=0, sp_shift=0, tp_mult=0, tp_shift=0)
+    layer = Layer(settings, video_frames(generator, 1, 3, 40, tile_sides=[("bottom", "right")]),
+                  spatial_kernel(generator), temporal_kernel(generator, settings),
+                  spatial_share=0.02, temporal_share=0.02)
+    return Case("channels_large", "48 channels, all three words of a slot pixel", [layer])
+
+
+def two_layers_case(generator):
+    # first layer, ordinary data
+    first_settings = model.Settings(mid_channels=16, out_channels=8, tile_frames=2, layer_tiles=1,
+                                    sp_mult=0, sp_shift=0, tp_mult=0, tp_shift=0)
+    first = Layer(first_settings, video_frames(generator, 1, 2, 40),
+                  spatial_kernel(generator), temporal_kernel(generator, first_settings),
+                  spatial_share=0.02, temporal_share=0.02)
+
+    # second layer, both memories reloaded, spatial shift 0
+    second_settings = model.Settings(mid_channels=8, out_channels=12, tile_frames=2, layer_tiles=2,
+                                     sp_mult=1, sp_shift=0, tp_mult=0, tp_shift=0)
+    second = Layer(second_settings,
+                   [small_values(generator, (10, 18, 16), 4) for _ in range(4)],
+                   small_values(generator, (48, 9, 16), 3),
+                   small_values(generator, (12, 3, 8), 2),
+                   temporal_share=0.03)
+
+    # third layer keeps both memories and reads 8 of the 12 output channels
+    third_settings = model.Settings(mid_channels=8, out_channels=8, tile_frames=3, layer_tiles=1,
+                                    sp_mult=3, sp_shift=4, tp_mult=1, tp_shift=0,
+                                    keep_sp_weights=True, keep_tp_weights=True)
+    third = Layer(third_settings, [small_values(generator, (10, 18, 16), 4) for _ in range(3)])
+    return Case("two_layers", "weight reload between layers, then a layer that keeps both memories",
+                [first, second, third])
+
+
+def saturate_case(generator):
+    settings = model.Settings(mid_channels=16, out_channels=16, tile_frames=3, layer_tiles=1,
+                              sp_mult=0, sp_shift=0, tp_mult=0, tp_shift=0)
+    layer = Layer(settings, video_frames(generator, 1, 3, 40),
+                  spatial_kernel(generator), temporal_kernel(generator, settings),
+                  spatial_share=0.05, temporal_share=0.3, rail_search=True)
+    return Case("saturate", "temporal clamp on both rails, results of exactly -129, -128, 127 and 128 before the clamp",
+                [layer])
+
+
+def short_case(generator):
+    settings = model.Settings(mid_channels=8, out_channels=4, tile_frames=1, layer_tiles=1,
+                              sp_mult=0, sp_shift=0, tp_mult=0, tp_shift=0)
+    layer = Layer(settings, video_frames(generator, 1, 1, 40),
+                  spatial_kernel(generator), temporal_kernel(generator, settings),
+                  spatial_share=0.02, temporal_share=0.02)
+    return Case("short", "one frame, for reset and ring tests", [layer])
+
+
+CASE_BUILDERS = (workload_case, channels_small_case, channels_large_case,
+                 two_layers_case, saturate_case, short_case)
+
+
+# File contents
+
+def frame_beats(frames):
+    return [beat for frame in frames for beat in model.pack_frame(frame)]
+
+
+def load_layer_weights(engine, layer):
+    spatial_words = []
+    temporal_words = []
+    if layer.spatial is not None:
+        rows = model.spatial_groups(layer.settings.mid_channels, engine.columns) * engine.columns
+        spatial_words = model.pack_spatial_weights(layer.spatial[:rows], engine.columns)
+        engine.load_weights(model.SPATIAL_DESTINATION, spatial_words)
+    if layer.temporal is not None:
+        temporal_words = model.pack_temporal_weights(layer.temporal)
+        engine.load_weights(model.TEMPORAL_DESTINATION, temporal_words)
+    return spatial_words, temporal_words
+
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def build_case(case, columns):
+    engine = model.Engine(columns)
+    settings_words = []
+    counts = []
+    spatial_words = []
+    temporal_words = []
+    activation_beats = []
+    output_beats = []
+    for index, layer in enumerate(case.layers):
+        # check keep bits against loads
+        if (layer.spatial is None) != layer.settings.keep_sp_weights:
+            raise ValueError(f"{case.name} layer {index}: keep_sp_weights disagrees with the load")
+        if (layer.temporal is None) != layer.settings.keep_tp_weights:
+            raise ValueError(f"{case.name} layer {index}: keep_tp_weights disagrees with the load")
+
+        # fit multipliers, then run the layer
+        calibrate(engine, layer)
+        settings = layer.settings
+        spatial_load, temporal_load = load_layer_weights(engine, layer)
+        beats = frame_beats(layer.frames)
+        result = engine.run_layer(settings, beats)
+
+        # collect file lines
+        settings_words.append(settings.pack())
+        counts += [settings.frames, len(spatial_load), len(temporal_load), len(result.beats)]
+        spatial_words += spatial_load
+        temporal_words += temporal_load
+        activation_beats += beats
+        output_beats += result.beats
+
+        # report the layer
+        spatial_scaled = model.scale(np.concatenate(result.spatial_accumulators), settings.sp_mult, settings.sp_shift)
+        temporal_scaled = np.concatenate(result.temporal_scaled)
+        rails = " ".join(f"{rail}:{int(np.count_nonzero(temporal_scaled == rail))}" for rail in RAILS)
+        print(f"  layer {index}: 16/{settings.mid_channels}/{settings.out_channels}, "
+              f"{settings.layer_tiles} x {settings.tile_frames} frames, "
+              f"sp {settings.sp_mult}>>{settings.sp_shift} saturates {100 * saturated_share(spatial_scaled):.1f}%, "
+              f"tp {settings.tp_mult}>>{settings.tp_shift} saturates {100 * saturated_share(temporal_scaled):.1f}%, "
+              f"rail hits {rails}")
+        if case.name == "saturate" and min(int(np.count_nonzero(temporal_scaled == rail)) for rail in RAILS) == 0:
+            raise RuntimeError("saturate case misses a rail value")
+
+    files = {
+        "settings.hex": hex_lines(settings_words, 20),
+        "counts.hex": hex_lines(counts, 8),
+        "sp_wgt.hex": hex_lines(spatial_words, 64),
+        "tp_wgt.hex": hex_lines(temporal_words, 32),
+        "act.hex": hex_lines(activation_beats, 32),
+        "out.hex": hex_lines(output_beats, 32),
+    }
+    cycles = sum(layer.settings.frames * 128 * model.spatial_cycles(layer.settings.mid_channels, columns)
+                 for layer in case.layers)
+    return files, cycles
+
+
+def readme_text(cases, columns):
+    lines = [
+        ".. Generated by model/gen_cases.py; do not edit.",
+        "",
+        "Test cases",
+        "==========",
+        "",
+        f"These cases are written by ``model/gen_cases.py`` at {columns} spatial columns with",
+        f"seed {SEED}, from the reference model in ``model/cieza_model.py``. You regenerate",
+        "them with ``python3 model/gen_cases.py`` from the repository root, and",
+        "``python3 model/gen_cases.py --check`` fails if any file differs from what the",
+        "generator writes.",
+        "",
+        "Each case folder holds the files below, one value a line in hexadecimal,",
+        "most significant digit first, with nothing else on the line. A layer",
+        "whose keep bit is set adds no words to that memory's weight file.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - file",
+        "     - width",
+        "     - contents",
+        "   * - ``settings.hex``",
+        "     - 80 bits",
+        "     - one settings word a layer in bits 72 to 0, upper bits zero",
+        "   * - ``counts.hex``",
+        "     - 32 bits",
+        "     - four lines a layer: frames, spatial weight words loaded, temporal",
+        "       weight words loaded (0 when the keep bit is set), output beats",
+        "   * - ``sp_wgt.hex``",
+        "     - 256 bits",
+        "     - spatial weight loads of all layers in order, each from word 0",
+        "   * - ``tp_wgt.hex``",
+        "     - 128 bits",
+        "     - temporal weight loads of all layers in order (``wgt_data`` bits 127 to 0)",
+        "   * - ``act.hex``",
+        "     - 128 bits",
+        "     - activation beats, 180 a frame, all frames of all layers",
+        "   * - ``out.hex``",
+        "     - 128 bits",
+        "     - expected output beats, 128 a frame, ``out_last`` on every 128th",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - layers (input/mid/out, tiles x frames)",
+        "     - purpose",
+    ]
+    for case in cases:
+        shapes = ", ".join(f"16/{layer.settings.mid_channels}/{layer.settings.out_channels} "
+                           f"{layer.settings.layer_tiles}x{layer.settings.tile_frames}"
+                           + (" with kept weights" if layer.spatial is None or layer.temporal is None else "")
+                           for layer in case.layers)
+        lines += [f"   * - ``{case.name}``", f"     - {shapes}", f"     - {case.purpose}"]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Cieza-CE test cases from the reference model.")
+    parser.add_argument("--columns", type=int, default=8, choices=model.LEGAL_COLUMNS)
+    parser.add_argument("--output", type=pathlib.Path,
+                        help="case folder (default tests/cases, or build/model/cases_columns6 at six columns)")
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
+    arguments = parser.parse_args()
+
+    output = arguments.output
+    if output is None:
+        output = REPOSITORY / ("tests/cases" if arguments.columns == 8 else f"build/model/cases_columns{arguments.columns}")
+
+    # build every case from one seeded generator
+    generator = np.random.default_rng(SEED)
+    cases = []
+    contents = {}
+    total_cycles = 0
+    for builder in CASE_BUILDERS:
+        case = builder(generator)
+        print(f"{case.name}:")
+        files, cycles = build_case(case, arguments.columns)
+        total_cycles += cycles
+        print(f"  {cycles} spatial cycles at {arguments.columns} columns")
+        cases.append(case)
+        for name, text in files.items():
+            contents[pathlib.Path(case.name) / name] = text
+    contents[pathlib.Path("README.rst")] = readme_text(cases, arguments.columns)
+    print(f"{total_cycles} spatial cycles in all cases")
+
+    # compare with the files on disk
+    if arguments.check:
+        stale = [path for path, text in contents.items()
+                 if not (output / path).is_file() or (output / path).read_text() != text]
+        for path in stale:
+            print(f"differs: {output / path}")
+        print(f"{len(contents) - len(stale)} of {len(contents)} files match in {output}")
+        return 1 if stale else 0
+
+    # write the files
+    for path, text in contents.items():
+        (output / path).parent.mkdir(parents=True, exist_ok=True)
+        (output / path).write_text(text)
+    print(f"wrote {len(contents)} files to {output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
