@@ -179,8 +179,8 @@ and for output channel *o*:
    \mathit{out}_f[o] = q(z_f[o], \mathit{tp\_mult}, \mathit{tp\_shift})
 
 *M* is ``mid_channels``. Tap τ = 0 is the current frame, τ = 1 the one
-before, τ = 2 the one before that. In frame *k* of a tile (counting from
-0), every tap with τ > *k* reads zero.
+before, τ = 2 the one before that, all within the same tile. In frame *k*
+of a tile (counting from 0), every tap with τ > *k* reads zero.
 
 The requantizer *q* multiplies the accumulator (24 bits) by the unsigned
 16-bit multiplier, rounds half up at the shift and clamps:
@@ -209,8 +209,8 @@ this order, 32 to a word: weight *j* of column *c* in cycle *k* has index
 + 7 to 8(*n* mod 32). At eight columns word *k* holds cycle *k*, column *c*
 in bits 32\ *c* + 31 to 32\ *c*. Weights of channels at or above *M* in the
 last group are read but their results are dropped. A layer of *M*
-intermediate channels uses 36\ *G* words at eight columns (216 at 48
-channels).
+intermediate channels uses 4.5\ *CG* words: 36\ *G* at eight columns
+(216 at 48 channels) and 27\ *G* at six.
 
 Temporal weights
 ~~~~~~~~~~~~~~~~
@@ -227,7 +227,8 @@ Weight loads
 A load is a run of beats that ends with ``wgt_last``. Its destination is
 the ``wgt_dest`` of its first beat, and ``wgt_dest`` is ignored on the
 other beats. Beat *n* of a load is written to word *n* mod 256 of that
-memory, so every load starts at word 0. ``wgt_ready`` is low while a layer
+memory, so every load starts at word 0. A layer that keeps a memory's
+weights reads them with its own channel counts and the layouts above. ``wgt_ready`` is low while a layer
 runs (from its start until it has drained through the temporal array) and
 while the core is in reset. A weight beat offered during a layer waits
 until the layer has ended; it is never dropped and never written while the
@@ -414,7 +415,7 @@ reset has ended.
      - minimum length
      - effect
    * - ``rst_n``
-     - 4 ``ring_clk`` periods plus 4 ``clk`` periods (24 ``clk`` cycles at
+     - 4 ``ring_clk`` periods plus 4 ``clk`` periods (26 ``clk`` cycles at
        the nominal clocks)
      - clears the core: layer state, running and pending settings, input
        buffers, frames in flight, the output stream and ``framing_error``.

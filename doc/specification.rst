@@ -1,0 +1,933 @@
+Cieza-CE specification
+======================
+
+Cieza-CE is one of the four (2+1)-D convolution engines of the NPU. It
+takes a video tile frame by frame, convolves each frame with a 3x3 spatial
+kernel from 16 input channels to up to 48 intermediate channels,
+requantizes to INT8, convolves the last three frames with a three-tap
+temporal kernel to up to 16 output channels, requantizes again and streams
+one 128-bit beat per output pixel to the abutting pooling unit. It is one
+flat block in ASAP7, ``cieza_ce``, clocked at 1.066 GHz.
+
+You find what is visible at the ports and in the ring registers,
+including the arithmetic and the weight layouts, in Cieza-CE interface,
+and it is not repeated here.
+
+Data flow
+---------
+
+A frame enters as 180 activation beats, one pixel of the 10 x 18 haloed
+tile with its 16 channels a beat. The spatial array computes one output pixel at a time
+from its 3x3 window, one group of ``SPATIAL_COLUMNS`` intermediate
+channels after the other. The whole intermediate pixel goes into the frame
+slot of the current frame, and the temporal array combines it with the
+same pixel of the two frames before, read from the other two slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - unit (instance)
+     - work
+     - rate at 16/24/16
+   * - input reader (``u_reader``)
+     - takes the activation stream through a two-entry skid buffer and
+       writes each frame into the free one of two input buffers, in order
+     - one beat per cycle, 180 a frame
+   * - window (``u_window``)
+     - holds the 9 tap words of the current pixel, prefetches the next
+       pixel's words into a shadow and selects one 4-channel slice a cycle
+     - 9 buffer reads per pixel
+   * - weight loader (``u_loader``)
+     - takes the weight stream through a skid buffer and writes the
+       spatial or the temporal weight memory between layers
+     - one word per cycle
+   * - spatial array (``u_spatial``)
+     - 8 columns of four INT8 MACs with 24-bit accumulators, one
+       intermediate channel a column, weights from ``u_sp_wgt``
+     - 108 cycles a pixel
+   * - spatial requantizer (``u_sp_requant``)
+     - scales, rounds and clamps one channel a cycle, collects the pixel
+       and loads it into its output register
+     - one pixel every 108 cycles
+   * - frame slots (``u_slot0`` to ``u_slot2``)
+     - one slot a frame of the tile, two banks each, bank-select mux and
+       slot read register
+     - three writes and three reads a pixel
+   * - read crossbar (``u_crossbar``)
+     - routes the slots to the taps t, t-1 and t-2 and masks taps before
+       the first frame of a tile
+     - three words a pixel
+   * - temporal array (``u_temporal``)
+     - input entry, working register, ``u_tp_wgt`` and 4 lanes of 4 MACs
+     - 72 cycles a pixel
+   * - temporal requantizer (``u_tp_requant``)
+     - four lanes, clamp -128..127 in A0, assembles the 16-channel beat
+     - one beat a pixel
+   * - output skid (``u_out_skid``)
+     - two-entry skid buffer on the output stream
+     - one beat a pixel
+   * - sequencer (``u_sequencer``)
+     - layer state machine, frame and tile counters, running settings,
+       slot credit and the spatial stall
+     -
+   * - settings crossing (``u_settings``, ``u_ring``)
+     - ring segment on ``ring_clk``, four-phase handshake and pending
+       register on ``clk``, status synchronizers
+     -
+
+Processing is tile-major. The frames of one tile pass in order, then the
+next tile starts with its frame 0, whose earlier taps read as zero.
+
+Pass time
+~~~~~~~~~
+
+A spatial cycle serves one tap *t* and one input-channel quarter *p* for
+every column, so a group of ``SPATIAL_COLUMNS`` (*C*) intermediate
+channels takes 9 x 4 = 36 cycles, and a pixel takes 36 x ⌈*M* / *C*⌉
+cycles for *M* intermediate channels. At 16/24/16 and eight columns a tile
+frame costs
+
+   128 pixels x 9 taps x 4 input groups x 3 intermediate groups = 13,824 cycles
+
+against the specification's 14,500. The 676 cycles left (4.7%) must cover
+all overhead, so the spatial pipeline runs without a bubble inside a
+frame. The next window is prefetched into the shadow, the weight address
+wraps to 0 at the next pixel without a gap, and a frame change costs at
+most about 30 cycles of drain. The workload run of the testbench
+measures the figure.
+
+The limit scales with the column count, so a size is legal when
+pass cycles x *C* / 8 is at most 14,500.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 20 20 30
+
+   * - columns
+     - groups at 24
+     - cycles a frame
+     - scaled by C / 8
+     - verdict
+   * - 8
+     - 3
+     - 13,824
+     - 13,824
+     - planned
+   * - 7
+     - 4
+     - 18,432
+     - 16,128
+     - fails the limit
+   * - 6
+     - 4
+     - 18,432
+     - 13,824
+     - legal
+
+Seven columns still need four groups for 24 channels, as six do, but the
+limit grows only by 8/7, not by 8/6. Six columns use 24 of a word's 32
+weights a cycle, so the weight path reads three words in four cycles
+through a one-word realignment register, and a 48-channel layer still
+takes 216 words (36 x 8 groups x 24 weights / 32). Without the packing it
+would take 288 words against 256.
+
+The temporal array is always the faster of the two. For *O* output
+channels it needs 3 x (*O* / 4) x (*M* / 4) = 3\ *OM* / 16 cycles a pixel,
+at most 3\ *M* because *O* is at most 16. The spatial array needs at least
+36\ *M* / *C*, which is 4.5\ *M* at eight columns and 6\ *M* at six. The
+temporal array therefore waits on the spatial array at every legal
+setting, with 72 against 108 cycles at 16/24/16 (9,216 cycles a frame).
+
+Micro-architecture
+------------------
+
+Every control register is reset synchronously by its domain's
+synchronized reset. Datapath registers are not reset, because every one of
+them is qualified by a reset valid bit.
+
+Spatial pipeline
+~~~~~~~~~~~~~~~~
+
+The cycle index of a pixel is *k* = 36\ *g* + 4\ *t* + *p* for group *g*,
+tap *t* and quarter *p*, and the spatial weight word read in cycle *k* is
+word *k* at eight columns. The stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - registers loaded at the end of the stage
+   * - s0
+     - counters drive the ``u_sp_wgt`` address and the slice select (*t*, *p*)
+   * - s1
+     - weight pin register (256 bits) from ``rd_out``, slice register (32
+       bits) from the window
+   * - s2
+     - per-column weight copies (32 bits each) and slice copies (32 bits each)
+   * - s3
+     - four 16-bit products a column
+   * - s4
+     - sum of the four products plus the accumulator, loaded with the sum
+       in the first cycle of a group
+
+The accumulator holds 24 bits because a group sums at most 144 products
+(9 taps x 16 channels) of magnitude at most 2\ :sup:`14`, which is below
+2\ :sup:`23`.
+
+The window holds the 9 tap words (9 x 128 bits) of pixel *p*. During pixel
+*p* the shadow (another 9 x 128 bits) is filled with the words of pixel
+*p* + 1, read from address (*r* + *dr*) x 18 + (*c* + *dc*) of the frame's
+input buffer, and it is swapped in at the pixel boundary. Pixel 0 of a
+frame is prefetched as soon as its buffer is full.
+
+Weight fan-out
+~~~~~~~~~~~~~~
+
+The 256-bit weight word spreads from the pins of ``u_sp_wgt`` to all 32
+MACs of the array, and every bit of the 32-bit activation slice reaches
+all eight columns. Both are therefore registered twice, once at their
+source (the weight pin register at the memory's read pins, the slice
+register at the window) and once in 32-bit per-column copies placed at
+the columns, so no cycle carries both the memory access and the spread
+across the array. At six columns the realignment register sits beside the
+pin register and supplies the bytes that straddle two words.
+
+Spatial requantizer
+~~~~~~~~~~~~~~~~~~~
+
+At the end of a group the column accumulators are copied into the
+requantizer's hold register, and the columns start the next group in the
+following cycle. The requantizer is serial. It takes one channel a cycle
+through a pipelined 24 x 16 unsigned multiply, the rounding shift and the
+clamp of Cieza-CE interface, Arithmetic, and writes the byte into the
+collect register (48 bytes, with channels at or above *M* zero). Eight
+channels take 8 of the 36 cycles of a group. When the last group of a
+pixel is done, the 384-bit output register loads the whole pixel. That
+load is cycle 0 of the pixel for the back end (``mid_load``), and the
+output register then holds for at least 36 cycles.
+
+Frame slots and the 7-cycle rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame *k* of a tile uses slot *k* mod 3. A slot pixel of up to 48
+channels is three 128-bit words, and every write is a whole word because
+the memories have no write mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - word
+     - channels
+     - bank
+     - address
+   * - 0
+     - 0 to 15
+     - ``u_bank_a``
+     - 2\ *p*
+   * - 1
+     - 16 to 31
+     - ``u_bank_b``
+     - *p*
+   * - 2
+     - 32 to 47
+     - ``u_bank_a``
+     - 2\ *p* + 1
+
+A pixel must reach the temporal input entry at most 7 cycles after the
+output register loads it, because the slot reuse schedule depends on it.
+The schedule below is fixed for every channel count and reaches the
+entry in cycle 6, one cycle inside the limit. Reads go to the same address
+of all three slots at once, so the taps t-1 and t-2 come with the current
+frame's word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 26 42
+
+   * - cycle
+     - write (current slot)
+     - read (all slots)
+     - data in flight
+   * - 0
+     - word 0 into bank A
+     -
+     - ``mid_load``
+   * - 1
+     - word 1 into bank B
+     - bank A, 2\ *p*
+     -
+   * - 2
+     - word 2 into bank A
+     - bank B, *p*
+     - word 0 through the bank-select mux into the slot read registers
+   * - 3
+     -
+     - bank A, 2\ *p* + 1
+     - word 0 through the crossbar into the entry, word 1 into the slot
+       read registers
+   * - 4
+     -
+     -
+     - entry word 0 holds, word 1 into the entry, word 2 into the slot
+       read registers
+   * - 5
+     -
+     -
+     - entry word 1 holds, word 2 into the entry
+   * - 6
+     -
+     -
+     - entry word 2 holds, the entry is full
+
+Only the slot being written sees both writes and reads. There a read of a
+word before its write would return the word of frame *k* - 3, so the write
+always wins and a read is issued only after its word has been written. The
+schedule reads each word of the current slot one cycle after writing it
+and never touches one bank twice in a cycle. The rule is also in the
+logic, so that a change of the schedule cannot break it silently.
+
+Crossbar and tap masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Tap τ of frame *k* reads slot (*k* - τ) mod 3. In frame *k* of a tile the
+mask is tap 0 always, tap 1 from *k* = 1 and tap 2 from *k* = 2, and a
+masked tap is forced to zero in the crossbar, so the slots never need to be
+cleared between tiles. The bank-select mux sits in the pin channel of each
+slot pair, and only 3 x 128 read wires reach the crossbar at the inner
+corner.
+
+Temporal array and requantizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input entry holds three taps of 384 bits. When the entry is full, the
+working register is free and the output path has room, the entry moves
+into the working register, and the credit returns (see below). The
+working register is free once the previous pixel's last operand cycle has
+issued, so pixels follow each other without a gap.
+
+For round *r* < *R*, tap τ < 3 and *h* < *H* (*R* = *O* / 4, *H* = *M* /
+4), the array reads word (3\ *r* + τ)\ *H* + *h* of ``u_tp_wgt`` and takes
+channels 4\ *h* to 4\ *h* + 3 of tap τ as an operand shared by the four
+lanes. Lane *l* adds the four products with its weights to its 24-bit
+accumulator. The pipeline is address, weight register, registered
+products, sum and accumulate.
+
+Each of the four requantizer lanes produces one result a round. The
+multiply and the rounding shift end in a registered 40-bit value *v*.
+The clamp stage that follows is kept short on purpose. Two comparator nets,
+``clamp_high`` (*v* > 127) and ``clamp_low`` (*v* < -128), drive the clamp
+mux, whose output goes straight into the lane's result register, which is
+byte 4\ *r* + *l* of the beat. Both nets and the stage's valid net
+``clamp_valid`` carry a keep attribute and keep their names in every
+netlist, because the B0 respin taps them. Channels at or above *O* are
+zero. After the last round the beat goes into the output skid with
+``out_last`` taken from the pixel.
+
+Credits and the same-cycle stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One credit stands for the one temporal input entry. It is taken at the
+edge where the spatial requantizer's output register loads a pixel,
+because the 7-cycle count starts there, and it returns when the temporal
+array moves the entry into its working register. A load without a credit
+must stall the whole spatial array in that same cycle, since there is no
+skid buffer in the spatial pipeline and nothing absorbs a late stall.
+
+The stall is computed from two registers so that it meets the cycle.
+
+   stall = ``load_next_q`` & ~``credit_available_q``
+
+``credit_available_q`` is in the sequencer on the free-running clock and
+is 1 after reset. ``load_next_q`` is in the requantizer's gated domain and
+is high in the cycle before the output register loads, so it holds while
+the stage is stalled. The stall drives only the enables of the spatial
+clock gates (``spatial_enable`` = ``spatial_active`` & ~stall), through a
+buffered tree. The path is flop, AND, tree, ICG enable, and it is timed as
+a clock-gating check, so the insertion delay below each gate is lost from
+the cycle. The sequencer is placed at the centre of the array to keep that
+tree short. A credit is taken and returned on different edges, because
+the return needs a full entry, which needs a credit already taken.
+
+In steady state the stall never fires. The entry is full in cycle 6, and
+the temporal array, which needs 72 of every 108 cycles, has finished the
+previous pixel by then.
+
+Output skid and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stream has a two-entry skid buffer with registered ``valid`` and
+``ready``, so each ready input drives a single register enable. The
+temporal array starts a pixel only when the beats in flight and the beats
+in the output skid are fewer than two, so a finished beat always has a
+place. With ``out_ready`` held low the temporal array keeps its entry and
+the credit does not return. The spatial array then stalls when its next
+pixel is due, the input buffers fill and ``act_ready`` falls. No pixel
+waits in the requantizer's output register without its credit.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer has four states. IDLE copies pending settings into the
+running settings when ``pending_full`` is set. WEIGHTS waits for the
+weight condition of Cieza-CE interface, Layers, then clears the loader's
+loaded flags. RUN starts each frame when the next input buffer in order is
+full and counts frames and tiles. DRAIN waits until the back end reports
+``temporal_idle`` and no pixel is between the requantizer and the
+temporal entry. ``layer_running`` is high in RUN and DRAIN, and
+``wgt_ready`` can be high only in IDLE and WEIGHTS, which keeps the weight
+memories single-port.
+
+Memories
+--------
+
+The ten memories are the kit's abstract SRAMs, each behind a wrapper
+whose macro instance is ``u_macro``. Their only timing views are typical,
+so figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 30 28
+
+   * - instance
+     - macro
+     - words used
+     - clock pin
+   * - ``u_in_buf0``, ``u_in_buf1``
+     - ``fakeram_256x128``
+     - 180, one haloed frame
+     - own spatial clock gate, on while the reader writes it or the
+       window reads it
+   * - ``u_sp_wgt``
+     - ``fakeram7_256x256``
+     - 36\ *G* at eight columns, 108 at 24 channels and 216 at 48
+     - spatial clock gate of the weight stage, also on for loader writes
+   * - ``u_slot0`` to ``u_slot2``, ``u_bank_a``
+     - ``fakeram_256x128``
+     - 256 (words 0 and 2 of 128 pixels)
+     - ``clk``
+   * - ``u_slot0`` to ``u_slot2``, ``u_bank_b``
+     - ``fakeram_256x128``
+     - 128 (word 1)
+     - ``clk``
+   * - ``u_tp_wgt``
+     - ``fakeram_256x128``
+     - 3\ *RH*, 72 at 24/16 and 144 at 48/16
+     - ``clk``
+
+The spatial memories are pipeline stages, since a memory's output is the
+register of the stage after its address. Their clock pins sit behind the
+same stall-enabled clock gates as the stage that reads them, so a stalled
+memory neither reads nor changes its output, and a word that the stalled
+stage has not yet taken is never replaced. Holding ``ce_in`` low instead
+would rely on the output holding with ``ce_in`` low, which the kit's model
+does not do. The project's own simulation models write plainly and hold
+``rd_out`` while the clock is stopped or ``ce_in`` is low, where the kit's
+model ORs a write into the old word and drives X with ``ce_in`` low.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 18 42
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 0.938 ns (1.066 GHz)
+     - 10 ns
+     - everything but the ring segment
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - ring segment, asynchronous to ``clk``
+
+``func`` and ``shift`` each have their own SDC with the same clock names.
+The spatial clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the clock
+gate wrapper, one a column, one for ``u_sp_wgt`` and the weight registers,
+one for the window and slice registers, one for the requantizer and one an
+input buffer. Their test enable is ``scan_en``. Synthesis adds its own
+gates on wide enabled registers.
+
+Resets
+~~~~~~
+
+ASAP7 scan flops have no asynchronous reset, so both resets are
+synchronous. ``rst_n`` enters ``u_core_reset_sync`` and ``ring_rst_n``
+enters the ring segment's own synchronizer, two flops each. The
+synchronizer output gates ``act_ready``, ``wgt_ready`` and ``out_valid``,
+or ``ring_out`` and the ring controls, directly, so no transfer is
+accepted from the first cycle in which the logic is in reset. Every
+spatial clock gate is forced on while ``core_reset`` is high, so that
+control registers behind a gate (``load_next_q``, the window counters)
+take their reset, and every memory write enable is forced off, so that no
+memory word changes during a core reset. One edge in reset clears every
+control register, so the pipeline adds nothing to the minimum length.
+
+The minimum lengths stated in Cieza-CE interface, Resets, are derived
+from the synchronizers and the settings handshake. A two-flop
+synchronizer passes a new level within about two periods of its own
+clock.
+
+The core reset must last until the ring side has answered the cleared
+acknowledge and the request has settled in the core, so that a request
+still high at the end is a real one (see Settings crossing):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - worst time
+   * - reset reaches the logic, the next edge clears the acknowledge
+     - 3 ``clk`` periods
+   * - the acknowledge passes the ring synchronizer, the next edge drops the request
+     - 3 ``ring_clk`` periods
+   * - the request passes the core synchronizer
+     - 2 ``clk`` periods
+   * - the logic leaves reset two edges after ``rst_n`` rises
+     - less 2 ``clk`` periods
+   * - sum, with one period of each clock added for metastability and
+       margin
+     - 4 ``ring_clk`` + 4 ``clk`` periods
+
+At the nominal clocks this is 4 x 5.0 + 4 x 0.938 = 23.75 ns, or 26
+``clk`` cycles.
+
+The ring reset needs 4 ``ring_clk`` periods. A low level of that length
+is caught cleanly by at least three edges of the two-flop synchronizer,
+which holds ``ring_reset`` for at least one edge of the synchronous clear.
+The handshake after a ring reset is covered by the settle count, not by
+the length.
+
+A reset of one domain alone leaves the other running. The weight memory
+contents survive a core reset, but loads count again from zero.
+
+Settings crossing
+-----------------
+
+The ring segment (``u_ring``, on ``ring_clk``) holds the 78-bit shift
+register, the held settings (73 bits), the request, the acknowledge
+synchronizer, the settle counter and the status synchronizers. The core
+side (``u_settings``, on ``clk``) holds the request synchronizer, the
+acknowledge and the pending register (73 bits) with ``pending_full``.
+
+A commit is a four-phase handshake. ``ring_update`` is accepted when
+``commit_open`` is low, which copies bits 72 to 0 of the shift register
+into the held settings and raises the request. The core sees the request
+through its synchronizer and, only when ``pending_full`` is low, copies
+the held settings into the pending register, sets ``pending_full`` and
+raises the acknowledge. The ring side drops the request when its
+synchronized acknowledge is high, and the core drops the acknowledge when
+its synchronized request is low. ``commit_open`` is the OR of the request,
+the synchronized acknowledge and the settle count, so it covers the whole
+handshake. With the pending register empty, it falls within 7 ``ring_clk``
+cycles of the update at the nominal clocks. The sequencer clears
+``pending_full`` when it applies the pending settings.
+
+The held settings cross without a synchronizer. They are stable while the
+request is open or the synchronized acknowledge is high, and the core
+copies them at least two ``clk`` edges after the request can first be
+seen. Their paths are bounded to one ``clk`` period (see Timing
+constraints).
+
+Resets meet the handshake in three ways:
+
+* A core reset clears the acknowledge and ``pending_full``. A request
+  still high when it ends is taken as a new request, copied and
+  acknowledged, so a commit that the reset interrupted still completes
+  and the ring side cannot wait for ever. The reset length above makes sure
+  that the request the core sees then is the ring side's real level.
+* A ring reset drops the request and restarts the settle counter, but the
+  held settings are not reset. The core, which may still see the old
+  request for up to 2 ``clk`` periods, can therefore copy them only whole.
+* After a ring reset, ``ring_update`` is refused for 4 ``ring_clk``
+  cycles and then while the synchronized acknowledge is high. An
+  acknowledge raised for the old request rises within one ``ring_clk``
+  period of the request's fall and passes the ring synchronizer within
+  the next two, plus one for a missed edge, which gives the count of 4.
+  The count starts only when the ring reset ends, later than the fall.
+  The held settings therefore never change while the core can copy them.
+
+Timing constraints
+------------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 28 ps of
+setup and 8 ps of hold uncertainty, 5% early and late derates on cells and
+nets and 10% on the memories, which have a typical view only. Port delays
+count from the mean clock arrival at the registers (``at_mean_arrival``),
+and the port registers are kept close to that mean. The minimum delay of
+every port is 0, which the hold repair covers.
+
+The time left inside the block on a port path is the period less the
+outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 16 38
+
+   * - interface
+     - clock
+     - outside delay
+     - inside budget
+     - inside the block
+   * - activations
+     - ``clk`` 938 ps
+     - 470 ps
+     - 440 ps
+     - input buffer and wire to the skid register, or flop, reset gate
+       and buffer to ``act_ready``
+   * - weights
+     - ``clk`` 938 ps
+     - 420 ps
+     - 490 ps
+     - the same, crossing ``u_sp_wgt`` on M6
+   * - output
+     - ``clk`` 938 ps
+     - 330 ps
+     - 580 ps
+     - output skid to the pins at the inner corner
+   * - ring
+     - ``ring_clk`` 5,000 ps
+     - 2,000 ps
+     - 2,972 ps
+     - ring segment at the south edge
+   * - scan (``shift``)
+     - 10,000 ps
+     - 3,000 ps
+     - 6,972 ps
+     - chain ends at the south edge
+
+Inside paths have their own tight spots. A memory read costs 218 ps at the
+typical view, 240 ps with the 10% derate, before the register at its pins,
+and the memory inputs need 50 ps of hold at every corner, which the hold
+buffers in the pin channels provide. The same-cycle stall is timed as a
+clock-gating check. The temporal clamp stage keeps at least 150 ps of
+setup slack at SS on every path through ``clamp_high`` and ``clamp_low``
+to the lane result register. B0 adds a 0x80 detector of two gate levels,
+an OR into bit 0 and the wire to spare cells up to 25 um away on that
+path, and the 150 ps pays for them. The placed slack of these paths is
+filled in from the first placement.
+
+The clock-domain crossings (request, acknowledge, status levels and the
+held settings) and the two reset inputs are bounded by ``set_max_delay
+-ignore_clock_latency`` to one ``clk`` period (0.938 ns) with
+``set_false_path -hold``, each with its reason. That keeps the
+synchronizer latencies counted above. There is no blanket exception.
+
+Floorplan
+---------
+
+The outline is an L, the bounding box less its northeast quarter, which
+the pooling unit holds. Activations and weights enter on the west edge,
+the output leaves on the notch's inner edges near the inner corner, and
+the ring and scan ports use the south edge. Signals route on M2 to M7.
+
+Size
+~~~~
+
+The specification's 54% utilization is taken over the L (cells and
+macros over the area of the L, not of the box). The macro area is fixed
+by the kit.
+
+   *A*\ :sub:`macro` = 33.25 x 84 + 9 x (16.72 x 84) = 2,793.0 + 12,640.3 = 15,433 um²
+
+   *A*\ :sub:`L` = (*A*\ :sub:`macro` + *A*\ :sub:`cell`) / 0.54
+
+   *A*\ :sub:`box` = 4 / 3 x *A*\ :sub:`L`
+
+*A*\ :sub:`cell` is the standard-cell area at the start of placement,
+which is the cell area of the synthesis report plus the spares. The height comes from the west edge, which stacks three
+84 um memories, 252 um, plus 12 um for their halos, so *H* = 264 um, and
+the width is *W* = *A*\ :sub:`box` / *H*. With the planning estimate of
+about 7,000 um² of cells (about 50,000 cells), *A*\ :sub:`L` is about
+41,500 um², the box about 210 x 264 um and the notch 105 x 132 um. The
+real *A*\ :sub:`cell`, and with it *W*, is filled in from the first
+synthesis.
+
+The quadrants hold what they must at that size. The west column takes
+33.25 um plus its 8 um pin channel of the 105 um west half. A slot pair
+is 2 x 16.72 + 8 = 41.4 um wide and 84 um tall, so the 105 x 132 um
+southeast quadrant holds slots 1 and 2 side by side with 48 um left
+between their read pins and the corner.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - region
+     - contents
+     - orientation
+   * - west edge, flush
+     - ``u_in_buf0`` (north), ``u_sp_wgt`` (middle), ``u_in_buf1``
+       (south), pins facing east
+     - MY
+   * - west half, east of the memories
+     - input reader and skids at the buffers' pin edge, weight pin
+       register at ``u_sp_wgt``'s read pins, the spatial columns east of
+       it, the sequencer at the centre of the array
+     -
+   * - northwest quadrant, near the corner
+     - ``u_slot0`` as a facing pair, read pins at the south end
+     - MY and N
+   * - southeast quadrant
+     - ``u_slot1`` and ``u_slot2`` as facing pairs, read pins at the north
+       end
+     - R180 and MX
+   * - southwest quadrant, near the corner
+     - ``u_tp_wgt``, pins facing east, read pins at the north end
+     - R180
+   * - around the inner corner
+     - spatial requantizer, crossbar, temporal array, temporal requantizer
+       and output skid, next to the output pins
+     -
+   * - south edge
+     - ring segment and its spare flops, scan ports
+     -
+
+The kit's memories keep all their pins on one edge (M4), with ``rd_out``
+at the lower end in orientation N. Only N, MY, MX and R180 are used, so
+the memories keep their metal directions. In a facing pair the two pin
+edges share one channel, and the bank-select mux and the slot read
+register sit in it.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - ports
+     - count
+     - edge
+     - layer
+   * - ``act_*``
+     - 131
+     - west, over the north half of ``u_sp_wgt``
+     - M6
+   * - ``wgt_*``
+     - 260
+     - west, over the south half of ``u_sp_wgt``
+     - M6
+   * - ``out_*``
+     - 131
+     - notch inner edges, within 30 um of the corner
+     - M5 on the south inner edge, M4 on the west inner edge
+   * - ``clk``, ``rst_n``
+     - 2
+     - notch south inner edge, at the corner
+     - M5
+   * - ``ring_*``
+     - 7
+     - south
+     - M5
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - south
+     - M5
+
+The west edge is covered by the flush memories, whose obstruction reaches
+M4, so its pins are on M6 and pass over the memories to the channel. 391
+pins at two M6 tracks (0.128 um) take about 50 um of the 84 um of
+``u_sp_wgt``. Buses are placed in bit order.
+
+Channels
+~~~~~~~~
+
+Every memory pin edge faces a channel at least 8 um wide. A
+``fakeram_256x128`` has 267 signal pins on its 84 um edge, and each of its
+138 data, address and control inputs needs hold buffers at every corner.
+The shared channel of a slot pair therefore holds, for two banks, up to
+five hold buffers an input (276 x 5 x 0.058 um²), the 128 bank-select
+cells (128 x 0.131 um²) and the 128 slot read flops (128 x 0.365 um²),
+about 144 um² in all, which is 21% of the 8 x 84 um channel and leaves
+room for the pin escapes. Pins over a memory route on M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, and M7
+straps that carry the supply pins ``VDD`` and ``VSS``. It crosses the
+memories on M5, which connect from their M4 supply pins. The
+specification's static drop limit is 2.5% a rail, 17.5 mV at the typical
+0.7 V, and it is the block's own share, since the drop of the NPU grid
+adds to it. The drop is computed at the workload's power, with 4 mW for
+``u_sp_wgt`` and 2.5 mW for each of the nine other memories, 26.5 mW in
+all, plus the cells' power from the workload run. The strap pitch is set
+from the first drop analysis.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare cluster holds a scan flop (``SDFHx1``), a NAND2, a NOR2, a XOR2,
+an AO22 as the mux (the kit has no two-input mux cell), an inverter and a
+buffer, about 0.86 um², and a second scan flop where the share needs it.
+Clusters are placed after global placement, with inputs tied on M2 and
+above. Their flops hang on ungated ``clk`` leaves, or on ``ring_clk``
+beside the ring status register, and sit in the scan chains from A0.
+
+Every logic cell must have a spare flop within 25 um, measured as a
+Manhattan distance after legalization. On a square grid of pitch *p* the
+farthest point is a square's centre, at *p* from the nearest cluster, so
+the 17 um grid leaves 8 um for a cluster's own extent and legalization.
+Grid points that fall on a memory are dropped, which would leave a cell in
+the middle of a pin channel about 33 um from a spare. Every memory pin
+channel therefore gets its own clusters along its centre line at most 25
+um apart, which puts every cell of an 8 um channel within 12.5 + 4 =
+16.5 um.
+
+With the estimated area, the grid gives about 90 clusters over the 26,000
+um² of open area and the channels about 27 more. At two flops a cluster
+that is about 143 um², 2.0% of 7,000 um², and the dense cluster at the
+temporal requantizer and the four ``ring_clk`` flops beside the ring
+status register bring it a little above 2%, inside the specification's
+2 to 3%. The spare script reports the real share and the largest distance
+after the first placement.
+
+Scan
+----
+
+Every flop is a scan flop. Eight chains run on ``clk`` and one (chain 8)
+on ``ring_clk``, and no chain mixes clocks, so no lockup latch is needed.
+Chains are stitched by location after placement, and the length of each
+``clk`` chain is a little over an eighth of the ``clk`` flops, which is
+filled in from the first synthesis. ``SDFHx1`` has only an inverted
+output, so the data inverts along a chain. No chain ends on the first
+stage of a synchronizer. ``scan_en`` is also the test enable of every
+clock gate, so every register shifts at 100 MHz in ``shift``. The memories
+are outside the chains.
+
+B0 respin
+---------
+
+B0 takes two changes after A0 sign-off as an ECO on the routed A0
+database. Each change is under 30 gates, built only from spares. No cell
+is added or moved, the clock tree is untouched, and B0's GDS matches A0's
+on every layer through M1. A0 is built for it:
+
+* Each lane (``u_tp_requant``, ``u_lane0`` to ``u_lane3``) keeps
+  ``clamp_high``, ``clamp_low`` and ``clamp_valid`` by name.
+* The clamp stage keeps 150 ps of setup slack at SS.
+* Status bit 77 captures the output of ``u_saturation_tie``, a
+  ``TIELOx1`` cell in the ring segment.
+* Signals route on M2 to M7 only, and spare inputs are tied on M2 and
+  above, so every wire that B0 cuts or adds lies above M1.
+* A dense spare cluster sits at the temporal requantizer and at least
+  four spare flops on ``ring_clk`` sit beside the ring status register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - change
+     - logic
+     - size
+   * - 1. clamp -127..127
+     - the lane output is 0x80 exactly when it must become 0x81, so a
+       detector of 0x80 at the clamp mux output sets bit 0
+     - about 4 gates a lane, 16 in all
+   * - 2. saturation flag
+     - a sticky flop on ``clk``, set when ``clamp_valid`` is high and any
+       lane has ``clamp_high`` or its 0x80 detector, and cleared by the
+       core reset. Two spare flops on ``ring_clk`` synchronize it into bit
+       77 in place of the tie cell, which stays in place unconnected
+     - about 6 gates and 3 flops
+
+The flag uses the 0x80 detector and not ``clamp_low``, because a result of
+exactly -128 passes the A0 clamp without ``clamp_low`` but is clamped to
+-127 in B0. The ECO script reports its gate count for each change. B0's
+configuration adds the flag's crossing, keeps A0's limits and adds a
+``[frozen]`` table. B0 is proved equivalent to the changed RTL, which is a
+patch applied to a copy, and the A0 RTL and scripts stay unchanged.
+
+Verification
+------------
+
+The reference model (``model/cieza_model.py``) computes every output beat
+from the settings, weights and activations with the arithmetic and layouts
+of Cieza-CE interface, and writes the cases in ``tests/cases``. The
+self-checking testbench (``tb/cieza_ce_tb.sv``) is written from this
+specification and the interface, independently of the RTL. It drives the
+streams and the ring, compares every output beat with the model, checks
+the status bits, prints ``FIGURE pass_cycles`` and ``FIGURE
+spatial_columns`` in the workload run, and ends with ``BENCH PASS``. The
+sign-off goal judges these figures by the rule in Pass time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it does
+   * - ``+test=workload``
+     - sustained 16/24/16 layer over several frames and tiles, measures
+       the pass time and gives the activity for power
+   * - ``+test=backpressure``, two seeds
+     - ``out_ready`` low for hundreds of cycles at random points of a
+       frame, gaps on both input streams
+   * - ``+test=ring``
+     - commits at every cycle offset of the handshake, a second update
+       while a commit is open, a commit while the pending register is full,
+       capture, shift and update on one edge
+   * - ``+test=channels``
+     - 8 and 48 intermediate channels, 4 and 16 output channels, tile
+       changes and tap masks
+   * - ``+test=reload``
+     - two layers with weight loads and a layer that keeps both weight
+       memories, a weight beat offered while a layer runs
+   * - ``+test=resets``
+     - each reset alone in mid-traffic and both together, at the minimum
+       lengths, from a random start, in each cycle of a transfer between
+       the clocks, with a transfer offered in every cycle around reset
+       entry and in the first cycle after each reset ends
+   * - ``+test=stalls``
+     - random single-cycle and long spatial stalls in mid-frame
+   * - ``+test=review``
+     - the cases of the design review (Cieza-CE design review)
+
+The assertions in ``rtl/cieza_pipeline_checks.sv`` watch every pixel in
+every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - assertion
+     - rule
+   * - ``stall_same_cycle``
+     - a load pending without a credit disables the spatial array in that
+       same cycle
+   * - ``stall_only_without_credit``
+     - the stall is high only for a pending load without a credit
+   * - ``load_takes_credit``
+     - the output register loads only against a credit and takes it
+   * - ``load_apart_from_return``, ``return_only_when_taken``
+     - a credit is never returned at the edge that takes it, nor when one
+       is available
+   * - ``entry_free_at_load``
+     - the temporal entry is free when the next pixel loads
+   * - ``entry_latency``
+     - the entry is full at most 7 cycles after ``mid_load``
+   * - ``single_slot_write``
+     - at most one slot is written a cycle
+   * - ``write_read_same_bank``, ``read_after_write``
+     - no read shares a bank with a write, and no read of the slot being
+       written precedes the write of its word
+
+You run the bench through ``signoff``, which builds it with Verilator and
+runs every plusargs entry of the design description. The project's own
+scripts cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state
+simulation in which no control output is unknown after reset,
+``scripts/check_floorplan`` (utilization over the L, keep-outs, pin sides,
+macro orientation, chains, routing layers and no signal wire on M1) and
+``scripts/check_spares`` (spare share and the 25 um distance). Everything
+else is judged by ``signoff`` with the limits of this specification.
