@@ -39,7 +39,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stress +seed=1", "+test=stress +seed=2", "+test=channels",
+                 "+test=backpressure", "+test=weights", "+test=ring", "+test=resets", "+test=handshake"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cieza_model.py",
