@@ -355,15 +355,15 @@ def readme_text(cases, columns):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Cieza-CE test cases from the reference model.")
-    parser.add_argument("--columns", type=int, default=8, choices=model.LEGAL_COLUMNS)
+    parser.add_argument("--columns", type=int, default=6, choices=model.LEGAL_COLUMNS)
     parser.add_argument("--output", type=pathlib.Path,
-                        help="case folder (default tests/cases, or build/model/cases_columns6 at six columns)")
+                        help="case folder (default tests/cases at six columns, else build/model/cases_columnsN)")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
     arguments = parser.parse_args()
 
     output = arguments.output
     if output is None:
-        output = REPOSITORY / ("tests/cases" if arguments.columns == 8 else f"build/model/cases_columns{arguments.columns}")
+        output = REPOSITORY / ("tests/cases" if arguments.columns == 6 else f"build/model/cases_columns{arguments.columns}")
 
     # build every case from one seeded generator
     generator = np.random.default_rng(SEED)

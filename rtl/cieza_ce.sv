@@ -1,7 +1,7 @@
 // Cieza-CE convolution engine
 
 module cieza_ce #(
-  parameter int SPATIAL_COLUMNS = 8
+  parameter int SPATIAL_COLUMNS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
