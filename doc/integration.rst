@@ -9,6 +9,11 @@ DMA fabric on the west edge, and its ring segment into the register ring
 on the south edge. The ports and registers are specified in Cieza-CE
 interface, and the design in Cieza-CE specification.
 
+The block is built with six spatial columns (``SPATIAL_COLUMNS`` = 6).
+Its frame time at six columns, and the scaling by which that size meets
+the specification's pass limit, are given in Cieza-CE specification,
+Pass time, and you plan the frame rate of the engine from that figure.
+
 Views
 -----
 
@@ -164,8 +169,9 @@ Outline and pins
 The outline is the bounding box less its northeast quarter, which the
 pooling unit holds. The box is *W* x 264 um and the notch *W*/2 x 132 um.
 *W* follows from the cell area at 54% utilization over the L and is about
-210 um at the planning estimate. The real width comes from the first
-synthesis (Cieza-CE specification, Floorplan). The outline is drawn as a
+210 um at the planning estimate. The real width is set at the first
+placement from the synthesized cell area (Cieza-CE specification,
+Floorplan, Size). The outline is drawn as a
 polygon if every flow step accepts one, otherwise as the box with
 placement and routing blocked in the notch on every layer, and the LEF
 shows which.
@@ -203,9 +209,11 @@ the cells' power is filled in from the first sign-off run.
 What is not yet closed
 ----------------------
 
-The first routed sign-off run has not been made yet, so no figure of this
-block (cell area, box width, timing slack, power or IR drop) is measured
-yet, and the views above have not been written. The B0 respin is built
+The first routed sign-off run has not been made yet. Only the first full
+synthesis has measured the block (cell count and area, Cieza-CE
+specification, Pass time and Floorplan), so its box width, timing slack,
+power and IR drop are not measured yet. Apart from the synthesized
+netlist, the views above have not been written. The B0 respin is built
 only after A0 passes sign-off. Until then the outline width, the pin
 positions along each edge and the chain lengths may still move within the
 edges and layers stated here.

@@ -198,7 +198,7 @@ No intermediate result overflows: the product fits in 40 bits.
 Spatial weights
 ~~~~~~~~~~~~~~~
 
-With *C* spatial columns (``SPATIAL_COLUMNS``, 8 in this block) the
+With *C* spatial columns (``SPATIAL_COLUMNS``, 6 in this block) the
 intermediate channels are computed in *G* = ⌈*M* / *C*⌉ groups of *C*. The
 spatial array runs 36 cycles a group, cycle *k* = 36\ *g* + 4\ *t* + *p*
 for group *g*, tap *t* = 3\ *d_r* + *d_c* and input channel quarter *p*

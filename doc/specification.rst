@@ -32,25 +32,27 @@ same pixel of the two frames before, read from the other two slots.
      - rate at 16/24/16
    * - input reader (``u_reader``)
      - takes the activation stream through a two-entry skid buffer and
-       writes each frame into the free one of two input buffers, in order
+       writes each frame, in order, into an input buffer that is not full
      - one beat per cycle, 180 a frame
    * - window (``u_window``)
-     - holds the 9 tap words of the current pixel, prefetches the next
-       pixel's words into a shadow and selects one 4-channel slice a cycle
-     - 9 buffer reads per pixel
+     - walks the taps, pixels, frames and tiles of a layer, reads each tap
+       word once from the full input buffer and loads one 4-channel slice
+       a cycle into the slice register
+     - 9 buffer reads a group, one every 4 cycles
    * - weight loader (``u_loader``)
      - takes the weight stream through a skid buffer and writes the
        spatial or the temporal weight memory between layers
      - one word per cycle
    * - spatial array (``u_spatial``)
-     - 8 columns of four INT8 MACs with 24-bit accumulators, one
-       intermediate channel a column, weights from ``u_sp_wgt``
-     - 108 cycles a pixel
+     - ``SPATIAL_COLUMNS`` columns (6 in this block) of four INT8 MACs
+       with 24-bit accumulators, one intermediate channel a column,
+       weights from ``u_sp_wgt``
+     - 144 cycles a pixel
    * - spatial requantizer (``u_sp_requant``)
      - scales, rounds and clamps one channel a cycle, collects the pixel
        and loads it into its output register
-     - one pixel every 108 cycles
-   * - frame slots (``u_slot0`` to ``u_slot2``)
+     - one pixel every 144 cycles
+   * - frame slots (``u_slots``, with ``u_slot0`` to ``u_slot2``)
      - one slot a frame of the tile, two banks each, bank-select mux and
        slot read register
      - three writes and three reads a pixel
@@ -68,8 +70,8 @@ same pixel of the two frames before, read from the other two slots.
      - two-entry skid buffer on the output stream
      - one beat a pixel
    * - sequencer (``u_sequencer``)
-     - layer state machine, frame and tile counters, running settings,
-       slot credit and the spatial stall
+     - layer state machine, running settings, slot credit and the
+       spatial stall
      -
    * - settings crossing (``u_settings``, ``u_ring``)
      - ring segment on ``ring_clk``, four-phase handshake and pending
@@ -84,20 +86,10 @@ Pass time
 
 A spatial cycle serves one tap *t* and one input-channel quarter *p* for
 every column, so a group of ``SPATIAL_COLUMNS`` (*C*) intermediate
-channels takes 9 x 4 = 36 cycles, and a pixel takes 36 x ⌈*M* / *C*⌉
-cycles for *M* intermediate channels. At 16/24/16 and eight columns a tile
-frame costs
-
-   128 pixels x 9 taps x 4 input groups x 3 intermediate groups = 13,824 cycles
-
-against the specification's 14,500. The 676 cycles left (4.7%) must cover
-all overhead, so the spatial pipeline runs without a bubble inside a
-frame. The next window is prefetched into the shadow, the weight address
-wraps to 0 at the next pixel without a gap, and a frame change costs at
-most about 30 cycles of drain. The workload run of the testbench
-measures the figure.
-
-The limit scales with the column count, so a size is legal when
+channels takes 9 x 4 = 36 cycles, and a pixel of *M* intermediate
+channels takes 36\ *G* cycles for *G* = ⌈*M* / *C*⌉ groups. The
+specification's limit of 14,500 cycles a frame at 16/24/16 is stated for
+eight columns and scales with the column count, so a size is legal when
 pass cycles x *C* / 8 is at most 14,500.
 
 .. list-table::
@@ -113,7 +105,7 @@ pass cycles x *C* / 8 is at most 14,500.
      - 3
      - 13,824
      - 13,824
-     - planned
+     - legal, the planned size
    * - 7
      - 4
      - 18,432
@@ -123,21 +115,37 @@ pass cycles x *C* / 8 is at most 14,500.
      - 4
      - 18,432
      - 13,824
-     - legal
+     - legal, built
 
 Seven columns still need four groups for 24 channels, as six do, but the
-limit grows only by 8/7, not by 8/6. Six columns use 24 of a word's 32
-weights a cycle, so the weight path reads three words in four cycles
-through a one-word realignment register, and a 48-channel layer still
-takes 216 words (36 x 8 groups x 24 weights / 32). Without the packing it
-would take 288 words against 256.
+limit grows only by 8/7, not by 8/6.
+
+This block is built with six columns. The first full synthesis (``make
+synth`` at commit 08fd4c1) counted 59,130 cells at eight columns and
+55,864 at six, and six lie nearer the planned 50,000. At six columns a
+frame at 16/24/16 costs
+
+   128 pixels x 9 taps x 4 input quarters x 4 intermediate groups = 18,432 cycles
+
+which scales to 13,824 against 14,500. The 676 cycles left after
+scaling (4.7%) must cover all overhead, so the spatial pipeline runs
+without a bubble inside a frame. The weight address wraps to 0 at the
+next pixel without a gap, and a frame change costs no cycle when the next
+input buffer is already full. The workload run (``+test=workload`` at
+commit 77f42ff) measures ``pass_cycles`` 18,432, the bare count.
+
+Six columns use 24 of a word's 32 weights a cycle, so the weight path
+reads three words in four cycles through a realignment register. A layer
+takes 4.5\ *CG* words (Cieza-CE interface, Spatial weights), so 48
+channels take 216 words at either legal size. Without the packing they
+would take 288 words at six columns, against 256.
 
 The temporal array is always the faster of the two. For *O* output
 channels it needs 3 x (*O* / 4) x (*M* / 4) = 3\ *OM* / 16 cycles a pixel,
 at most 3\ *M* because *O* is at most 16. The spatial array needs at least
-36\ *M* / *C*, which is 4.5\ *M* at eight columns and 6\ *M* at six. The
+36\ *M* / *C*, which is 6\ *M* at six columns and 4.5\ *M* at eight. The
 temporal array therefore waits on the spatial array at every legal
-setting, with 72 against 108 cycles at 16/24/16 (9,216 cycles a frame).
+setting, with 72 against 144 cycles at 16/24/16 (9,216 cycles a frame).
 
 Micro-architecture
 ------------------
@@ -150,8 +158,9 @@ Spatial pipeline
 ~~~~~~~~~~~~~~~~
 
 The cycle index of a pixel is *k* = 36\ *g* + 4\ *t* + *p* for group *g*,
-tap *t* and quarter *p*, and the spatial weight word read in cycle *k* is
-word *k* at eight columns. The stages are:
+tap *t* and quarter *p*. At eight columns the spatial weight word read in
+cycle *k* is word *k*. At six columns a word is read in the first three
+quarters of every tap and none in the fourth. The stages are:
 
 .. list-table::
    :header-rows: 1
@@ -160,60 +169,105 @@ word *k* at eight columns. The stages are:
    * - stage
      - registers loaded at the end of the stage
    * - s0
-     - counters drive the ``u_sp_wgt`` address and the slice select (*t*, *p*)
+     - window counters, which drive the input buffer address, the slice
+       select (*t*, *p*) and the ``u_sp_wgt`` address register
    * - s1
      - weight pin register (256 bits) from ``rd_out``, slice register (32
-       bits) from the window
+       bits) from the held input buffer output
    * - s2
-     - per-column weight copies (32 bits each) and slice copies (32 bits each)
+     - per-column weight copies (32 bits each), taken from the pin
+       register and at six columns also from the realignment register,
+       and per-column slice copies (32 bits each)
    * - s3
      - four 16-bit products a column
    * - s4
-     - sum of the four products plus the accumulator, loaded with the sum
-       in the first cycle of a group
+     - sum of the four products
+   * - s5
+     - accumulator, loaded with the sum in the first cycle of a group
+   * - s6
+     - requantizer hold register, at the end of a group
 
 The accumulator holds 24 bits because a group sums at most 144 products
 (9 taps x 16 channels) of magnitude at most 2\ :sup:`14`, which is below
 2\ :sup:`23`.
 
-The window holds the 9 tap words (9 x 128 bits) of pixel *p*. During pixel
-*p* the shadow (another 9 x 128 bits) is filled with the words of pixel
-*p* + 1, read from address (*r* + *dr*) x 18 + (*c* + *dc*) of the frame's
-input buffer, and it is swapped in at the pixel boundary. Pixel 0 of a
-frame is prefetched as soon as its buffer is full.
+Window
+~~~~~~
+
+The window has no tap registers. It reads each tap word straight from the
+frame's input buffer, at address (*r* + *dr*) x 18 + (*c* + *dc*) for
+output pixel (*r*, *c*), once per tap in the tap's first quarter (s0).
+The buffer's clock then stays off until the next tap read, so the
+memory's output holds the word through the tap's four quarters, and a
+buffer-select and quarter mux loads one 32-bit slice of it into the slice
+register each cycle. The 3x3 window is thus staged one tap word at a
+time, and the buffer being read is accessed in one cycle of four. This
+saves the 2,304 flops of a window and a shadow register (2 x 9 x 128
+bits) at no cycle cost.
+
+Each input buffer has a fill toggle, flipped by the reader at the
+buffer's last beat, and a release toggle, flipped by the window, and the
+buffer is full while the two differ. The reader writes only a buffer that
+is not full, and the window reads only a full one. The window releases a
+buffer at the edge where the frame's last slice is captured and not
+earlier, because a write to the buffer would also replace the word held
+at its output.
+
+The clock gate of each input buffer is enabled by a reader write to it,
+or by a tap read while ``spatial_enable`` is high. The write term does not
+depend on the stall, so the reader keeps filling the other buffer while
+the spatial side stalls and no beat is lost.
+
+The window starts frames only while the layer is open, from the layer
+start until its last frame is issued. A frame of the following layer that
+is already in a buffer therefore waits for that layer's start.
 
 Weight fan-out
 ~~~~~~~~~~~~~~
 
-The 256-bit weight word spreads from the pins of ``u_sp_wgt`` to all 32
-MACs of the array, and every bit of the 32-bit activation slice reaches
-all eight columns. Both are therefore registered twice, once at their
-source (the weight pin register at the memory's read pins, the slice
-register at the window) and once in 32-bit per-column copies placed at
-the columns, so no cycle carries both the memory access and the spread
-across the array. At six columns the realignment register sits beside the
-pin register and supplies the bytes that straddle two words.
+The 256-bit weight word spreads from the pins of ``u_sp_wgt`` to the 24
+MACs of the array, 24 weights a cycle, and every bit of the 32-bit
+activation slice reaches all six columns. Both are therefore registered
+twice, once at their source (the weight pin register at the memory's read
+pins, the slice register at the window) and once in 32-bit per-column
+copies placed at the columns, so no cycle carries both the memory access
+and the spread across the array. The realignment register (192 bits) sits
+beside the pin register, keeps the upper 24 bytes of the previous word
+and supplies the bytes that straddle two words. At eight columns it is
+left out.
 
 Spatial requantizer
 ~~~~~~~~~~~~~~~~~~~
 
-At the end of a group the column accumulators are copied into the
-requantizer's hold register, and the columns start the next group in the
-following cycle. The requantizer is serial. It takes one channel a cycle
-through a pipelined 24 x 16 unsigned multiply, the rounding shift and the
-clamp of Cieza-CE interface, Arithmetic, and writes the byte into the
-collect register (48 bytes, with channels at or above *M* zero). Eight
-channels take 8 of the 36 cycles of a group. When the last group of a
-pixel is done, the 384-bit output register loads the whole pixel. That
-load is cycle 0 of the pixel for the back end (``mid_load``), and the
-output register then holds for at least 36 cycles.
+At the end of a group (s6) the column accumulators are copied into the
+requantizer's hold register, and the columns go on with the next group.
+The requantizer is serial and takes one channel a cycle through five
+stages with the arithmetic of Cieza-CE interface, Arithmetic:
+
+#. select one channel of the hold register
+#. two 24 x 8 partial products of the multiplier's bytes, with the
+   rounding bit added to the low one
+#. their sum in 40 bits
+#. arithmetic shift by whole nibbles
+#. the remaining shift of 0 to 3 bits and the clamp, written into the
+   collect register
+
+Six channels take 6 of the 36 cycles of a group. The collect register
+holds 48 bytes, and the temporal array never reads the channels at or
+above *M*. After the last channel of a pixel, ``load_next_q`` is high for
+one cycle and the 384-bit output register loads at the edge that ends
+it. ``mid_load`` is high in the next cycle, which is cycle 0 of the pixel
+for the back end, and the output register then holds for at least 36
+cycles.
 
 Frame slots and the 7-cycle rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Frame *k* of a tile uses slot *k* mod 3. A slot pixel of up to 48
-channels is three 128-bit words, and every write is a whole word because
-the memories have no write mask.
+Frame *k* of a tile uses slot *k* mod 3. The three slots sit in
+``u_slots``, and each bank's macro is
+``u_slots/u_slotN/u_bank_a/u_macro`` or ``.../u_bank_b/u_macro``. A slot
+pixel of up to 48 channels is three 128-bit words, and every write is a
+whole word because the memories have no write mask.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +295,9 @@ output register loads it, because the slot reuse schedule depends on it.
 The schedule below is fixed for every channel count and reaches the
 entry in cycle 6, one cycle inside the limit. Reads go to the same address
 of all three slots at once, so the taps t-1 and t-2 come with the current
-frame's word.
+frame's word. The output register carries the pixel's slot and tap
+mask (``mid_slot``, ``mid_taps``), and the back end captures them at
+``mid_load``.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +341,11 @@ frame's word.
 Only the slot being written sees both writes and reads. There a read of a
 word before its write would return the word of frame *k* - 3, so the write
 always wins and a read is issued only after its word has been written. The
-schedule reads each word of the current slot one cycle after writing it
-and never touches one bank twice in a cycle. The rule is also in the
-logic, so that a change of the schedule cannot break it silently.
+schedule issues each read one cycle after its write and on the other
+bank, so a read never meets a write. Should both ever be requested on one
+bank, the bank's write pin follows the write request alone and the write
+is done. The assertions ``write_read_same_bank`` and ``read_after_write``
+check that the schedule keeps the rule.
 
 Crossbar and tap masks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -315,16 +373,23 @@ lanes. Lane *l* adds the four products with its weights to its 24-bit
 accumulator. The pipeline is address, weight register, registered
 products, sum and accumulate.
 
-Each of the four requantizer lanes produces one result a round. The
-multiply and the rounding shift end in a registered 40-bit value *v*.
-The clamp stage that follows is kept short on purpose. Two comparator nets,
-``clamp_high`` (*v* > 127) and ``clamp_low`` (*v* < -128), drive the clamp
-mux, whose output goes straight into the lane's result register, which is
-byte 4\ *r* + *l* of the beat. Both nets and the stage's valid net
-``clamp_valid`` carry a keep attribute and keep their names in every
-netlist, because the B0 respin taps them. Channels at or above *O* are
-zero. After the last round the beat goes into the output skid with
-``out_last`` taken from the pixel.
+Each of the four requantizer lanes produces one result a round through
+three registered stages: two 24 x 8 partial products, their sum with the
+rounding bit, and the arithmetic shift into the 40-bit value *v*
+(``value_q``). The clamp stage that follows is kept short on purpose. Two
+comparator nets, ``clamp_high`` (*v* > 127) and ``clamp_low`` (*v* <
+-128), drive the clamp mux, whose output goes straight into the lane's
+byte register, byte 4\ *r* + *l* of the beat. Both nets carry a keep
+attribute and keep their names in every netlist
+(``u_tp_requant.u_laneN.clamp_high`` and ``clamp_low``), because the B0
+respin taps them. The byte-load enable ``u_tp_requant.stage_valid_q[3]``
+marks a valid result. Channels at or above *O* are zero. After the last
+round the beat goes into the output skid with ``out_last`` taken from the
+pixel.
+
+The reserved ``mid_groups`` values 0 and 7 end a temporal pixel like six
+groups, so such a setting gives undefined results but never hangs the
+block.
 
 Credits and the same-cycle stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +409,7 @@ The stall is computed from two registers so that it meets the cycle.
 is 1 after reset. ``load_next_q`` is in the requantizer's gated domain and
 is high in the cycle before the output register loads, so it holds while
 the stage is stalled. The stall drives only the enables of the spatial
-clock gates (``spatial_enable`` = ``spatial_active`` & ~stall), through a
+clock gates (``spatial_enable`` = ``spatial_active_q`` & ~stall), through a
 buffered tree. The path is flop, AND, tree, ICG enable, and it is timed as
 a clock-gating check, so the insertion delay below each gate is lost from
 the cycle. The sequencer is placed at the centre of the array to keep that
@@ -352,7 +417,7 @@ tree short. A credit is taken and returned on different edges, because
 the return needs a full entry, which needs a credit already taken.
 
 In steady state the stall never fires. The entry is full in cycle 6, and
-the temporal array, which needs 72 of every 108 cycles, has finished the
+the temporal array, which needs 72 of every 144 cycles, has finished the
 previous pixel by then.
 
 Output skid and back-pressure
@@ -367,18 +432,45 @@ the credit does not return. The spatial array then stalls when its next
 pixel is due, the input buffers fill and ``act_ready`` falls. No pixel
 waits in the requantizer's output register without its credit.
 
+The weight skid has a further input (``in_allow``) that permits a beat in
+the next cycle. The sequencer drives it from its next state, so
+``wgt_ready`` is already low in the first cycle of a layer.
+
 Sequencer
 ~~~~~~~~~
 
-The sequencer has four states. IDLE copies pending settings into the
-running settings when ``pending_full`` is set. WEIGHTS waits for the
-weight condition of Cieza-CE interface, Layers, then clears the loader's
-loaded flags. RUN starts each frame when the next input buffer in order is
-full and counts frames and tiles. DRAIN waits until the back end reports
-``temporal_idle`` and no pixel is between the requantizer and the
-temporal entry. ``layer_running`` is high in RUN and DRAIN, and
-``wgt_ready`` can be high only in IDLE and WEIGHTS, which keeps the weight
-memories single-port.
+The sequencer has four states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - work and exit
+   * - IDLE
+     - applies the pending settings when ``pending_full`` is set and moves
+       to WEIGHTS
+   * - WEIGHTS
+     - moves to RUN on the weight condition of Cieza-CE interface, Layers,
+       alone, and the loader's loaded flags clear at that layer start
+   * - RUN
+     - the window issues the layer's frames, and the state moves to DRAIN
+       when every frame has been issued and the window and the spatial
+       requantizer are empty
+   * - DRAIN
+     - moves to IDLE when a credit is available and ``temporal_idle`` is
+       high
+
+Pending settings are applied only in IDLE. A commit copied while a layer
+waits for its weights therefore waits for the next layer, so it cannot
+replace the settings of the layer that is about to run. ``layer_running``
+is high in RUN and DRAIN, and ``wgt_ready`` can be high only in IDLE and
+WEIGHTS, which keeps the weight memories single-port.
+
+A weight load is in progress while it has not ended with ``wgt_last`` or a
+beat still waits in the skid buffer. A beat accepted at the edge where a
+layer starts waits in the skid until the layer has ended. A beat still in
+the skid at a core reset is dropped.
 
 Memories
 --------
@@ -398,17 +490,18 @@ so figures that rest on them are estimates.
    * - ``u_in_buf0``, ``u_in_buf1``
      - ``fakeram_256x128``
      - 180, one haloed frame
-     - own spatial clock gate, on while the reader writes it or the
-       window reads it
+     - own clock gate, on for a reader write or for a tap read while
+       ``spatial_enable`` is high
    * - ``u_sp_wgt``
      - ``fakeram7_256x256``
-     - 36\ *G* at eight columns, 108 at 24 channels and 216 at 48
-     - spatial clock gate of the weight stage, also on for loader writes
-   * - ``u_slot0`` to ``u_slot2``, ``u_bank_a``
+     - 27\ *G* at six columns, 108 at 24 channels and 216 at 48
+     - own clock gate, on for a read while ``spatial_enable`` is high or
+       for a loader write
+   * - ``u_slots/u_slot0`` to ``u_slot2``, ``u_bank_a``
      - ``fakeram_256x128``
      - 256 (words 0 and 2 of 128 pixels)
      - ``clk``
-   * - ``u_slot0`` to ``u_slot2``, ``u_bank_b``
+   * - ``u_slots/u_slot0`` to ``u_slot2``, ``u_bank_b``
      - ``fakeram_256x128``
      - 128 (word 1)
      - ``clk``
@@ -418,10 +511,10 @@ so figures that rest on them are estimates.
      - ``clk``
 
 The spatial memories are pipeline stages, since a memory's output is the
-register of the stage after its address. Their clock pins sit behind the
-same stall-enabled clock gates as the stage that reads them, so a stalled
-memory neither reads nor changes its output, and a word that the stalled
-stage has not yet taken is never replaced. Holding ``ce_in`` low instead
+register of the stage after its address. Their clock gates pass a read
+only together with ``spatial_enable``, so a stalled memory neither reads
+nor changes its output, and a word that the stalled stage has not yet
+taken is never replaced. Holding ``ce_in`` low instead
 would rely on the output holding with ``ce_in`` low, which the kit's model
 does not do. The project's own simulation models write plainly and hold
 ``rd_out`` while the clock is stopped or ``ce_in`` is low, where the kit's
@@ -449,9 +542,10 @@ Clocks, resets and modes
 
 ``func`` and ``shift`` each have their own SDC with the same clock names.
 The spatial clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the clock
-gate wrapper, one a column, one for ``u_sp_wgt`` and the weight registers,
-one for the window and slice registers, one for the requantizer and one an
-input buffer. Their test enable is ``scan_en``. Synthesis adds its own
+gate wrapper, 6 + *C* of them, so 12 at six columns: one an input buffer,
+one for the window and slice register, one for the weight pin and
+realignment registers, one for ``u_sp_wgt``, one a column and one for the
+requantizer. Their test enable is ``scan_en``. Synthesis adds its own
 gates on wide enabled registers.
 
 Resets
@@ -462,11 +556,14 @@ synchronous. ``rst_n`` enters ``u_core_reset_sync`` and ``ring_rst_n``
 enters the ring segment's own synchronizer, two flops each. The
 synchronizer output gates ``act_ready``, ``wgt_ready`` and ``out_valid``,
 or ``ring_out`` and the ring controls, directly, so no transfer is
-accepted from the first cycle in which the logic is in reset. Every
-spatial clock gate is forced on while ``core_reset`` is high, so that
-control registers behind a gate (``load_next_q``, the window counters)
-take their reset, and every memory write enable is forced off, so that no
-memory word changes during a core reset. One edge in reset clears every
+accepted from the first cycle in which the logic is in reset. The gates
+of the window, the weight registers and the requantizer are enabled by
+``spatial_enable`` or ``core_reset``, so the control registers behind them
+(the window counters, the weight address, ``load_next_q``) take their
+reset. The column gates hold only datapath registers, and each memory
+gate follows its own reads and writes. The loader writes no weight while
+``core_reset`` is high. The input buffers and slots are always rewritten
+before they are read after a reset. One edge in reset clears every
 control register, so the pipeline adds nothing to the minimum length.
 
 The minimum lengths stated in Cieza-CE interface, Resets, are derived
@@ -528,7 +625,13 @@ its synchronized request is low. ``commit_open`` is the OR of the request,
 the synchronized acknowledge and the settle count, so it covers the whole
 handshake. With the pending register empty, it falls within 7 ``ring_clk``
 cycles of the update at the nominal clocks. The sequencer clears
-``pending_full`` when it applies the pending settings.
+``pending_full`` when it applies the pending settings. The core takes a
+request only outside its reset, and because a take needs ``pending_full``
+low and an apply needs it high, the two never fall in one cycle.
+
+A capture and an update at one edge both act on the state from before the
+edge, so the capture shows the held settings and ``commit_open`` as they
+were before the update.
 
 The held settings cross without a synchronizer. They are stable while the
 request is open or the synchronized acknowledge is high, and the core
@@ -547,7 +650,9 @@ Resets meet the handshake in three ways:
   held settings are not reset. The core, which may still see the old
   request for up to 2 ``clk`` periods, can therefore copy them only whole.
 * After a ring reset, ``ring_update`` is refused for 4 ``ring_clk``
-  cycles and then while the synchronized acknowledge is high. An
+  cycles and then while the synchronized acknowledge is high. The settle
+  counter is held at 4 through the ring reset, so it refuses the update in
+  cycles 1 to 4 after the reset ends. An
   acknowledge raised for the old request rises within one ``ring_clk``
   period of the request's fall and passes the ring synchronizer within
   the next two, plus one for a missed edge, which gives the count of 4.
@@ -611,8 +716,9 @@ clock-gating check. The temporal clamp stage keeps at least 150 ps of
 setup slack at SS on every path through ``clamp_high`` and ``clamp_low``
 to the lane result register. B0 adds a 0x80 detector of two gate levels,
 an OR into bit 0 and the wire to spare cells up to 25 um away on that
-path, and the 150 ps pays for them. The placed slack of these paths is
-filled in from the first placement.
+path, and the 150 ps pays for them. At the first full synthesis (``make
+synth`` at commit 08fd4c1, ideal clocks, no wires) these paths had +623 ps.
+The placed slack is filled in from the first placement.
 
 The clock-domain crossings (request, acknowledge, status levels and the
 held settings) and the two reset inputs are bounded by ``set_max_delay
@@ -647,8 +753,10 @@ which is the cell area of the synthesis report plus the spares. The height comes
 the width is *W* = *A*\ :sub:`box` / *H*. With the planning estimate of
 about 7,000 um² of cells (about 50,000 cells), *A*\ :sub:`L` is about
 41,500 um², the box about 210 x 264 um and the notch 105 x 132 um. The
-real *A*\ :sub:`cell`, and with it *W*, is filled in from the first
-synthesis.
+first full synthesis (``make synth`` at commit 08fd4c1) gives 7,391 um²
+of cells at six columns. The floorplan script computes *W* from the cell
+area of the netlist that it reads, and the figure is filled in from the
+first placement.
 
 The quadrants hold what they must at that size. The west column takes
 33.25 um plus its 8 um pin channel of the 105 um west half. A slot pair
@@ -815,7 +923,8 @@ is added or moved, the clock tree is untouched, and B0's GDS matches A0's
 on every layer through M1. A0 is built for it:
 
 * Each lane (``u_tp_requant``, ``u_lane0`` to ``u_lane3``) keeps
-  ``clamp_high``, ``clamp_low`` and ``clamp_valid`` by name.
+  ``clamp_high`` and ``clamp_low`` by name, and the lanes' byte-load
+  enable ``u_tp_requant.stage_valid_q[3]`` marks a valid result.
 * The clamp stage keeps 150 ps of setup slack at SS.
 * Status bit 77 captures the output of ``u_saturation_tie``, a
   ``TIELOx1`` cell in the ring segment.
@@ -836,8 +945,8 @@ on every layer through M1. A0 is built for it:
        detector of 0x80 at the clamp mux output sets bit 0
      - about 4 gates a lane, 16 in all
    * - 2. saturation flag
-     - a sticky flop on ``clk``, set when ``clamp_valid`` is high and any
-       lane has ``clamp_high`` or its 0x80 detector, and cleared by the
+     - a sticky flop on ``clk``, set when ``stage_valid_q[3]`` is high
+       and any lane has ``clamp_high`` or its 0x80 detector, and cleared by the
        core reset. Two spare flops on ``ring_clk`` synchronize it into bit
        77 in place of the tie cell, which stays in place unconnected
      - about 6 gates and 3 flops
@@ -864,35 +973,41 @@ sign-off goal judges these figures by the rule in Pass time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 28 72
 
    * - run
      - what it does
    * - ``+test=workload``
-     - sustained 16/24/16 layer over several frames and tiles, measures
-       the pass time and gives the activity for power
-   * - ``+test=backpressure``, two seeds
-     - ``out_ready`` low for hundreds of cycles at random points of a
-       frame, gaps on both input streams
-   * - ``+test=ring``
-     - commits at every cycle offset of the handshake, a second update
-       while a commit is open, a commit while the pending register is full,
-       capture, shift and update on one edge
+     - sustained 16/24/16 layer of two tiles of four frames with smooth
+       traffic, measures the pass time and gives the activity for power
+   * - ``+test=stress +seed=1``, ``+test=stress +seed=2``
+     - a weight reload between layers, a layer that keeps both weight
+       memories and a saturating layer, under random gaps and
+       back-pressure on all three streams
    * - ``+test=channels``
-     - 8 and 48 intermediate channels, 4 and 16 output channels, tile
-       changes and tap masks
-   * - ``+test=reload``
-     - two layers with weight loads and a layer that keeps both weight
-       memories, a weight beat offered while a layer runs
+     - 8 and 48 intermediate channels, 4 and 16 output channels and the
+       tap masks of a tile's first frames, under random traffic
+   * - ``+test=backpressure``
+     - ``out_ready`` held low for 300 to 2,500 cycles at the frame start,
+       its second beat, its middle, its last two beats and in the next
+       frame, and a beat 179 without ``act_last``
+   * - ``+test=weights``
+     - a load offered during a pass, weights 3,000 cycles after the
+       activations with a pause inside the load, a load of more than 256
+       words, a reload after a core reset and a layer that keeps both
+       memories
+   * - ``+test=ring``
+     - write and read back, commit and capture, a second update at every
+       ring cycle of the handshake, the fall of ``commit_open``, and three
+       commits during a layer
    * - ``+test=resets``
-     - each reset alone in mid-traffic and both together, at the minimum
-       lengths, from a random start, in each cycle of a transfer between
-       the clocks, with a transfer offered in every cycle around reset
-       entry and in the first cycle after each reset ends
-   * - ``+test=stalls``
-     - random single-cycle and long spatial stalls in mid-frame
-   * - ``+test=review``
-     - the cases of the design review (Cieza-CE design review)
+     - each reset alone in mid-traffic and both together from random
+       start states at the minimum lengths, with a shift and an update in
+       the first cycle after the ring reset ends
+   * - ``+test=handshake``
+     - a core reset in each ``clk`` cycle and a ring reset in each
+       ``ring_clk`` cycle of the settings handshake, and a commit open
+       across a core reset
 
 The assertions in ``rtl/cieza_pipeline_checks.sv`` watch every pixel in
 every run:
@@ -924,10 +1039,17 @@ every run:
        written precedes the write of its word
 
 You run the bench through ``signoff``, which builds it with Verilator and
-runs every plusargs entry of the design description. The project's own
-scripts cover what the sign-off command does not measure: a scan shift simulation through every chain, a short four-state
+runs every plusargs entry of the design description. Every run passes at
+commit 77f42ff (``signoff --only lock,design,bench``), and coverage and
+mutants pass at commit 08fd4c1. One mutant (``u_sp_requant.hold_last_q``
+inverted) survives and still needs a sharper test.
+
+The project's own scripts cover what the sign-off command does not
+measure: a scan shift simulation through every chain, a short four-state
 simulation in which no control output is unknown after reset,
-``scripts/check_floorplan`` (utilization over the L, keep-outs, pin sides,
-macro orientation, chains, routing layers and no signal wire on M1) and
-``scripts/check_spares`` (spare share and the 25 um distance). Everything
+``scripts/check_floorplan.tcl`` (utilization over the L, keep-outs, pin
+sides, macro orientation, chains, routing layers and no signal wire on
+M1) and ``scripts/check_spares.tcl`` (spare share and the 25 um
+distance). Both check scripts run on the placed design, and the M1 check
+on the routed design comes with the first routed database. Everything
 else is judged by ``signoff`` with the limits of this specification.

@@ -1,0 +1,3 @@
+run,commit,stage,columns,wns_ns,tns_ns,hold_ns,overflow,drc,cells,cell_area_um2,record
+synth8,08fd4c1,synth,8,0.155,0,,,,59130,7798,synthesis_columns.rst
+synth6,08fd4c1,synth,6,0.155,0,,,,55864,7391,synthesis_columns.rst

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+threads="${THREADS:-8}"
+
+# Run one step and count it
+step() {
+    local name="$1"
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Require a signoff verdict line
+verdict() {
+    local log="$1"
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' && [ "$status" -eq 0 ]
+}
+
+mkdir -p build/ci
+
+# Check the model and its cases
+step model python3 model/test_model.py
+step cases python3 model/gen_cases.py --check
+
+# Run the bench, coverage and mutants
+step function verdict build/ci/function.log run signoff/cieza_ce.toml \
+    --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# Build through placement
+step place make place THREADS="$threads"
+
+# Hold the placed design to its constraints and floorplan
+step early verdict build/ci/early.log run signoff/cieza_ce.toml \
+    --early build/cieza_ce/place/cieza_ce.odb
+step floorplan make check_place THREADS="$threads"
+step four_state make four_state
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
