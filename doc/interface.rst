@@ -342,8 +342,10 @@ The commit closes once the core has copied the settings and the ring side
 has seen the acknowledge rise and fall again. ``commit_open`` covers the
 whole handshake, so you poll it before the next ``ring_update``.
 
-The core applies the pending settings when no layer runs: at once if it is
-idle, else at the end of the running layer. A commit made while a layer
+The core applies the pending settings only when it is idle, with no layer
+running and none waiting for its weights. A commit made while a layer
+runs or waits for its weights therefore stays pending for the layer after
+it. A commit made while a layer
 runs is held in the pending register for the next layer; a third commit
 stays open on the ring side, with ``commit_open`` high, until the pending
 register has been applied and is free again. Settings therefore apply in
