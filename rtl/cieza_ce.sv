@@ -35,6 +35,7 @@ module cieza_ce #(
   logic         act_ready_q;
   logic         wgt_ready_q;
   logic         out_valid_q;
+  logic         out_last_q;
 
   // Settings crossing
   logic [72:0]  held_settings;
@@ -146,6 +147,11 @@ module cieza_ce #(
   assign act_ready = act_ready_q & ~core_reset;
   assign wgt_ready = wgt_ready_q & ~core_reset;
   assign out_valid = out_valid_q & ~core_reset;
+
+  // Qualify the last flag with valid
+  // The skid's data registers carry no reset, so out_last would be unknown
+  // until the first beat without this gate.
+  assign out_last = out_last_q & out_valid;
 
   // Scan chains are stitched by the flow
   assign scan_out = '0;
@@ -419,7 +425,7 @@ module cieza_ce #(
     .in_data   ({beat_last, beat_data}),
     .out_valid (out_valid_q),
     .out_ready (out_ready),
-    .out_data  ({out_last, out_data})
+    .out_data  ({out_last_q, out_data})
   );
 
   // Pipeline checks

@@ -3,6 +3,37 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Remove a net that nothing reads, and the tie and buffers that drove it
+# Synthesis drives each scan output through a buffer from a tie cell. Left
+# in place, that buffer's net keeps the port's name and shorts the chain's
+# real output in the written Verilog.
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
+}
+
 # Trace a clock pin back through gates and buffers to its port
 proc clock_port {iterm} {
   for {set depth 0} {$depth < 20} {incr depth} {
@@ -104,22 +135,8 @@ proc stitch {index insts} {
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-    set loads 0
-    set ties {}
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $old
-    }
+  if {$old ne "NULL"} {
+    remove_dead_driver $old
   }
   puts [format "scan: chain %d, %d flops, %s to %s" $index [llength $insts] \
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
