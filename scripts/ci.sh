@@ -51,6 +51,7 @@ step early verdict build/ci/early.log run signoff/cieza_ce.toml \
     --early build/cieza_ce/place/cieza_ce.odb
 step floorplan make check_place THREADS="$threads"
 step four_state make four_state
+step scan make scan_sim THREADS="$threads"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
