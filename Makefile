@@ -20,7 +20,7 @@ SDC := constraints/cieza_ce_func.sdc constraints/cieza_ce_shift.sdc
 RTL := design.json $(sort $(wildcard rtl/*.sv))
 NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
-.PHONY: all synth synth_timing ci clean FORCE
+.PHONY: all synth synth_timing ci signoff clean FORCE
 
 all: place
 
@@ -79,6 +79,15 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 # Checks that run on every landing
 ci:
 	scripts/ci.sh
+
+# Whole sign-off from a clean checkout
+# The command judges the final database and GDS; the project's own scripts
+# then check the routed layout, the spares, the Vt share, X after reset and
+# the scan chains.
+signoff: final views
+	signoff run signoff/$(TOP).toml
+	PLACE_DB=$(BUILD_DIR)/final/$(TOP).odb $(MAKE) check_floorplan check_spares check_vt
+	$(MAKE) four_state scan_sim
 
 clean:
 	rm -rf $(BUILD_DIR)
