@@ -4,9 +4,13 @@ include = "signoff/cieza_ce.limits.toml"
 design = "design.json"
 patience = 4
 
+# Stage whose database is judged; -D stage=place checks the placed design
+[vars]
+stage = "final"
+
 [files]
 synth = "build/cieza_ce/synth/cieza_ce.v"
-odb = "build/cieza_ce/final/cieza_ce.odb"
+odb = "build/cieza_ce/$stage/cieza_ce.odb"
 gds = "build/cieza_ce/final/cieza_ce.gds"
 
 [[mode]]
