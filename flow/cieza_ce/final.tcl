@@ -9,9 +9,13 @@ file mkdir $final_dir
 
 # Fill every row
 # Plain fillers only, because decaps added after routing can break the
-# spacing to wires on M1.
-set flavor [dict get $vt_suffix $main_vt]
-filler_placement [list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor]
+# spacing to wires on M1. Each flavour fills beside its own cells.
+set fillers {}
+foreach vt $block_vts {
+  set flavor [dict get $vt_suffix $vt]
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Connect the supplies of every added cell

@@ -8,15 +8,39 @@ if {![grt::have_routes]} {
   error "route: the global route database holds no guides"
 }
 
+# Put the memory pins on the M4 tracks
+# The memories' signal pins are 24 nm squares on a 48 nm pitch, and a
+# memory whose pins miss the horizontal M4 tracks cannot be reached by the
+# router (DRT-0255). Each memory moves by less than half a pitch in y.
+set block [ord::get_db_block]
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch}]
+  if {$offset == 0} {
+    continue
+  }
+  if {$offset > $track_pitch / 2} {
+    set offset [expr {$offset - $track_pitch}]
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y - $offset}]
+  $inst setPlacementStatus FIRM
+  puts "route: [$inst getName] moved by [expr {-$offset}] nm onto the M4 tracks"
+}
+
 # Route signals on M2 to M7
 # M1 carries only cell wiring and pin access, so the B0 respin can leave
 # it unchanged.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 puts "route: detailed route"
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc $build_dir/route/drc.rpt \
-  -output_maze $build_dir/route/maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
 
@@ -26,8 +50,6 @@ if {[check_antennas -report_file $build_dir/route/antenna.rpt]} {
   puts "route: repair antennas"
   repair_antennas
   detailed_route \
-    -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer \
     -output_drc $build_dir/route/drc.rpt \
     -verbose 1
 }

@@ -36,38 +36,37 @@ if {$view eq "abstract"} {
     file copy -force $file $views_dir/${top}_$mode.sdc
   }
   puts "views: abstract, netlist, parasitics and constraints in $views_dir"
-  return
-}
-
-# Read the one corner of this view
-# A session with several corners writes the slow corner's clock-to-output
-# into every view, which would hide hold misses at the top level.
-set corner $view
-define_corners $corner
-foreach vt $block_vts {
-  foreach file [dict get $cell_liberty $corner $vt] {
+} else {
+  # Read the one corner of this view
+  # A session with several corners writes the slow corner's clock-to-output
+  # into every view, which would hide hold misses at the top level.
+  set corner $view
+  define_corners $corner
+  foreach vt $block_vts {
+    foreach file [dict get $cell_liberty $corner $vt] {
+      read_liberty -corner $corner $file
+    }
+  }
+  dict for {macro file} $macro_liberty {
     read_liberty -corner $corner $file
   }
-}
-dict for {macro file} $macro_liberty {
-  read_liberty -corner $corner $file
-}
-read_db $build_dir/final/$top.odb
+  read_db $build_dir/final/$top.odb
 
-# Read the functional constraints without port drivers
-# The timing model would otherwise count the clock port's driving cell
-# into every arc, and the top level adds its own driver.
-set source [open [dict get $sdc_files func]]
-set constraints [regsub -all -line {^set_driving_cell .*$} [read $source] {}]
-close $source
-set undriven [open $views_dir/${top}_func_undriven.sdc w]
-puts $undriven $constraints
-close $undriven
-read_sdc $views_dir/${top}_func_undriven.sdc
-source $platform_rc
-read_spef $views_dir/$top.spef
+  # Read the functional constraints without port drivers
+  # The timing model would otherwise count the clock port's driving cell
+  # into every arc, and the top level adds its own driver.
+  set source [open [dict get $sdc_files func]]
+  set constraints [regsub -all -line {^set_driving_cell .*$} [read $source] {}]
+  close $source
+  set undriven [open $views_dir/${top}_func_undriven.sdc w]
+  puts $undriven $constraints
+  close $undriven
+  read_sdc $views_dir/${top}_func_undriven.sdc
+  source $platform_rc
+  read_spef $views_dir/$top.spef
 
-# Write the timing model
-puts "views: $corner timing model"
-write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
-puts "views: $views_dir/${top}_$corner.lib written"
+  # Write the timing model
+  puts "views: $corner timing model"
+  write_timing_model -library_name ${top}_$corner -cell_name $top $views_dir/${top}_$corner.lib
+  puts "views: $views_dir/${top}_$corner.lib written"
+}
