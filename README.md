@@ -11,9 +11,9 @@ a daisy-chained register ring on its own 200 MHz clock, weights over a
 256-bit stream. The block holds ten SRAMs and about 56,000 cells with six
 spatial columns, spare cells for a metal-only B0 respin, and full scan.
 
-<img src="doc/layout_placed.png" width="300" alt="Placed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
+<img src="doc/layout_routed.png" width="300" alt="Routed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
 
-The picture shows the placed design (`make place` at commit 6d99722). The
+The picture shows the routed design (`make final` at commit 8181fd3). The
 purple area is the notch held by the pooling unit.
 
 ## Targets and results
