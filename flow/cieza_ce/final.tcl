@@ -20,6 +20,28 @@ check_placement -verbose
 
 # Connect the supplies of every added cell
 global_connect
+
+# Connect the spare cells' supplies
+# The spares are dont_touch, which global_connect leaves alone, so their
+# supply pins are joined one by one.
+set block [ord::get_db_block]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
+set joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {[$iterm getNet] ne "NULL" || $type ni {POWER GROUND}} {
+      continue
+    }
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [expr {$type eq "POWER" ? $power : $ground}]
+    $inst setDoNotTouch $touch
+    incr joined
+  }
+}
+puts "final: $joined spare supply pins joined"
 save_design final
 
 # Write the DEF without the notch's routing obstructions

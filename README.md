@@ -18,28 +18,50 @@ purple area is the notch held by the pooling unit.
 
 ## Targets and results
 
+Figures come from the first whole sign-off run (`signoff run
+signoff/cieza_ce.toml` on `make final` at commit 8181fd3, both modes at
+SS, TT and FF with extracted parasitics and 5% OCV) unless the run column
+names another. `runs/signoff_first.rst` has the report lines.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 0.938 ns at SS, 0.63 V, 100 C | placed setup WNS +12.8 ps, TNS 0 (ideal clocks, placement parasitics, 5% OCV, 28 ps uncertainty) | `make place_timing`, 6d99722 |
-| hold | met at SS and FF, 8 ps uncertainty | -13.9 ps before hold repair (placed, ideal clocks) | `make place_timing`, 6d99722 |
-| pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 when scaled by 6/8 | bench `+test=workload`, 77f42ff |
-| spatial columns | 6 to 8, planned 8 | 6 | first full synthesis, see `runs/synthesis_columns.rst` |
-| size | about 50,000 cells, at most 100,000 | 55,864 cells, 7,391 um2 at synthesis | `make synth`, 08fd4c1 |
+| core clock, setup | 0.938 ns at SS, 0.63 V, 100 C, 28 ps uncertainty | -30.3 ps, 22 of 18,495 endpoints miss (open) | sign-off, 8181fd3 |
+| hold | met at SS and FF, 8 ps uncertainty | -1.6 ps at FF, 4 endpoints miss (open); +3.2 ps at SS | sign-off, 8181fd3 |
+| ring clock | 5.0 ns, asynchronous | setup and hold met | sign-off, 8181fd3 |
+| scan shift | 100 MHz | setup +726 ps at SS; hold as in func | sign-off, 8181fd3 |
+| clock slew at TT | at most 60 ps | 90.5 ps on 31 of 8,600 clock pins (open) | sign-off, 8181fd3 |
+| pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 when scaled by 6/8 | bench `+test=workload` |
+| spatial columns | 6 to 8, planned 8 | 6 | first full synthesis, `runs/synthesis_columns.rst` |
+| size | about 50,000 cells, at most 100,000 | 55,846 cells at synthesis; 74,595 placed with 8,538 hold buffers, spares, taps | sign-off, 8181fd3 |
 | starting utilization | 54% over the L | 54.2% at floorplan, 55.0% placed | `make check_floorplan`, 6d99722 |
-| SLVT share | at most 32% of cells | 0% placed | `make check_vt`, 6d99722 |
-| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.38%, farthest logic cell 21.4 um | `make check_spares`, 6d99722 |
-| static IR drop | 2.5% per rail | not measured yet | |
-| signal layers | M2 to M7, nothing on M1 | M2 to M7 set in the flow; routed check not run yet | `make check_floorplan` |
-| scan | full scan, eight chains on `clk`, one on `ring_clk` | 8,346 scan flops, chains of 1,053 to 1,054 and 169 | `make check_floorplan`, 6d99722 |
+| SLVT share | at most 32% of cells | 0.6% routed | `make check_vt` on the routed database |
+| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.05% routed, farthest logic cell 21.6 um | `make check_spares` on the routed database |
+| static IR drop | 2.5% per rail | not measured: the spare cells' supply pins were unconnected (open) | sign-off, 8181fd3 |
+| power | | 72.0 mW on the workload, 51.0 mW of it in the memories as specified | sign-off, 8181fd3 |
+| signal layers | M2 to M7, nothing on M1 | 0 of 74,955 routed nets on M1, M8 and M9 unused | `make check_floorplan` on the routed database |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass; 1 router spacing marker on M4 (open) | sign-off, 8181fd3 |
+| scan | full scan, eight chains on `clk`, one on `ring_clk` | 8,600 scan flops, chains of 1,053 to 1,054 and 169, all shift correctly | `make scan_sim` |
 
 ## Status
 
-The RTL passes its self-checking testbench with coverage and mutants
-(`signoff run signoff/cieza_ce.toml --only lock,design,bench,coverage,mutants`),
-and the placed database passes `signoff run --early` and the project's
-own floorplan, spare and Vt checks. The block is not signed off: the
-clock tree, routing, GDS and the first whole sign-off run are still to
-come, and every item that is not met stands in `signoff/pending`.
+The block is not signed off. The first whole sign-off run judged every
+check: function, coverage (100% of lines and branches), mutants,
+gate-level simulation, equivalence, crossings, DRC, LVS and power pass,
+and seven checks fail. Each miss stands in `signoff/pending` with its
+figure and cause: setup and hold slack, clock slew, pin slew, the spare
+cells' supply pins (and so the IR-drop figure), one router marker and the
+record file. A post-route repair stage (`flow/cieza_ce/eco.tcl`) is the
+next step for all but the router marker, which needs the memories placed
+on the M4 tracks in the floorplan. Flat timing across a hierarchy does not
+apply, since the block is one level.
+
+RTL freeze is declared at commit cbfb8f2, the last change to `rtl/`. From
+there on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
+
+The B0 respin has not started: its two changes are designed in (the
+clamp nets kept by name, the reserved status bit from a tie cell, the
+spares on clock leaves and in the chains) but no ECO script exists yet.
 
 ## Using it
 
@@ -51,9 +73,11 @@ is copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model checks, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, and the four-state simulation |
+| `make ci` | the test command of CI: model checks, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation; about 5 minutes on a warm build and 25 from an empty one |
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
+| `make final`, `make views` | clock tree, routing, post-route repair, fill and GDS; then LEF, Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/` |
+| `make signoff` | the whole sign-off run and the project's own checks on the routed design (hours) |
 | `make check_place` | the floorplan, spare and Vt checks of the placed design |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
