@@ -33,7 +33,7 @@ names another. `runs/signoff_first.rst` has the report lines.
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 when scaled by 6/8 | bench `+test=workload` |
 | spatial columns | 6 to 8, planned 8 | 6 | first full synthesis, `runs/synthesis_columns.rst` |
 | size | about 50,000 cells, at most 100,000 | 55,846 cells at synthesis; 74,595 placed with 8,538 hold buffers, spares, taps | sign-off, 8181fd3 |
-| starting utilization | 54% over the L | 54.2% at floorplan, 55.0% placed | `make check_floorplan`, 6d99722 |
+| starting utilization | 54% over the L | 54.2% at floorplan, 55.0% placed, 58.1% routed (9,688 um2 of cells and 15,433 um2 of memories over 43,260 um2) | `make check_floorplan` on the placed and the routed database |
 | SLVT share | at most 32% of cells | 0.6% routed | `make check_vt` on the routed database |
 | spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.05% routed, farthest logic cell 21.6 um | `make check_spares` on the routed database |
 | static IR drop | 2.5% per rail | not measured: the spare cells' supply pins were unconnected (open) | sign-off, 8181fd3 |
