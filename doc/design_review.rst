@@ -113,7 +113,8 @@ commit 08fd4c1.
        above.
      - ``scripts/check_floorplan.tcl`` fails on any signal wire on M1,
        and the B0 frozen check compares every layer through M1
-     - placed design only, routed check planned
+     - passes on the routed database of commit 8181fd3 (0 of 74,955
+       nets with wire on M1); the B0 frozen check is not run yet
    * - R9
      - A cell in the middle of a slot pair's 8 um channel was about 33 um
        (Manhattan) from the nearest spare, because the grid points beside
@@ -122,7 +123,8 @@ commit 08fd4c1.
      - Spare clusters along every memory pin channel at most 25 um apart,
        and a 17 um grid elsewhere.
      - ``scripts/check_spares.tcl`` after legalization
-     - placed design only, routed check planned
+     - passes on the placed and the routed database of commit 8181fd3
+       (farthest logic cell 21.6 um from a spare flop)
    * - R10
      - The kit's memory model ORs a write into the old word and drives X
        when ``ce_in`` is low, so every rewritten word read back wrong.
