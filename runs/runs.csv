@@ -4,3 +4,4 @@ synth6,08fd4c1,synth,6,0.155,0,,,,55864,7391,synthesis_columns.rst
 place6,6d99722,place,6,0.0128,0,-0.0139,0,,58223,,
 signoff1,8181fd3,signoff,6,-0.0303,-0.271,-0.0016,0,1,74595,9694,signoff_first.rst
 eco1,8181fd3,eco,6,,,,congested,,,,eco_attempt.rst
+signoff2,8181fd3,signoff,6,-0.0303,-0.271,-0.0016,0,1,74595,9694,signoff_second.rst

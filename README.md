@@ -36,7 +36,7 @@ names another. `runs/signoff_first.rst` has the report lines.
 | starting utilization | 54% over the L | 54.2% at floorplan, 55.0% placed, 58.1% routed (9,688 um2 of cells and 15,433 um2 of memories over 43,260 um2) | `make check_floorplan` on the placed and the routed database |
 | SLVT share | at most 32% of cells | 0.6% routed | `make check_vt` on the routed database |
 | spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.05% routed, farthest logic cell 21.6 um | `make check_spares` on the routed database |
-| static IR drop | 2.5% per rail | not measured: the spare cells' supply pins were unconnected (open) | sign-off, 8181fd3 |
+| static IR drop | 2.5% per rail | 0.76% (5.3 mV), fed over the 21 supply pin shapes of each rail on M7 | second sign-off run, `runs/signoff_second.rst` |
 | power | | 72.0 mW on the workload, 51.0 mW of it in the memories as specified | sign-off, 8181fd3 |
 | signal layers | M2 to M7, nothing on M1 | 0 of 74,955 routed nets on M1, M8 and M9 unused | `make check_floorplan` on the routed database |
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass; 1 router spacing marker on M4 (open) | sign-off, 8181fd3 |
@@ -44,15 +44,17 @@ names another. `runs/signoff_first.rst` has the report lines.
 
 ## Status
 
-The block is not signed off. The first whole sign-off run judged every
-check: function, coverage (100% of lines and branches), mutants,
-gate-level simulation, equivalence, crossings, DRC, LVS and power pass,
-and seven checks fail. Each miss stands in `signoff/pending` with its
-figure and cause: setup and hold slack, clock slew, pin slew, the spare
-cells' supply pins (and so the IR-drop figure), one router marker and the
-record file. A post-route repair stage (`flow/cieza_ce/eco.tcl`) is the
-next step for all but the router marker, which needs the memories placed
-on the M4 tracks in the floorplan. Flat timing across a hierarchy does not
+The block is not signed off. The second whole sign-off run (after the
+spare cells' supplies were joined) judged every check: function,
+coverage (100% of lines and branches), mutants, gate-level simulation,
+equivalence, crossings, the power grid, IR drop, DRC, LVS and power pass,
+and four checks stay open. Each miss stands in `signoff/pending` with its
+figure and cause: setup and hold slack, clock slew, pin slew and one
+router marker, plus the project's own floorplan check of the flush west
+stack on the routed database. A post-route repair stage is the next step
+for the timing and slew misses (a first attempt failed,
+`runs/eco_attempt.rst`), and the memories must be placed on the M4
+tracks by the floorplan to clear the router marker. Flat timing across a hierarchy does not
 apply, since the block is one level.
 
 RTL freeze is declared at commit cbfb8f2, the last change to `rtl/`. From
