@@ -3,7 +3,7 @@
 module cieza_temporal_lane (
   input  logic        clk,
   input  logic [23:0] accumulator,
-  input  logic [15:0] multiplier,
+  input  logic [15:0] tp_mult,
   input  logic [30:0] rounding,
   input  logic [4:0]  shift,
   input  logic [2:0]  stage_enable,
@@ -11,6 +11,7 @@ module cieza_temporal_lane (
   output logic [31:0] channel_bytes
 );
 
+  (* keep *) logic [15:0] multiplier_q;
   logic signed [31:0] partial_low_q;
   logic signed [31:0] partial_high_q;
   logic signed [39:0] product_q;
@@ -19,11 +20,21 @@ module cieza_temporal_lane (
   (* keep *) logic    clamp_low;
   logic        [7:0]  clamped;
 
+  // Copy the multiplier into the lane
+  // The setting is static while a layer runs. One copy a lane, placed with
+  // its multipliers, keeps each bit's fanout inside the lane: a single copy
+  // for all four lanes drove 96 partial-product gates and missed setup at
+  // the slow corner after routing. The keep attribute stops synthesis from
+  // merging the four equal copies.
+  always_ff @(posedge clk) begin
+    multiplier_q <= tp_mult;
+  end
+
   // Multiply by each multiplier byte
   always_ff @(posedge clk) begin
     if (stage_enable[0]) begin
-      partial_low_q <= $signed(accumulator) * $signed({1'b0, multiplier[7:0]});
-      partial_high_q <= $signed(accumulator) * $signed({1'b0, multiplier[15:8]});
+      partial_low_q <= $signed(accumulator) * $signed({1'b0, multiplier_q[7:0]});
+      partial_high_q <= $signed(accumulator) * $signed({1'b0, multiplier_q[15:8]});
     end
   end
 

@@ -17,7 +17,6 @@ module cieza_temporal_requant (
 
   logic [3:1]  stage_valid_q;
   logic [3:1]  stage_last_q;
-  logic [15:0] multiplier_q;
   logic [30:0] rounding_q;
   logic [1:0]  round_count_q;
   logic        final_round;
@@ -51,11 +50,11 @@ module cieza_temporal_requant (
       round_count_q <= final_round ? 2'd0 : round_count_q + 2'd1;
   end
 
-  // Copy the scale settings beside the lanes
+  // Copy the rounding setting beside the lanes
   // The settings are static while a layer runs, so a registered copy only
-  // takes the wire from the sequencer out of the multiplier and adder paths.
+  // takes the wire from the sequencer out of the adder paths. Each lane
+  // keeps its own copy of the multiplier.
   always_ff @(posedge clk) begin
-    multiplier_q <= tp_mult;
     if (tp_shift == 5'd0)
       rounding_q <= '0;
     else
@@ -69,7 +68,7 @@ module cieza_temporal_requant (
   cieza_temporal_lane u_lane0 (
     .clk           (clk),
     .accumulator   (round_result[23:0]),
-    .multiplier    (multiplier_q),
+    .tp_mult       (tp_mult),
     .rounding      (rounding_q),
     .shift         (tp_shift),
     .stage_enable  (stage_enable),
@@ -80,7 +79,7 @@ module cieza_temporal_requant (
   cieza_temporal_lane u_lane1 (
     .clk           (clk),
     .accumulator   (round_result[47:24]),
-    .multiplier    (multiplier_q),
+    .tp_mult       (tp_mult),
     .rounding      (rounding_q),
     .shift         (tp_shift),
     .stage_enable  (stage_enable),
@@ -91,7 +90,7 @@ module cieza_temporal_requant (
   cieza_temporal_lane u_lane2 (
     .clk           (clk),
     .accumulator   (round_result[71:48]),
-    .multiplier    (multiplier_q),
+    .tp_mult       (tp_mult),
     .rounding      (rounding_q),
     .shift         (tp_shift),
     .stage_enable  (stage_enable),
@@ -102,7 +101,7 @@ module cieza_temporal_requant (
   cieza_temporal_lane u_lane3 (
     .clk           (clk),
     .accumulator   (round_result[95:72]),
-    .multiplier    (multiplier_q),
+    .tp_mult       (tp_mult),
     .rounding      (rounding_q),
     .shift         (tp_shift),
     .stage_enable  (stage_enable),

@@ -6,6 +6,15 @@ set out_dir $build_dir/synth
 file mkdir $out_dir
 puts "synth: $top with $spatial_columns spatial columns into $out_dir"
 
+# Take the RTL of another design file, such as the B0 respin's
+if {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne "design.json"} {
+    set json [open $::env(DESIGN_JSON)]
+    regexp {"files"\s*:\s*\[([^\]]*)\]} [read $json] -> file_list
+    close $json
+    set rtl_files [regexp -all -inline {[^\s",]+} $file_list]
+    puts "synth: RTL from $::env(DESIGN_JSON)"
+}
+
 # List the objects of a selection
 proc selected {args} {
     return [split [string trim [tee -q -s result.string select {*}$args]] "\n"]
@@ -24,6 +33,12 @@ dict for {macro file} $macro_liberty {
 # Elaborate without assertions
 read_slang --top $top -G SPATIAL_COLUMNS=$spatial_columns --keep-hierarchy --ignore-assertions -j $threads {*}$rtl_files
 hierarchy -check -top $top
+
+# Keep the flops of registers marked keep
+# Flat synthesis merges equal registers, such as the temporal lanes' copies
+# of the multiplier, unless their flops carry the attribute themselves.
+yosys proc
+setattr -set keep 1 a:keep %ci1 {t:$*dff*} %i
 
 # Keep the units apart until they are mapped
 # Every unit below the top is mapped as one module, so that its cells can be
