@@ -182,6 +182,11 @@ dict for {role inst} $memories {
 }
 
 # Check the west stack
+# Neighbours may stand apart by less than one M4 pitch, which puts each
+# memory's pins on the tracks.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+set gaps {}
 set stack {}
 foreach role {in_buf1 sp_wgt in_buf0} {
   lappend stack [dict get $memories $role]
@@ -193,12 +198,27 @@ foreach inst $stack {
   if {[$box xMin] - [$core xMin] > 0 || ![pins_east $inst]} {
     set ok 0
   }
-  if {$previous ne {} && [$box yMin] != [[$previous getBBox] yMax]} {
-    set ok 0
+  if {$previous ne {}} {
+    set gap [expr {[$box yMin] - [[$previous getBBox] yMax]}]
+    if {$gap < 0 || $gap >= $track_pitch} {
+      set ok 0
+    }
+    lappend gaps [format %.3f [um $gap]]
   }
   set previous $inst
 }
-check west_stack $ok "u_in_buf1, u_sp_wgt and u_in_buf0 flush with the west core edge from south to north, pins east"
+check west_stack $ok "u_in_buf1, u_sp_wgt and u_in_buf0 on the west core edge from south to north, pins east,\
+  gaps [join $gaps {, }] um (under one M4 pitch)"
+
+# Check every memory's pins sit on the M4 tracks
+set off_track {}
+dict for {role inst} $memories {
+  set pin [[$inst findITerm clk] getBBox]
+  if {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch != 0} {
+    lappend off_track [$inst getName]
+  }
+}
+check memory_tracks [expr {[llength $off_track] == 0}] "memories with pins off the M4 tracks: [expr {[llength $off_track] ? $off_track : {none}}]"
 
 # Check the slots and the temporal weights by quadrant and pin direction
 set slot_ok [expr {[dict get $quadrants slot0_a] eq "northwest" && [dict get $quadrants slot0_b] eq "northwest"}]

@@ -102,3 +102,9 @@ max = 8
 figure = "pass_cycles_at_eight_columns"
 value = "bench_pass_cycles * bench_spatial_columns / 8"
 max = 14500
+
+# Outline fixed at RTL freeze: the box of the L that the starting
+# utilization of 54% gives, 220.2 x 265.1 um with its notch
+[[goal]]
+figure = "die_area_um2"
+max = 58400

@@ -108,29 +108,33 @@ foreach slot {0 1 2} {
   set bank_b($slot) [find_macro *u_slot${slot}*u_bank_b*]
 }
 
-# Size the core from the L
+# Fit the core into the fixed outline
 set site_width 0.054
 set row_height 0.270
-set l_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set stack_height 0.0
 foreach inst [list $in_buf0 $sp_wgt $in_buf1] {
   set stack_height [expr {$stack_height + double([[$inst getMaster] getHeight]) / $dbu}]
 }
-
-# Snap to whole rows and sites
-proc snap {value pitch} {
-  return [expr {round($value / $pitch) * $pitch}]
-}
 set edge_margin 6.0
-set core_height [expr {ceil(($stack_height + 2 * $edge_margin) / $row_height) * $row_height}]
-set core_width [snap [expr {4.0 / 3.0 * $l_area / $core_height}] $site_width]
-
-# Keep the rails inside the die with a two-row margin
 set margin [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {abs(round($core_width / $site_width) * $site_width - $core_width) > 1e-6
+    || abs(round($core_height / $row_height) * $row_height - $core_height) > 1e-6} {
+  error "floorplan: the outline leaves no whole number of sites and rows"
+}
+if {$core_height < $stack_height + 2 * $edge_margin} {
+  error "floorplan: the outline is too low for the west stack"
+}
 set core_top [expr {$margin + $core_height}]
 set core_right [expr {$margin + $core_width}]
+
+# Snap to whole rows and sites
+# An exact half rounds up, rather than as the division's rounding error falls.
+proc snap {value pitch} {
+  return [expr {round($value / $pitch + 1e-6) * $pitch}]
+}
 
 # Cut the northeast quarter of the die
 set notch_x [expr {$margin + [snap [expr {$die_width / 2 - $margin}] $site_width]}]
@@ -170,11 +174,25 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Place a memory by its lower left corner
+# Place a memory at or just above and right of a corner
+# The memories' signal pins are 24 nm squares on a 48 nm pitch. The corner
+# is rounded down to a site in x and up in y until the pins sit on the M4
+# tracks, because the router cannot reach pins off the tracks (DRT-0255).
+# Rounding up never overlaps a memory stacked below.
 proc put_macro {inst x y orient} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+  set site [expr {round($::site_width * $dbu)}]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu) / $site * $site}] [expr {round($y * $dbu)}]
+  set pin [[$inst findITerm clk] getBBox]
+  set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch}]
+  if {$offset != 0} {
+    lassign [$inst getLocation] x_dbu y_dbu
+    $inst setLocation $x_dbu [expr {$y_dbu + $track_pitch - $offset}]
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "floorplan: %-36s %4s at (%.3f %.3f) to (%.3f %.3f)" [$inst getName] $orient \
@@ -191,9 +209,9 @@ proc macro_height {inst} {
 # Stack the west edge, pins east and read pins towards the middle
 set y [expr {$margin + [snap $edge_margin $row_height]}]
 put_macro $in_buf1 $margin $y R180
-set y [expr {$y + [macro_height $in_buf1]}]
+set y [expr {double([[$in_buf1 getBBox] yMax]) / $dbu}]
 put_macro $sp_wgt $margin $y MY
-set y [expr {$y + [macro_height $sp_wgt]}]
+set y [expr {double([[$sp_wgt getBBox] yMax]) / $dbu}]
 put_macro $in_buf0 $margin $y MY
 
 # Keep slots and temporal weights off the corner so that its logic has room

@@ -8,30 +8,19 @@ if {![grt::have_routes]} {
   error "route: the global route database holds no guides"
 }
 
-# Put the memory pins on the M4 tracks
-# The memories' signal pins are 24 nm squares on a 48 nm pitch, and a
-# memory whose pins miss the horizontal M4 tracks cannot be reached by the
-# router (DRT-0255). Each memory moves by less than half a pitch in y.
+# Check the memory pins sit on the M4 tracks
+# The floorplan places them so. A memory off the tracks cannot be reached by
+# the router (DRT-0255).
 set block [ord::get_db_block]
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$inst findITerm clk] getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch != 0} {
+      error "route: [$inst getName] has its pins off the M4 tracks"
+    }
   }
-  set box [[$inst findITerm clk] getBBox]
-  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch}]
-  if {$offset == 0} {
-    continue
-  }
-  if {$offset > $track_pitch / 2} {
-    set offset [expr {$offset - $track_pitch}]
-  }
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr {$y - $offset}]
-  $inst setPlacementStatus FIRM
-  puts "route: [$inst getName] moved by [expr {-$offset}] nm onto the M4 tracks"
 }
 
 # Route signals on M2 to M7

@@ -43,7 +43,10 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer {BUFx2_ASAP7_75t_L A Y}
 
 # Floorplan
+# The outline is fixed at the box of the L that a starting utilization of
+# 54% gave at RTL freeze. The rails keep a two-row margin inside it.
 set core_utilization 0.54
+set die_size {220.158 265.140}
 
 # Routing
 set min_routing_layer M2
