@@ -327,7 +327,8 @@ Status
      - sticky: an ``act_last`` disagreed with the beat count since the last core reset
    * - 77
      - ``saturation``
-     - reserved for the sticky saturation flag; reads 0
+     - sticky in B0: a temporal result lay outside -127..127 since the last
+       core reset (see B0 stepping); reads 0 in A0
 
 Bits 74 to 76 come from the core clock through two-flop synchronizers, so
 a capture shows them two or three ring clock cycles late.
@@ -439,3 +440,57 @@ cannot change while the core may still copy them. A commit that a ring
 reset interrupts is either taken by the core or dropped; you read
 ``pending_full`` to tell which. After a core reset you commit the
 settings again before the next layer.
+
+B0 stepping
+-----------
+
+The B0 stepping has the same ports, timing, settings and status bits as
+A0, and differs in two things that you can see: the temporal clamp and
+status bit 77.
+
+The temporal requantizer clamps to -127..127. With *v* computed from
+*z*\ :sub:`f`\ [*o*], ``tp_mult`` and ``tp_shift`` as in Arithmetic, the
+output becomes
+
+.. math::
+
+   \mathit{out}_f[o] = \min(\max(v, -127), 127)
+
+and no output byte is ever 0x80. A result of exactly -128 leaves as -127
+(0x81). The spatial requantizer keeps its clamp of -128..127, so an
+intermediate value can still be -128.
+
+Status bit 77 is the sticky saturation flag. It is set by every temporal
+result whose *v* lies outside -127..127, that is above 127 or at or below
+-128, exactly -128 included. Every result of a layer counts, in every
+output channel below ``out_channels``. Only a core reset clears the bit,
+and a capture leaves it as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - bit 77
+   * - a result outside -127..127
+     - reads 1 at every ``ring_capture`` from the fourth rising edge of
+       ``ring_clk`` after the beat that holds the result is first offered
+       (``out_valid`` high with that beat on ``out_data``)
+   * - core reset alone
+     - cleared at the first ``clk`` edge in reset (the third after
+       ``rst_n`` falls), and reads 0 from the fourth rising edge of
+       ``ring_clk`` after that edge. With a reset
+       of at least the minimum length, every capture after ``rst_n`` rises
+       reads 0 until a result saturates again.
+   * - ring reset alone
+     - kept in the core. The segment is cleared as in A0, and the first
+       capture after the ring reset reads the flag as the core holds it.
+   * - both resets
+     - cleared, as by the core reset alone
+
+Bit 77 can read 1 before the beat reaches the port, because the flag is
+set when the result is registered inside the requantizer, at least one
+``clk`` cycle before its beat is offered. A beat held back by
+``out_ready`` does not delay the flag. A result that would be registered
+at the first ``clk`` edge in reset is lost with the rest of the pipeline
+and does not set the flag.

@@ -714,9 +714,9 @@ and the memory inputs need 50 ps of hold at every corner, which the hold
 buffers in the pin channels provide. The same-cycle stall is timed as a
 clock-gating check. The temporal clamp stage keeps at least 150 ps of
 setup slack at SS on every path through ``clamp_high`` and ``clamp_low``
-to the lane result register. B0 adds a 0x80 detector of two gate levels,
-an OR into bit 0 and the wire to spare cells up to 25 um away on that
-path, and the 150 ps pays for them. At the first full synthesis (``make
+to the lane result register. B0 adds three levels of NOR2 and NAND2 and
+an AO22 into bit 0 on that path, with the wires to spare cells up to 25
+um away, and the 150 ps must pay for them. At the first full synthesis (``make
 synth`` at commit 08fd4c1, ideal clocks, no wires) these paths had +623 ps.
 The placed slack is filled in from the first placement.
 
@@ -933,30 +933,113 @@ on every layer through M1. A0 is built for it:
 * A dense spare cluster sits at the temporal requantizer and at least
   four spare flops on ``ring_clk`` sit beside the ring status register.
 
+You find what B0 shows at the ports and in the ring in Cieza-CE
+interface, B0 stepping. The changed RTL is ``eco/b0/rtl.patch``, which
+``make rtl_b0`` applies to a copy of ``rtl/`` in
+``build/cieza_ce_b0/rtl/``, and ``design_b0.json`` names that copy.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 22 54 24
 
    * - change
-     - logic
-     - size
+     - logic in the netlist
+     - size (estimate)
    * - 1. clamp -127..127
-     - the lane output is 0x80 exactly when it must become 0x81, so a
-       detector of 0x80 at the clamp mux output sets bit 0
-     - about 4 gates a lane, 16 in all
+     - in each lane, NOR2 and NAND2 in three levels detect 0x80 or 0x81 on
+       ``clamped[7:1]``, and an AO22 with its input pairs joined ORs the
+       result into bit 0 in place of ``clamped[0]`` at the four byte
+       register inputs
+     - 7 gates a lane, 28 in all (16 NOR2, 8 NAND2, 4 AO22)
    * - 2. saturation flag
-     - a sticky flop on ``clk``, set when ``stage_valid_q[3]`` is high
-       and any lane has ``clamp_high`` or its 0x80 detector, and cleared by the
-       core reset. Two spare flops on ``ring_clk`` synchronize it into bit
-       77 in place of the tie cell, which stays in place unconnected
-     - about 6 gates and 3 flops
+     - an XOR2 a lane of bit 0 before and after the change gives the exact
+       0x80 detector. Four NOR2, two NAND2 and an AO22 OR the eight lane
+       terms and qualify them by ``stage_valid_q[3]``, and two NOR2 and an
+       inverter hold and clear the flag in a spare flop, whose only output
+       is inverted. Two spare flops on ``ring_clk`` synchronize it into
+       bit 77 in place of the tie cell, which stays in place unconnected
+     - 14 gates, up to 2 buffers on the wire to the ring segment, 3 flops
 
-The flag uses the 0x80 detector and not ``clamp_low``, because a result of
-exactly -128 passes the A0 clamp without ``clamp_low`` but is clamped to
--127 in B0. The ECO script reports its gate count for each change. B0's
-configuration adds the flag's crossing, keeps A0's limits and adds a
-``[frozen]`` table. B0 is proved equivalent to the changed RTL, which is a
-patch applied to a copy, and the A0 RTL and scripts stay unchanged.
+Both changes stay under 30 gates, change 1 by two gates only. It needs
+twice the eight NOR2 of the dense cluster at the temporal requantizer, so
+half of them come from the grid clusters around it. The ECO script
+reports its gate count for each change.
+
+Symmetric clamp
+~~~~~~~~~~~~~~~
+
+The clamp mux output of a lane is 0x80 exactly when the B0 result must be
+0x81: for ``clamp_low``, and for a value of exactly -128, which passes
+the A0 clamp unchanged. A detector of 0x80 at the mux output
+(``at_minimum`` in the changed RTL) therefore sets bit 0, and the other
+seven bits and both comparator nets stay as they are. The netlist can
+leave bit 0 out of the detector, because setting bit 0 of 0x81 changes
+nothing, which saves a gate a lane. The path into bit 0 of the lane's
+byte register gains four gate levels and the wires to spares up to 25 um
+away.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+The flag (``u_tp_requant.saturation_q``) is set at the ``clk`` edge at
+which ``stage_valid_q[3]`` is high and any lane has ``clamp_high`` or
+``at_minimum``, and the core reset clears it like the other control
+registers. The flag uses ``at_minimum`` and not ``clamp_low``, because a
+result of exactly -128 passes the A0 clamp without ``clamp_low`` but is
+clamped to -127 in B0. Between results the lanes' value registers hold
+the last value, which can be saturated, so the valid qualifier keeps a
+held value from setting the flag again after a core reset.
+
+The flag crosses to ``ring_clk`` through ``u_ring.u_saturation_sync``,
+two spare flops beside the ring status register, whose output drives
+status bit 77. The wire from the flag to the first stage holds buffers
+only, and the first stage must be a spare flop that does not end chain 8,
+because no chain ends on the first stage of a synchronizer. Like the other
+status synchronizers these flops have no reset, and none is needed. The
+flag lives in the core, a ring reset alone leaves it there, and the
+synchronizer keeps sampling it during the ring reset, so the first capture
+after the ring reset reads it.
+
+The flag is set at the same edge that loads the result into its byte
+register, and the beat reaches the port through ``beat_valid_q`` and the
+output skid at least one edge later. The first rising edge of
+``ring_clk`` after the flag is set may or may not take the new level, and
+the second takes it for certain, so the second stage holds it after the
+second or the third edge. A capture takes the status from before its
+edge, so it reads the new level at the third or the fourth edge. Counted
+from the offer of the beat, which is later, this gives the rule of
+Cieza-CE interface, B0 stepping.
+
+The core reset clears the flag at the third ``clk`` edge after ``rst_n``
+falls, or the fourth when the reset synchronizer misses the fall, and the
+cleared level reaches every capture from the fourth ``ring_clk`` edge
+after that. Both together take at most 4 ``clk`` and 4 ``ring_clk``
+periods, which is the minimum core reset, so every capture after ``rst_n``
+rises reads 0. No result can set the flag again before a commit has been
+applied and a layer has started.
+
+The flag is a level that changes at most twice between core resets. B0's
+constraints bound its wire to the first stage to one ``clk`` period with
+no hold check, like the other status levels, and B0's configuration adds
+it to the synchroniser crossings, keeps A0's limits and adds a
+``[frozen]`` table. B0 is proved equivalent to the changed RTL, and the
+A0 RTL and scripts stay unchanged.
+
+B0 cases
+~~~~~~~~
+
+``model/gen_cases.py --stepping B0`` writes the B0 case ``saturate`` into
+``tests/cases_b0`` from the model with the B0 clamp, with the expected
+flag of each layer. Its kernels pass one activation through to each
+result, so every result before the clamp is placed by hand. Frame 0 has
+-129, -128, 127 and 128 on every lane in every round, at beats 0 to 3, 62
+to 65 and 124 to 127, and frame 1 is drawn over the whole range and ends
+saturated on every lane. The case folder's README gives each placement.
+
+The B0 bench (``tb/cieza_ce_b0_tb.sv``) runs ``+test=b0_clamp``,
+``+test=b0_flag`` and ``+test=b0_rings``. At this point the B0 RTL passes
+the Verilator lint and elaborates with ``read_slang`` (``make lint_b0``),
+and the model checks pass. The B0 bench has not run yet.
 
 Verification
 ------------

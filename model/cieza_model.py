@@ -32,6 +32,11 @@ LEGAL_COLUMNS = (6, 8)
 SPATIAL_DESTINATION = 0
 TEMPORAL_DESTINATION = 1
 
+# Lowest temporal result by stepping
+# B0 clamps the temporal requantizer symmetrically and sets the saturation
+# flag; the spatial requantizer keeps -128 in both.
+TEMPORAL_LOW = {"A0": -128, "B0": -127}
+
 # Settings word fields as (name, low bit, width)
 SETTINGS_FIELDS = (
     ("mid_groups", 0, 3),
@@ -301,13 +306,18 @@ class LayerResult:
     intermediate: list = field(default_factory=list)
     temporal_accumulators: list = field(default_factory=list)
     temporal_scaled: list = field(default_factory=list)
+    saturated: bool = False
 
 
 class Engine:
-    def __init__(self, columns=8):
+    def __init__(self, columns=8, stepping="A0"):
         if columns not in LEGAL_COLUMNS:
             raise ValueError(f"SPATIAL_COLUMNS {columns} is not 6 or 8")
+        if stepping not in TEMPORAL_LOW:
+            raise ValueError(f"stepping {stepping} is not A0 or B0")
         self.columns = columns
+        self.stepping = stepping
+        self.temporal_low = TEMPORAL_LOW[stepping]
         self.spatial_memory = [None] * MEMORY_WORDS
         self.temporal_memory = [None] * MEMORY_WORDS
         self.reset()
@@ -316,6 +326,7 @@ class Engine:
         # Weight memories keep their contents over a core reset
         self.spatial_loaded = False
         self.temporal_loaded = False
+        self.saturation = False
         self.slots = [np.zeros((OUTPUT_BEATS, MAX_MID_CHANNELS), dtype=np.int64) for _ in range(SLOTS)]
 
     def load_weights(self, destination, words):
@@ -425,7 +436,12 @@ class Engine:
             taps = self.temporal_pixel_taps(slot, frame_in_tile)
             temporal = self.temporal_frame(taps, settings)
             scaled = scale(temporal, settings.tp_mult, settings.tp_shift)
-            output = clamp(scaled)
+            output = clamp(scaled, low=self.temporal_low)
+
+            # set the B0 flag on any result outside the clamp
+            if self.stepping == "B0" and np.any((scaled < self.temporal_low) | (scaled > 127)):
+                result.saturated = True
+                self.saturation = True
 
             # assemble output beats
             result.beats.extend(pack_output(output))

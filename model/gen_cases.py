@@ -26,6 +26,7 @@ class Layer:
     spatial_share: float = None
     temporal_share: float = None
     rail_search: bool = False
+    placements: list = field(default_factory=list)
 
 
 @dataclass
@@ -33,6 +34,7 @@ class Case:
     name: str
     purpose: str
     layers: list = field(default_factory=list)
+    flags: list = field(default_factory=list)
 
 
 # Random data
@@ -93,9 +95,9 @@ def fit_multiplier(accumulators, share):
     return multiplier, shift
 
 
-def saturated_share(scaled):
+def saturated_share(scaled, low=-128):
     scaled = np.asarray(scaled)
-    return float(np.mean((scaled < -128) | (scaled > 127)))
+    return float(np.mean((scaled < low) | (scaled > 127)))
 
 
 def fit_rails(accumulators, share):
@@ -216,6 +218,89 @@ CASE_BUILDERS = (workload_case, channels_small_case, channels_large_case,
                  two_layers_case, saturate_case, short_case)
 
 
+# B0 cases
+# Every B0 layer runs at 16/16/16 in one-frame tiles. The spatial kernel
+# passes input channel m of the centre pixel to intermediate channel m, tap 0
+# of the temporal kernel passes intermediate channel o to output channel o,
+# and taps 1 and 2 are masked, so each result before the clamp is set by one
+# activation through the temporal scale.
+
+B0_TP_MULT = 0x8106
+B0_TP_SHIFT = 15
+B0_RAIL_BEATS = (0, 1, 2, 3, 62, 63, 64, 65, 124, 125, 126, 127)
+B0_LAST = (-129, -128, 128, -129)
+
+
+def b0_settings(frames):
+    return model.Settings(mid_channels=16, out_channels=16, tile_frames=1, layer_tiles=frames,
+                          sp_mult=1, sp_shift=0, tp_mult=B0_TP_MULT, tp_shift=B0_TP_SHIFT)
+
+
+def b0_kernels(generator):
+    # Rows past the 16 channels are read and dropped, so they stay random
+    spatial = spatial_kernel(generator)
+    spatial[:16] = 0
+    for channel in range(16):
+        spatial[channel, 4, channel] = 1
+
+    # Taps 1 and 2 are masked in a one-frame tile, so they stay random
+    temporal = int8_values(generator, (16, model.TEMPORAL_TAPS, 16), 30)
+    temporal[:, 0, :] = np.eye(16, dtype=np.int64)
+    return spatial, temporal
+
+
+def b0_sources():
+    """Activation giving each reachable result, and the activations that stay within -127..127."""
+    activations = np.arange(-128, 128)
+    results = model.scale(activations, B0_TP_MULT, B0_TP_SHIFT)
+    source = {int(result): int(activation) for activation, result in zip(activations, results)}
+    in_range = activations[(results >= -127) & (results <= 127)]
+    return source, in_range
+
+
+def b0_frame(generator, activations):
+    """Haloed frame whose centre pixel of beat n carries activations[n]."""
+    frame = int8_values(generator, (model.HALO_ROWS, model.HALO_COLUMNS, model.INPUT_CHANNELS), 40)
+    frame[1:1 + model.TILE_ROWS, 1:1 + model.TILE_COLUMNS, :] = activations.reshape(model.TILE_ROWS, model.TILE_COLUMNS, 16)
+    return frame
+
+
+def b0_place(activations, placements, frame, beat, channel, value):
+    source, _ = b0_sources()
+    if value not in source:
+        raise ValueError(f"no activation gives {value} at {B0_TP_MULT:#x}>>{B0_TP_SHIFT}")
+    activations[beat, channel] = source[value]
+    placements.append((frame, beat, channel, value))
+
+
+def b0_in_range(generator):
+    _, in_range = b0_sources()
+    return generator.choice(in_range, size=(model.OUTPUT_BEATS, 16))
+
+
+def b0_saturate_case(generator):
+    spatial, temporal = b0_kernels(generator)
+    placements = []
+
+    # frame 0: every rail on every lane and round at the start, middle and end
+    first = b0_in_range(generator)
+    for index, beat in enumerate(B0_RAIL_BEATS):
+        for channel in range(16):
+            b0_place(first, placements, 0, beat, channel, RAILS[(index + channel) % len(RAILS)])
+
+    # frame 1: activations over the whole INT8 range, ending saturated on every lane
+    second = generator.integers(-128, 128, (model.OUTPUT_BEATS, 16))
+    for channel in range(16):
+        b0_place(second, placements, 1, model.OUTPUT_BEATS - 1, channel, B0_LAST[channel % model.LANES])
+    layer = Layer(b0_settings(2), [b0_frame(generator, first), b0_frame(generator, second)],
+                  spatial, temporal, placements=placements)
+    return Case("saturate", "results of exactly -129, -128, 127 and 128 on every lane and round, then a frame over the whole range",
+                [layer])
+
+
+B0_CASE_BUILDERS = (b0_saturate_case,)
+
+
 # File contents
 
 def frame_beats(frames):
@@ -239,9 +324,39 @@ def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def build_case(case, columns):
-    engine = model.Engine(columns)
+def lane_round(channel):
+    return channel % model.LANES, channel // model.LANES
+
+
+def check_placements(case, index, layer, result):
+    """Print the planned results before the clamp and check them in the model."""
+    lines = {}
+    for frame, beat, channel, value in layer.placements:
+        found = int(result.temporal_scaled[frame][beat, channel])
+        if found != value:
+            raise RuntimeError(f"{case.name} layer {index} frame {frame} beat {beat} channel {channel}: "
+                               f"{found} in place of {value}")
+        lane, round_index = lane_round(channel)
+        lines.setdefault((frame, beat), {}).setdefault(round_index, {})[lane] = value
+    for (frame, beat), rounds in sorted(lines.items()):
+        text = ", ".join(f"round {round_index} lanes " + " ".join(f"{lane}:{value}" for lane, value in sorted(lanes.items()))
+                         for round_index, lanes in sorted(rounds.items()))
+        print(f"    frame {frame} beat {beat}: {text}")
+
+
+def lane_hits(scaled, values):
+    """Count of each value before the clamp by lane."""
+    counts = []
+    for lane in range(model.LANES):
+        lane_values = scaled[:, lane::model.LANES]
+        counts.append({value: int(np.count_nonzero(lane_values == value)) for value in values})
+    return counts
+
+
+def build_case(case, columns, stepping="A0"):
+    engine = model.Engine(columns, stepping)
     settings_words = []
+    flags = []
     counts = []
     spatial_words = []
     temporal_words = []
@@ -276,10 +391,24 @@ def build_case(case, columns):
         print(f"  layer {index}: 16/{settings.mid_channels}/{settings.out_channels}, "
               f"{settings.layer_tiles} x {settings.tile_frames} frames, "
               f"sp {settings.sp_mult}>>{settings.sp_shift} saturates {100 * saturated_share(spatial_scaled):.1f}%, "
-              f"tp {settings.tp_mult}>>{settings.tp_shift} saturates {100 * saturated_share(temporal_scaled):.1f}%, "
+              f"tp {settings.tp_mult}>>{settings.tp_shift} saturates {100 * saturated_share(temporal_scaled, engine.temporal_low):.1f}%, "
               f"rail hits {rails}")
         if case.name == "saturate" and min(int(np.count_nonzero(temporal_scaled == rail)) for rail in RAILS) == 0:
             raise RuntimeError("saturate case misses a rail value")
+
+        # report and check the B0 results
+        if stepping == "B0":
+            flags.append(int(result.saturated))
+            print(f"    saturation flag {int(result.saturated)}")
+            check_placements(case, index, layer, result)
+            for lane, hits in enumerate(lane_hits(temporal_scaled, RAILS)):
+                print(f"    lane {lane} hits " + " ".join(f"{value}:{count}" for value, count in hits.items()))
+            planned = result.temporal_scaled[0]
+            for channel in range(settings.out_channels):
+                missing = [rail for rail in RAILS if not np.any(planned[:, channel] == rail)]
+                if missing:
+                    lane, round_index = lane_round(channel)
+                    raise RuntimeError(f"{case.name} misses {missing} on lane {lane} round {round_index} of frame 0")
 
     files = {
         "settings.hex": hex_lines(settings_words, 20),
@@ -289,6 +418,9 @@ def build_case(case, columns):
         "act.hex": hex_lines(activation_beats, 32),
         "out.hex": hex_lines(output_beats, 32),
     }
+    if stepping == "B0":
+        files["flag.hex"] = hex_lines(flags, 1)
+        case.flags = flags
     cycles = sum(layer.settings.frames * 128 * model.spatial_cycles(layer.settings.mid_channels, columns)
                  for layer in case.layers)
     return files, cycles
@@ -353,33 +485,105 @@ def readme_text(cases, columns):
     return "\n".join(lines) + "\n"
 
 
+def b0_readme_text(cases, columns):
+    lines = [
+        ".. Generated by model/gen_cases.py --stepping B0; do not edit.",
+        "",
+        "B0 test cases",
+        "=============",
+        "",
+        f"These cases are written by ``model/gen_cases.py --stepping B0`` at {columns} spatial",
+        f"columns with seed {SEED}, from the reference model in ``model/cieza_model.py``",
+        "with the B0 clamp of -127..127. You regenerate them with ``python3",
+        "model/gen_cases.py --stepping B0`` from the repository root, and ``--check``",
+        "added to that command fails if any file differs from what the generator writes.",
+        "",
+        "The files have the format of the A0 cases in ``tests/cases``, and each case",
+        "adds ``flag.hex`` with one line a layer: 1 when a result of that layer lies",
+        "outside -127..127 before the clamp, else 0. Status bit 77 after a layer is",
+        "the OR of these lines over the layers run since the last core reset.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - layers (input/mid/out, tiles x frames)",
+        "     - flag by layer",
+        "     - purpose",
+    ]
+    for case in cases:
+        shapes = ", ".join(f"16/{layer.settings.mid_channels}/{layer.settings.out_channels} "
+                           f"{layer.settings.layer_tiles}x{layer.settings.tile_frames}" for layer in case.layers)
+        flags = " ".join(str(int(flag)) for flag in case.flags)
+        lines += [f"   * - ``{case.name}``", f"     - {shapes}", f"     - {flags}", f"     - {case.purpose}"]
+
+    # construction and placements
+    lines += [
+        "",
+        "The layer runs in one-frame tiles with ``sp_mult`` 1, ``sp_shift`` 0,",
+        f"``tp_mult`` {B0_TP_MULT:#06x} and ``tp_shift`` {B0_TP_SHIFT} (a scale of {B0_TP_MULT / (1 << B0_TP_SHIFT):.5f}). The spatial",
+        "kernel passes input channel *m* of the centre pixel to intermediate",
+        "channel *m*, tap 0 of the temporal kernel passes intermediate channel *o*",
+        "to output channel *o*, and taps 1 and 2 are masked. The activation of",
+        "beat *n*, channel *o* therefore sets the result before the clamp of",
+        "output channel *o* at beat *n*, which lane *o* mod 4 computes in round",
+        "*o* / 4 (integer division). The halo pixels, the kernel rows past 16",
+        "channels and taps 1 and 2 hold random values that never reach a result.",
+        "",
+        "Frame 0 carries the results below before the clamp, the same in every",
+        "round, and its other beats lie within -127..127. Frame 1 is drawn over",
+        "the whole INT8 range of activations (results of -129 to 128), and its",
+        "beat 127 ends every lane on a saturated result ("
+        + ", ".join(str(value) for value in B0_LAST) + " on lanes 0 to 3",
+        "in every round), so each lane's value register still holds a saturated",
+        "value after the layer.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - beats of frame 0",
+    ]
+    lines += [f"     - lane {lane}" for lane in range(model.LANES)]
+    for index in range(len(RAILS)):
+        beats = ", ".join(str(beat) for beat in B0_RAIL_BEATS[index::len(RAILS)])
+        lines.append(f"   * - {beats}")
+        lines += [f"     - {RAILS[(index + lane) % len(RAILS)]}" for lane in range(model.LANES)]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the Cieza-CE test cases from the reference model.")
     parser.add_argument("--columns", type=int, default=6, choices=model.LEGAL_COLUMNS)
+    parser.add_argument("--stepping", default="A0", choices=sorted(model.TEMPORAL_LOW),
+                        help="A0 cases, or the B0 clamp and saturation flag cases")
     parser.add_argument("--output", type=pathlib.Path,
-                        help="case folder (default tests/cases at six columns, else build/model/cases_columnsN)")
+                        help="case folder (default tests/cases, or tests/cases_b0 for B0, at six columns, "
+                             "else build/model/cases_columnsN or cases_b0_columnsN)")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
     arguments = parser.parse_args()
 
     output = arguments.output
     if output is None:
-        output = REPOSITORY / ("tests/cases" if arguments.columns == 6 else f"build/model/cases_columns{arguments.columns}")
+        folder = "cases" if arguments.stepping == "A0" else "cases_b0"
+        output = REPOSITORY / (f"tests/{folder}" if arguments.columns == 6 else f"build/model/{folder}_columns{arguments.columns}")
 
     # build every case from one seeded generator
     generator = np.random.default_rng(SEED)
     cases = []
     contents = {}
     total_cycles = 0
-    for builder in CASE_BUILDERS:
+    builders = CASE_BUILDERS if arguments.stepping == "A0" else B0_CASE_BUILDERS
+    for builder in builders:
         case = builder(generator)
         print(f"{case.name}:")
-        files, cycles = build_case(case, arguments.columns)
+        files, cycles = build_case(case, arguments.columns, arguments.stepping)
         total_cycles += cycles
         print(f"  {cycles} spatial cycles at {arguments.columns} columns")
         cases.append(case)
         for name, text in files.items():
             contents[pathlib.Path(case.name) / name] = text
-    contents[pathlib.Path("README.rst")] = readme_text(cases, arguments.columns)
+    write_readme = readme_text if arguments.stepping == "A0" else b0_readme_text
+    contents[pathlib.Path("README.rst")] = write_readme(cases, arguments.columns)
     print(f"{total_cycles} spatial cycles in all cases")
 
     # compare with the files on disk

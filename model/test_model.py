@@ -69,6 +69,91 @@ def test_requantizer_rails():
     assert model.requantize(-258, 1, 1) == -128
 
 
+def test_b0_clamp_rails():
+    low = model.TEMPORAL_LOW["B0"]
+    assert model.TEMPORAL_LOW["A0"] == -128
+    assert [int(model.clamp(value, low=low)) for value in (-129, -128, -127, 127, 128)] == [-127, -127, -127, 127, 127]
+    assert int(model.clamp(-128)) == -128
+    assert int(model.scale(-256, 1, 1)) == -128
+    assert int(model.clamp(model.scale(-256, 1, 1), low=low)) == -127
+    assert int(model.clamp(model.scale(-254, 1, 1), low=low)) == -127
+    assert int(model.clamp(model.scale(-252, 1, 1), low=low)) == -126
+
+
+def pair_layer(values):
+    """One frame whose output channel o at beat n is values[n][o] before the clamp.
+
+    The spatial kernel passes input channel m of the centre pixel through,
+    and output channel o adds intermediate channels 2o and 2o + 1.
+    """
+    settings = make_settings(mid_channels=8, out_channels=4)
+    spatial = np.zeros((8, 9, 16), dtype=np.int64)
+    for channel in range(8):
+        spatial[channel, 4, channel] = 1
+    temporal = np.zeros((4, 3, 8), dtype=np.int64)
+    for channel in range(4):
+        temporal[channel, 0, 2 * channel:2 * channel + 2] = 1
+    pixels = np.zeros((10, 18, 16), dtype=np.int64)
+    for beat, row in enumerate(values):
+        for channel, value in enumerate(row):
+            first = max(-128, min(127, value))
+            pixels[1 + beat // 16, 1 + beat % 16, 2 * channel:2 * channel + 2] = [first, value - first]
+    return settings, spatial, temporal, model.pack_frame(pixels)
+
+
+def run_pair_layer(engine, values):
+    settings, spatial, temporal, beats = pair_layer(values)
+    engine.load_weights(model.SPATIAL_DESTINATION, model.pack_spatial_weights(spatial, engine.columns))
+    engine.load_weights(model.TEMPORAL_DESTINATION, model.pack_temporal_weights(temporal))
+    return engine.run_layer(settings, beats)
+
+
+def test_b0_clamp_and_flag():
+    rails = [[-128, 128, -129, -127], [127, -127, 0, 5]]
+    for columns in model.LEGAL_COLUMNS:
+        a0 = model.Engine(columns)
+        b0 = model.Engine(columns, stepping="B0")
+
+        # expect 0x80 only in A0 and the flag only in B0
+        a0_result = run_pair_layer(a0, rails)
+        b0_result = run_pair_layer(b0, rails)
+        assert np.array_equal(a0_result.temporal_scaled[0][:2], np.array(rails)), columns
+        assert a0_result.beats[:2] == [0x81807F80, 0x0500817F], columns
+        assert b0_result.beats[:2] == [0x81817F81, 0x0500817F], columns
+        assert a0_result.beats[2:] == b0_result.beats[2:]
+        assert not a0_result.saturated and not a0.saturation
+        assert b0_result.saturated and b0.saturation
+
+        # keep the flag over a layer within -127..127, clear it by a core reset
+        in_range = run_pair_layer(b0, [[-127, 127, -127, 127]])
+        assert not in_range.saturated and b0.saturation
+        assert in_range.beats[0] == 0x7F817F81
+        b0.reset()
+        assert not b0.saturation
+        in_range = run_pair_layer(b0, [[-127, 127, -127, 127]])
+        assert not in_range.saturated and not b0.saturation
+
+        # set the flag by an exact -128 alone, on each lane
+        for lane in range(4):
+            b0.reset()
+            values = [[0, 0, 0, 0]]
+            values[0][lane] = -128
+            result = run_pair_layer(b0, values)
+            assert result.saturated and b0.saturation, (columns, lane)
+            assert (result.beats[0] >> (8 * lane)) & 0xFF == 0x81, (columns, lane)
+
+
+def test_b0_spatial_clamp_unchanged():
+    # An intermediate value of -128 passes the spatial requantizer in B0 too
+    engine = model.Engine(8, stepping="B0")
+    settings, spatial, temporal, beats = pair_layer([[-128, 0, 0, 0]])
+    engine.load_weights(model.SPATIAL_DESTINATION, model.pack_spatial_weights(spatial, 8))
+    engine.load_weights(model.TEMPORAL_DESTINATION, model.pack_temporal_weights(temporal))
+    result = engine.run_layer(settings, beats)
+    assert result.intermediate[0][0, 0] == -128
+    assert result.temporal_scaled[0][0, 0] == -128
+
+
 def test_frame_packing():
     pixels = np.zeros((10, 18, 16), dtype=np.int64)
     pixels[2, 5, 3] = -7
@@ -182,7 +267,7 @@ def test_weights_needed_at_layer_start():
     engine.run_layer(make_settings(keep_sp_weights=True, keep_tp_weights=True), beats)
 
 
-def direct_layer(settings, frames, spatial, temporal):
+def direct_layer(settings, frames, spatial, temporal, low=-128):
     """The layer straight from the arithmetic definitions, without memories or slots."""
     intermediate = []
     outputs = []
@@ -198,7 +283,7 @@ def direct_layer(settings, frames, spatial, temporal):
         total = np.zeros((128, settings.out_channels), dtype=np.int64)
         for tau in range(min(3, frame_in_tile + 1)):
             total += intermediate[index - tau] @ temporal[:, tau, :].T
-        outputs.append(model.requantize(total, settings.tp_mult, settings.tp_shift))
+        outputs.append(np.clip(model.scale(total, settings.tp_mult, settings.tp_shift), low, 127))
     return outputs
 
 
@@ -223,6 +308,28 @@ def test_against_direct_definition():
             result = engine.run_layer(settings, beats)
             for frame, values in enumerate(expected):
                 assert result.beats[128 * frame:128 * (frame + 1)] == model.pack_output(values), (mid_channels, columns, frame)
+
+
+def test_b0_against_direct_definition():
+    generator = np.random.default_rng(11)
+    settings = make_settings(mid_channels=16, out_channels=16, tile_frames=2, layer_tiles=1,
+                             sp_mult=35000, sp_shift=25, tp_mult=35000, tp_shift=24)
+    frames = [generator.integers(-128, 128, (10, 18, 16)) for _ in range(settings.frames)]
+    spatial = generator.integers(-128, 128, (48, 9, 16))
+    temporal = generator.integers(-128, 128, (16, 3, 16))
+    expected = direct_layer(settings, frames, spatial, temporal, low=-127)
+    beats = [beat for pixels in frames for beat in model.pack_frame(pixels)]
+    for columns in model.LEGAL_COLUMNS:
+        rows = model.spatial_groups(16, columns) * columns
+        engine = model.Engine(columns, stepping="B0")
+        engine.load_weights(model.SPATIAL_DESTINATION, model.pack_spatial_weights(spatial[:rows], columns))
+        engine.load_weights(model.TEMPORAL_DESTINATION, model.pack_temporal_weights(temporal))
+        result = engine.run_layer(settings, beats)
+        scaled = np.concatenate(result.temporal_scaled)
+        assert np.count_nonzero(scaled <= -128) and np.count_nonzero(scaled >= 128), "layer does not saturate"
+        assert result.saturated and engine.saturation
+        for frame, values in enumerate(expected):
+            assert result.beats[128 * frame:128 * (frame + 1)] == model.pack_output(values), (columns, frame)
 
 
 def main():
