@@ -17,7 +17,10 @@ export SPATIAL_COLUMNS THREADS BUILD_DIR
 SETUP := flow/common/platform.tcl flow/cieza_ce/setup.tcl
 LOAD := $(SETUP) flow/common/design.tcl
 SDC := constraints/cieza_ce_func.sdc constraints/cieza_ce_shift.sdc
-RTL := design.json $(sort $(wildcard rtl/*.sv))
+DESIGN_JSON ?= design.json
+RTL_DIR ?= rtl
+export DESIGN_JSON
+RTL := $(DESIGN_JSON) $(sort $(wildcard $(RTL_DIR)/*.sv))
 NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
 .PHONY: all synth synth_timing ci signoff clean FORCE
@@ -75,6 +78,7 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/verify.mk
+-include flow/b0.mk
 
 # Checks that run on every landing
 ci:

@@ -38,6 +38,7 @@ mkdir -p build/ci
 # Check the model and its cases
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
+step cases_b0 python3 model/gen_cases.py --stepping B0 --check
 
 # Run the bench, coverage and mutants
 step function verdict build/ci/function.log run signoff/cieza_ce.toml \
