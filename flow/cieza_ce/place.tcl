@@ -20,9 +20,10 @@ source flow/cieza_ce/scan.tcl
 unset_case_analysis [get_ports scan_en]
 
 # Buffer the ports and repair slew, capacitance and fanout
+# The margins cover routed wires, which came out longer than the estimate.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize
 detailed_placement
