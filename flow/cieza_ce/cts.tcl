@@ -17,10 +17,11 @@ set clock_min_layer M4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_wire_rc -clock -layers {M4 M5}
 
-# Take the memories off the core clock
-# The tree builder puts memories on a macro tree of their own, which
-# clocks them well before their registers. They are hung on the register
-# tree once it stands. The gated memories keep their own clock gate.
+# Take the memories and their own clock gates off the core clock
+# The tree builder puts memories, and gates that drive only a memory, on a
+# macro tree of their own, which clocked the gated input buffers 160 to
+# 185 ps before their registers. They are hung on the register tree once
+# it stands.
 set core_clock [[$block findBTerm clk] getNet]
 set memories {}
 set gated_memories {}
@@ -32,11 +33,22 @@ foreach inst [$block getInsts] {
   if {[$pin getNet] eq $core_clock} {
     $pin disconnect
     lappend memories $inst
-  } else {
-    lappend gated_memories $inst
+    continue
   }
+  set gate {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set gate_clock [$gate findITerm CLK]
+  if {[$gate_clock getNet] ne $core_clock} {
+    error "cts: the clock gate [$gate getName] of [$inst getName] is not on clk"
+  }
+  $gate_clock disconnect
+  lappend gated_memories $inst $gate
 }
-puts "cts: [llength $memories] memories taken off clk"
+puts "cts: [llength $memories] memories and [expr {[llength $gated_memories] / 2}] memory clock gates taken off clk"
 
 # Build the trees for clk and ring_clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -47,6 +59,12 @@ clock_tree_synthesis \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
+
+# Buffer clock wires longer than 60 um
+# Leaves of the gated column trees spanned up to 90 um and passed 90 ps of
+# slew at the slow corner even with a BUFx16f driver.
+set clock_wire_limit 60
+repair_clock_nets -max_wire_length $clock_wire_limit
 
 # Collect the nets of a clock tree down to its gates
 proc tree_nets {net} {
@@ -104,16 +122,15 @@ proc memory_buffer {inst input x y} {
   return $buffer
 }
 
-# Hang each memory on the register tree
-# Each memory gets a buffer of its own in its pin channel, fed from the
-# net above the nearest register leaf, so that it sits at the leaves'
-# depth and its 25 fF pin stays off the register leaves. The alignment
-# below then moves it to the net that matches the registers' mean.
-foreach inst $memories {
-  lassign [[$inst findITerm clk] getAvgXY] found x y
+# Find a net some levels above the register leaf nearest to a point
+# A memory's own buffer and wire make it later than the leaves, and the
+# alignment below can move it later along the many nets nearby but seldom
+# earlier, so it starts three levels above the leaf.
+set memory_levels_up 3
+proc feed_near {x y} {
   set best {}
   set best_distance {}
-  foreach leaf $leaves {
+  foreach leaf $::leaves {
     lassign [[driver $leaf] getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance eq {} || $distance < $best_distance} {
@@ -121,7 +138,24 @@ foreach inst $memories {
       set best_distance $distance
     }
   }
-  set feed [[[driver $best] findITerm A] getNet]
+  set net $best
+  for {set level 0} {$level < $::memory_levels_up} {incr level} {
+    set source [driver $net]
+    if {$source eq {} || ![string match BUF* [[$source getMaster] getName]]} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return [list $net $best_distance]
+}
+
+# Hang each memory on the register tree
+# Each memory gets a buffer of its own in its pin channel, so that its
+# 25 fF pin stays off the register leaves. The alignment below then moves
+# it to the net that gives it its lead.
+foreach inst $memories {
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  lassign [feed_near $x $y] feed distance
   set box [$inst getBBox]
   if {$x > ([$box xMin] + [$box xMax]) / 2} {
     set x [expr {[$box xMax] + round(1.0 * $dbu)}]
@@ -130,17 +164,18 @@ foreach inst $memories {
   }
   memory_buffer $inst $feed $x $y
   puts [format "cts: %s on %s, %.1f um from its leaf" [$inst getName] [$feed getName] \
-    [expr {double($best_distance) / $dbu}]]
+    [expr {double($distance) / $dbu}]]
 }
 
-# Buffer the gated memories beside their clock gate
+# Hang each memory clock gate the same way and buffer its memory after it
 # A single ICGx1 drives the 25 fF pin and its wire with a slew of 300 ps.
-foreach inst $gated_memories {
-  set gated [[$inst findITerm clk] getNet]
-  set gate [driver $gated]
+foreach {inst gate} $gated_memories {
   lassign [$gate getLocation] x y
-  memory_buffer $inst $gated [expr {$x + [[$gate getMaster] getWidth]}] $y
-  puts "cts: [$inst getName] buffered after [$gate getName]"
+  lassign [feed_near $x $y] feed distance
+  [$gate findITerm CLK] connect $feed
+  memory_buffer $inst [[$inst findITerm clk] getNet] [expr {$x + [[$gate getMaster] getWidth]}] $y
+  puts [format "cts: %s buffered after %s on %s, %.1f um from its leaf" [$inst getName] [$gate getName] \
+    [$feed getName] [expr {double($distance) / $dbu}]]
 }
 
 # Legalize the tree
@@ -175,15 +210,46 @@ proc branch_root {net} {
   return $net
 }
 
+# Check that a net can take one more clock pin at a point
+# A move may not load a net past the tree's own cluster bounds, because
+# eleven moved pins on one leaf once gave 31 sinks and a slew of 90 ps.
+set move_fanout 22
+set move_diameter [expr {round(40.0 * $dbu)}]
+proc fits_load {net x y diameter} {
+  set pins [$net getITerms]
+  if {[llength $pins] > $::move_fanout} {
+    return 0
+  }
+  set x_min $x
+  set x_max $x
+  set y_min $y
+  set y_max $y
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x_min [expr {min($x_min, $pin_x)}]
+    set x_max [expr {max($x_max, $pin_x)}]
+    set y_min [expr {min($y_min, $pin_y)}]
+    set y_max [expr {max($y_max, $pin_y)}]
+  }
+  return [expr {$x_max - $x_min + $y_max - $y_min <= $diameter}]
+}
+
 # Balance the gated branches and align the port registers
 # Port budgets count from the mean arrival at the registers, and the gated
 # branches come out of the tree builder up to 70 ps apart. The clock pin
 # of each gate whose registers sit off the mean, and of each ungated port
 # register that does, moves to the net of its branch nearby whose arrival
 # best makes up the offset.
+#
+# Every memory leads the registers' mean by memory_lead. The memories'
+# inputs need 50 ps of hold at every corner, which took over 9,000 hold
+# buffers with the memories at the mean, while their setup had 38 ps or
+# more to spare and their read paths over 200 ps.
 set align_limit 10.0
+set memory_lead 35.0
 set search_radius [expr {round(60.0 * $dbu)}]
 set port_names [lmap cell $port_registers {get_full_name $cell}]
+set memory_pins [dict create]
 for {set pass 1} {$pass <= 3} {incr pass} {
   foreach clock {clk ring_clk} {
     set total 0.0
@@ -198,10 +264,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       # Hang a memory by its own buffer or by its clock gate
       if {[string match fakeram* [get_property $cell ref_name]]} {
         if {$gate ne {} && [string match ICG* [[$gate getMaster] getName]]} {
-          lappend offsets([$gate findITerm CLK]) $time
+          set memory_pin [$gate findITerm CLK]
         } else {
-          lappend offsets([[driver [$clock_pin getNet]] findITerm A]) $time
+          set memory_pin [[driver [$clock_pin getNet]] findITerm A]
         }
+        lappend offsets($memory_pin) [expr {$time + $memory_lead}]
+        dict set memory_pins $memory_pin 1
         continue
       }
       set total [expr {$total + $time}]
@@ -228,8 +296,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set target [expr {[arrival $name] - $offset}]
       lassign [$clock_pin getAvgXY] found x y
       set radius $search_radius
-      if {[string match clkbuf_memory_* [[$clock_pin getInst] getName]]} {
+      set diameter $move_diameter
+      if {[dict exists $memory_pins $clock_pin]} {
         set radius [expr {2 * $search_radius}]
+        set diameter [expr {2 * $move_diameter}]
       }
       set best {}
       set best_error {}
@@ -239,7 +309,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           continue
         }
         lassign [$source getLocation] source_x source_y
-        if {abs($source_x - $x) + abs($source_y - $y) > $radius} {
+        if {abs($source_x - $x) + abs($source_y - $y) > $radius || ![fits_load $net $x $y $diameter]} {
           continue
         }
         set output [lindex [get_pins -of_objects [get_cells [$source getName]] -filter "direction == output"] 0]
@@ -263,9 +333,71 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # Buffer the long clock wires that the moves left
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_limit
+detailed_placement
+
+# Order the scan chains along the tree
+source flow/cieza_ce/scan_order.tcl
+estimate_parasitics -placement
+
+# Upsize the clock drivers whose sinks see too much slew
+# Sign-off allows 60 ps at the typical corner. The slow corner's target
+# leaves room for the routed wires.
+set clock_slew_target 70.0
+set clock_sizes {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set slow_drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_target} {
+      continue
+    }
+    set source [driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$source ne {}} {
+      dict set slow_drivers $source 1
+    }
+  }
+  set resized 0
+  foreach source [dict keys $slow_drivers] {
+    set name [[$source getMaster] getName]
+    set index [lsearch $clock_sizes $name]
+    if {$index < 0 || $index == [llength $clock_sizes] - 1
+        || [string range [lindex $clock_sizes $index+1] 0 2] ne [string range $name 0 2]} {
+      puts "cts: [$source getName] ($name) drives clock pins over $clock_slew_target ps and has no larger size"
+      continue
+    }
+    $source swapMaster [[ord::get_db] findMaster [lindex $clock_sizes $index+1]]
+    incr resized
+  }
+  puts "cts: slew pass $pass, $resized clock drivers upsized"
+  if {$resized == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 detailed_placement
 estimate_parasitics -placement
+
+# Report the worst clock pin slew
+# The slow corner's slew bounds the typical one, which sign-off judges.
+proc report_clock_slew {} {
+  set worst 0.0
+  set worst_pin {}
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 60.0} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "cts: worst clock pin slew at the slow corner %.1f ps at %s, %d pins over 60 ps" $worst $worst_pin $over]
+}
 
 # Read the constraints again with the tree in place
 # The port budgets now count from the mean arrival at the registers, which
@@ -279,6 +411,7 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_clock_latency -digits 1
+report_clock_slew
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
@@ -295,6 +428,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Report the result
+report_clock_slew
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
