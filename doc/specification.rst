@@ -376,7 +376,11 @@ products, sum and accumulate.
 Each of the four requantizer lanes produces one result a round through
 three registered stages: two 24 x 8 partial products, their sum with the
 rounding bit, and the arithmetic shift into the 40-bit value *v*
-(``value_q``). The clamp stage that follows is kept short on purpose. Two
+(``value_q``). Each lane keeps its own registered copy of ``tp_mult``
+(``u_laneN.multiplier_q``), placed with its multipliers. A single copy
+for all four lanes drove 96 partial-product gates a bit and missed setup
+by 30 ps at SS after routing, so the copy was moved into the lanes after
+RTL freeze. The clamp stage that follows is kept short on purpose. Two
 comparator nets, ``clamp_high`` (*v* > 127) and ``clamp_low`` (*v* <
 -128), drive the clamp mux, whose output goes straight into the lane's
 byte register, byte 4\ *r* + *l* of the beat. Both nets carry a keep
