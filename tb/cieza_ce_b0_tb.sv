@@ -355,6 +355,21 @@ module cieza_ce_b0_tb;
     value = word[77];
   endtask
 
+  // Capture at a given ring_clk edge, or at the first one after it that the
+  // ring is free for
+  task automatic read_flag_at(input realtime due, output logic value, output realtime at);
+    logic [77:0] word;
+    logic seen;
+    ring_acquire();
+    while (ring_edge_after($realtime, 1) < due - 0.001) begin
+      ring_tick(1'b0, 1'b0, 1'b0, 1'b0, seen);
+    end
+    at = ring_edge_after($realtime, 1);
+    ring_capture_exchange('0, word);
+    ring_release();
+    value = word[77];
+  endtask
+
   task automatic expect_flag(input logic value, input string what);
     logic seen;
     int beats;
@@ -399,10 +414,12 @@ module cieza_ce_b0_tb;
   // flight or in the output skid, so no result of plan beat n exists before
   // beat n - 2 has been taken. A capture made with at most n - 4 beats taken
   // must still show the flag from before the plan. A capture at the fourth
-  // ring_clk edge after beat n is first offered, or later, must show it set.
+  // ring_clk edge after beat n is first offered, or later, must show it set,
+  // and one capture is aimed at exactly that edge.
   logic    flag_model = 1'b0;
   bit      watch_done;
   realtime watch_offered_at;
+  int      exact_latency_reads = 0;
 
   task automatic plan_run_watch(input string what);
     int first;
@@ -430,10 +447,29 @@ module cieza_ce_b0_tb;
         end
       end
       begin
+        bit aimed;
+        aimed = flag_before || !known || first < 0;
         while (!watch_done) begin
           logic seen;
           int beats;
           realtime at;
+
+          // Aim one capture at the fourth edge after the offer
+          if (!aimed && exp_pos > first - 4) begin
+            realtime due;
+            wait (watch_offered_at >= 0.0);
+            due = ring_edge_after(watch_offered_at, 4);
+            read_flag_at(due, seen, at);
+            if (seen !== 1'b1) begin
+              fail($sformatf("%s: flag reads 0 at the ring_clk edge %0.1f ring cycles after beat %0d was offered",
+                             what, (at - watch_offered_at) / RING_PERIOD, first));
+            end
+            exact_latency_reads += (at < due + 0.001);
+            aimed = 1'b1;
+            judged_after++;
+            continue;
+          end
+
           read_flag(seen, beats, at);
           if (flag_before || first < 0 || beats <= first - 4) begin
             if (seen !== flag_before) begin
@@ -787,6 +823,12 @@ module cieza_ce_b0_tb;
     add_action(STEP_CORE_RESET);
     add_layer(LAYER_ROUND_ZERO, 0);
     run_steps();
+
+    // Latency captures that met their edge
+    note($sformatf("%0d captures at exactly the fourth ring_clk edge after a saturating beat", exact_latency_reads));
+    if (exact_latency_reads < 2 * LANES) begin
+      fail("fewer than eight flag captures met the fourth ring_clk edge after their beat");
+    end
   endtask
 
   // Flag across ring resets
