@@ -1041,9 +1041,10 @@ to 65 and 124 to 127, and frame 1 is drawn over the whole range and ends
 saturated on every lane. The case folder's README gives each placement.
 
 The B0 bench (``tb/cieza_ce_b0_tb.sv``) runs ``+test=b0_clamp``,
-``+test=b0_flag`` and ``+test=b0_rings``. At this point the B0 RTL passes
-the Verilator lint and elaborates with ``read_slang`` (``make lint_b0``),
-and the model checks pass. The B0 bench has not run yet.
+``+test=b0_flag`` and ``+test=b0_rings``, and the nine A0 runs on the A0
+cases with a result of 0x80 read as 0x81 and bit 77 read as the flag.
+The B0 RTL also passes the Verilator lint and elaborates with
+``read_slang`` (``make lint_b0``).
 
 Verification
 ------------
