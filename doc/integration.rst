@@ -1,12 +1,12 @@
 Cieza-CE integration notes
 ==========================
 
-Cieza-CE (``cieza_ce``) is delivered as one flat hardened block in ASAP7,
-an L-shaped outline that wraps the pooling unit of its engine. You place
-it with the notch over the pooling unit, connect its output stream to the
-pooling unit across the notch's inner edges, its two input streams to the
-DMA fabric on the west edge, and its ring segment into the register ring
-on the south edge. The ports and registers are specified in Cieza-CE
+Cieza-CE (``cieza_ce``) is delivered as one flat hardened block in ASAP7
+with an L-shaped outline that wraps the pooling unit of its engine. You
+place it with the notch over the pooling unit, connect its output stream
+to the pooling unit across the notch's inner edges, its two input streams
+to the DMA fabric on the west edge, and its ring segment and scan ports on
+the south edge. The ports and registers are specified in Cieza-CE
 interface, and the design in Cieza-CE specification.
 
 The block is built with six spatial columns (``SPATIAL_COLUMNS`` = 6).
@@ -14,55 +14,175 @@ Its frame time at six columns, and the scaling by which that size meets
 the specification's pass limit, are given in Cieza-CE specification,
 Pass time, and you plan the frame rate of the engine from that figure.
 
-Views
------
+What you receive
+----------------
 
-The views are built by make from a clean checkout, and each target
-rebuilds what it depends on.
+A0 and its metal-only respin B0 come with the same set of views. Each set
+is written by make from the revision's final database and GDS, A0 into
+``build/cieza_ce/views/`` and B0 into ``build/cieza_ce_b0/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 56
+   :widths: 34 66
 
-   * - view
-     - target
-     - written to
-   * - synthesized netlist
-     - ``make synth``
-     - ``build/cieza_ce/synth/cieza_ce.v``
-   * - placed database
-     - ``make place``
-     - ``build/cieza_ce/place/``
-   * - routed database and GDS
-     - ``make route``
-     - ``build/cieza_ce/final/cieza_ce.odb``, ``build/cieza_ce/final/cieza_ce.gds``
-   * - GDS, LEF abstract, final netlist, SPEF
-     - ``make views``
-     - ``build/cieza_ce/views/cieza_ce.gds``, ``cieza_ce.lef``,
-       ``cieza_ce.v``, ``cieza_ce.spef``
-   * - Liberty, one a corner (SS, TT, FF)
-     - ``make views``
-     - ``build/cieza_ce/views/cieza_ce_ss.lib``, ``cieza_ce_tt.lib``,
-       ``cieza_ce_ff.lib``
-   * - SDC for ``func`` and ``shift``
-     - ``make views``
-     - ``build/cieza_ce/views/``, copied from ``constraints/``
-   * - everything above, B0 included, and sign-off
-     - ``make signoff``
-     - the same folders, and ``build/signoff/cieza_ce/report.json``
+   * - file
+     - content
+   * - ``cieza_ce.gds``
+     - the layout, streamed with the kit's cell layouts
+   * - ``cieza_ce.lef``
+     - the abstract, with the L outline (see Outline and notch)
+   * - ``cieza_ce.v``
+     - the netlist, without filler and tap cells
+   * - ``cieza_ce.spef``
+     - parasitics extracted from the final database with the kit's
+       extraction rules
+   * - ``cieza_ce_func.sdc``, ``cieza_ce_shift.sdc``
+     - the block's constraints of each mode
+   * - ``cieza_ce_slow.lib``, ``cieza_ce_typical.lib``,
+       ``cieza_ce_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), cell ``cieza_ce``, libraries ``cieza_ce_slow`` and so
+       on
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - command
+     - what it does
+   * - ``make views``
+     - builds A0 from a clean checkout through the final database
+       (``make final``), writes its views and runs ``make check_abstract``
+   * - ``make eco_b0``
+     - applies the B0 respin to the routed A0 database and writes
+       ``build/cieza_ce_b0/final/cieza_ce.odb`` and ``cieza_ce.gds``
+   * - ``make views_b0``
+     - writes the B0 views from that database and runs ``make
+       check_abstract_b0``, which also holds B0's abstract to A0's
+   * - ``make check_abstract``, ``make check_abstract_b0``
+     - checks one revision's abstract (see Outline and notch)
+
+You also receive the routed A0 database
+(``build/cieza_ce/final/cieza_ce.odb``, with ``cieza_ce.def`` beside it),
+the two ECO scripts and the sign-off records:
+
+* ``flow/cieza_ce/eco.tcl`` is A0's own post-route repair, the stage
+  between detailed routing and fill.
+* ``flow/cieza_ce/eco_b0.tcl`` is the B0 respin, a script on the routed
+  A0 database.
+* ``runs/signoff.csv`` holds the figures of the A0 sign-off run
+  (``signoff run signoff/cieza_ce.toml``) and of the B0 run
+  (``signoff run signoff/cieza_ce_b0.toml``), and ``runs/`` keeps the
+  record of each run that decided something.
 
 Each Liberty view is written in a session with only its own corner loaded
-and from an SDC without a driving cell on the clock port. With several
+and from the functional SDC without its driving cells. With several
 corners loaded the fast view would get the slow clock-to-output, and a
 driving cell would be counted into every arc, and both would hide hold
-misses at the level above. The timing of memory paths in these views rests
-on the kit's typical-only SRAM models with a 10% derate, so those arcs are
-estimates.
+misses at the level above. The memory arcs in these views rest on the
+kit's typical-only SRAM models with a 10% derate, so they are estimates.
 
-The B0 respin has the same views. Its LEF, pins and every layer through
-M1 equal A0's. Its function differs only in the temporal clamp, which
-becomes -127..127, and in status bit 77, which reads the saturation flag
-(see Cieza-CE specification, B0 respin).
+The SDC files are copies of the block's own constraints. They source the
+sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so you read them
+where ``signoff`` is installed. The kit's memories have no layout, so the
+GDS holds the ten memories as empty cells named ``fakeram_256x128`` and
+``fakeram7_256x256``, and your GDS merge supplies them.
+
+Outline and notch
+-----------------
+
+The box is 220.158 x 265.140 um and the notch, which the pooling unit
+holds, is its northeast quarter from (110.106, 132.570) um to the box's
+corner, 110.052 x 132.570 um. The L covers 43,783 um². All coordinates
+here are in the block's own frame, with the origin at the lower left
+corner of the box.
+
+The abstract gives the outline in the usual way for a rectilinear block:
+
+* ``SIZE`` is the box.
+* An obstruction on the ``OVERLAP`` layer is a polygon of the L.
+* M1 to M7 and the implant layers of the cells are obstructed over the
+  whole L, as two rectangles each, and nowhere in the notch.
+* No pin shape lies in the notch. The pins on the notch's inner edges end
+  exactly on its boundary.
+* M8 and M9 carry no obstruction, because the block routes nothing above
+  M7.
+
+The kit's technology LEF has its ``OVERLAP`` layer commented out. You
+enable those three lines in the technology LEF of the top level, or your
+tools read the block as its box. OpenROAD then warns ``ODB-0176 undefined
+layer (OVERLAP)`` and drops the rest of that obstruction section, so the
+``OVERLAP`` polygon is written last and the obstructions on M1 to M7 are
+still read. The pooling unit in the notch then overlaps the block's box.
+
+``make check_abstract`` (``scripts/check_abstract.py``) reads the
+abstract and the netlist and fails unless the ``SIZE`` is the box, the
+``OVERLAP`` shapes are exactly the L and come last, no obstruction on any
+layer and no pin shape overlaps the notch, M1 to M7 are obstructed over
+the whole L, M8 and M9 are free, every pin lies in the box, every port of
+the netlist is a pin with its direction, and ``VDD`` and ``VSS`` are
+supply pins. The B0 check also fails if B0's pins or obstructions differ
+from A0's in any way.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 8 32
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[127:64]``
+     - notch west inner edge (x = 110.106), facing east
+     - M6
+     - y 134.528 to 159.904, 0.384 pitch, in that order
+   * - ``clk``, ``rst_n``
+     - notch south inner edge (y = 132.570), facing north
+     - M5
+     - x 111.072 and 112.080
+   * - ``out_data[63:0]``
+     - notch south inner edge
+     - M5
+     - x 113.088 to 137.304, 0.384 pitch
+   * - ``act_valid``, ``act_ready``, ``act_last``, ``act_data[127:0]``
+     - west (x = 0)
+     - M6
+     - y 176.512 to 209.824, 0.256 pitch
+   * - ``wgt_valid``, ``wgt_ready``, ``wgt_last``, ``wgt_dest``,
+       ``wgt_data[255:0]``
+     - west
+     - M6
+     - y 99.200 to 165.536, 0.256 pitch
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_shift``, ``ring_update``,
+       ``ring_capture``, ``ring_in``, ``ring_out``
+     - south (y = 0)
+     - M5
+     - x 37.776 to 43.800, 1.008 pitch
+   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south
+     - M5
+     - x 44.784 to 216.168, ``scan_en`` at 49.776 (see Scan)
+
+A span runs from the lower left corner of the first pin shape to the
+upper right corner of the last, a single position is a shape's lower left
+corner, and the LEF gives every pin exactly. Buses run in bit order,
+lowest bit first along the edge. The west-edge pins pass over the flush memories on M6, and
+the block routes signals on M2 to M7 only, so M8 and M9 are free over it.
+
+Abutment with the pooling unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pooling unit fills the notch, and its south and west edges meet the
+block's notch edges. Its output-stream pins should face the block's pins
+on the same tracks, so that each connection crosses the seam directly.
+The 330 ps output budget assumes exactly such short wires. ``clk`` and
+``rst_n`` sit at the inner corner, so the engine's clock reaches both
+blocks at one point. Every stream output of the block comes from a
+register, gated only by its domain's reset synchronizer, and ``out_ready``
+drives a single register enable.
 
 Clocks and resets
 -----------------
@@ -73,51 +193,54 @@ Clocks and resets
 
    * - port
      - what you provide
-     - pin
+     - notes
    * - ``clk``
-     - 1.066 GHz (0.938 ns) in ``func``, 100 MHz in ``shift``
-     - notch south inner edge, at the corner
+     - 938 ps (1.066 GHz) in ``func``, 10 ns (100 MHz) in ``shift``
+     - timed with 28 ps setup and 8 ps hold uncertainty
    * - ``ring_clk``
-     - 200 MHz in ``func``, asynchronous to ``clk``, 100 MHz in ``shift``
-     - south edge
+     - 5.0 ns (200 MHz) in ``func``, asynchronous to ``clk``, 10 ns in
+       ``shift``
+     - the same uncertainty
    * - ``rst_n``
-     - active low, asynchronous, at least 4 ``ring_clk`` plus 4 ``clk``
-       periods (23.75 ns at the nominal clocks)
-     - notch south inner edge, at the corner
+     - active low, at least 4 ``ring_clk`` plus 4 ``clk`` periods
+       (23.75 ns, 26 ``clk`` cycles, at the nominal clocks)
+     - may fall and rise at any time
    * - ``ring_rst_n``
-     - active low, asynchronous, at least 4 ``ring_clk`` periods (20 ns)
-     - south edge
+     - active low, at least 4 ``ring_clk`` periods (20 ns)
+     - may fall and rise at any time
    * - ``scan_en``
-     - low in ``func``, high to shift
-     - south edge
+     - low and static in ``func``, high to shift
+     - also the test enable of every clock gate
 
-Both resets may fall and rise at any time and each may be used alone. The
-other domain keeps running, and what each reset clears is in Cieza-CE
-interface, Resets. After a core reset you commit the layer settings again
-before the next layer. The weights in memory are kept, but a layer that
-does not keep them waits for a new load.
+Each reset enters a two-flop synchronizer in its own domain, and the wire
+from its pin to the first stage is held to one ``clk`` period (3 ns in
+``shift``) with no hold check. Each reset may be used alone, and the other
+domain keeps running. What each reset clears is in Cieza-CE interface,
+Resets. After a core reset you commit the layer settings again before the
+next layer. The weights in memory are kept, but a layer that does not
+keep them waits for a new load.
 
-Scan has nine chains, ``scan_in[8:0]`` to ``scan_out[8:0]``. Chains 0 to
-7 shift on ``clk`` and chain 8 on ``ring_clk``, so your test controller
-must clock both. The chain lengths come from the final netlist.
+The functional constraints hold ``scan_en`` at 0, so no path from it is
+timed in ``func``.
 
 Port timing
 -----------
 
 Budgets count from the mean arrival of the block's clock at its
-registers, at every corner. The outside delay is what the block leaves
-to the logic beyond its pin, in both directions, and the minimum delay is
-0.
+registers, at every corner. The outside delay is what the block leaves to
+your logic and wires beyond its pin in both directions, from the clock
+edge to the pin for an input and from the pin to your capturing register
+for an output. The minimum delay of every port is 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 36 16 14 20 14
 
-   * - interface
+   * - ports
      - clock
      - outside delay
-     - driver
-     - load
+     - driver assumed
+     - load assumed
    * - ``act_*``
      - ``clk``
      - 470 ps
@@ -133,22 +256,133 @@ to the logic beyond its pin, in both directions, and the minimum delay is
      - 330 ps
      - ``BUFx4_ASAP7_75t_L``
      - 5 fF
-   * - ``ring_*``
+   * - ``ring_shift``, ``ring_update``, ``ring_capture``, ``ring_in``,
+       ``ring_out``
      - ``ring_clk``
      - 2.0 ns
      - ``BUFx4_ASAP7_75t_L``
      - 10 fF
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func``
+     - ``clk``
+     - 470 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 10 fF
+   * - ``scan_in[8]``, ``scan_out[8]`` in ``func``
+     - ``ring_clk``
+     - 470 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 10 fF
    * - every port in ``shift``
-     - own chain clock
+     - ``clk``, or ``ring_clk`` for ``ring_*`` and chain 8
      - 3.0 ns
-     -
-     -
+     - ``BUFx4_ASAP7_75t_L``
+     - 10 fF
 
-Every stream output (``act_ready``, ``wgt_ready``, ``out_valid``,
-``out_data``, ``out_last``) comes from a register, gated only by the
-domain's reset synchronizer, and every ready input drives a single
-register enable. The output stream is meant for the abutting pooling
-unit, so its 330 ps assume short wires across the notch edge.
+The driver is the cell that the SDC puts on every input
+(``set_driving_cell``), and the load is on outputs only. Scan ports are
+idle in ``func`` and are timed there only so that no endpoint is left
+unconstrained. The time left inside the block on each path is given in
+Cieza-CE specification, Timing constraints.
+
+Scan
+----
+
+Scan has nine chains, ``scan_in[n]`` to ``scan_out[n]``, shifted with
+``scan_en`` high. Chains 0 to 7 shift on ``clk`` and chain 8 on
+``ring_clk``, so your test controller clocks both, and no chain mixes
+clocks. The scan flops have only an inverted output, so a chain with an
+odd count of inversions returns the complement of the shifted pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - chain
+     - clock
+     - ``scan_in`` at x (um)
+     - ``scan_out`` at x (um)
+     - flops
+     - inverts
+   * - 0
+     - ``clk``
+     - 69.552
+     - 70.560
+     - 1,059
+     - yes
+   * - 1
+     - ``clk``
+     - 90.384
+     - 91.392
+     - 1,060
+     - no
+   * - 2
+     - ``clk``
+     - 111.168
+     - 112.176
+     - 1,060
+     - no
+   * - 3
+     - ``clk``
+     - 131.952
+     - 132.960
+     - 1,060
+     - no
+   * - 4
+     - ``clk``
+     - 152.736
+     - 153.744
+     - 1,060
+     - no
+   * - 5
+     - ``clk``
+     - 173.568
+     - 174.576
+     - 1,060
+     - no
+   * - 6
+     - ``clk``
+     - 194.352
+     - 195.360
+     - 1,060
+     - no
+   * - 7
+     - ``clk``
+     - 215.136
+     - 216.144
+     - 1,060
+     - no
+   * - 8
+     - ``ring_clk``
+     - 44.784
+     - 45.792
+     - 169
+     - yes
+
+The lengths were traced by ``scripts/sim_scan`` (``make scan_sim``) on
+the placed A0 database, 8,648 scan flops in all, and that simulation
+shifted every chain without an error. The same trace on the routed
+database gives the same chains, because they are stitched at placement
+and no later stage adds or removes a flop. B0's new flops are spares that
+were in the chains from A0, so B0 has the same chains.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on 21 M7 straps each, 0.544 um wide on a
+10.8 um pitch, which run the height of the west half and stop at the
+notch in the east half. Your grid meets them from M8. The supply is 0.70 V
+typical, 0.63 V at SS and 0.77 V at FF.
+
+The specification's static IR-drop limit of 2.5% a rail (17.5 mV at
+0.70 V) is the block's own share, measured from its M7 pins at the
+workload's power. The drop of your grid adds to it, so your grid needs
+its own share of the chip's total. The drop is computed at the power of
+the workload run, to which the sign-off adds 4.0 mW for the 256x256
+memory (``u_sp_wgt``) and 2.5 mW for each of the nine 256x128 memories,
+26.5 mW in all, as the specification sets. The A0 sign-off run (``signoff run
+signoff/cieza_ce.toml``, figures ``ir_drop_pct``, ``ir_drop_mv`` and
+``power_mw`` in ``runs/signoff.csv``) measures a drop of [ir_drop_pct] %
+([ir_drop_mv] mV) on the worse rail at [power_mw] mW.
 
 Register ring
 -------------
@@ -159,61 +393,37 @@ shifted least significant bit first and takes 78 shifts. Bits 72 to 0 are
 the settings and bits 77 to 73 the status. The fields, the commit rules
 and what happens when ``ring_update``, ``ring_shift`` and
 ``ring_capture`` fall on one edge are in Cieza-CE interface, Register
-ring. ``ring_out`` is low while the segment
-is in reset, so the segments after it then read zeros from this one.
-Status bit 77 reads 0 in A0 and the sticky saturation flag in B0.
+ring. ``ring_out`` is low while the segment is in reset, so the segments
+after it then read zeros from this one. Status bit 77 reads 0 in A0 and
+the sticky saturation flag in B0.
 
-Outline and pins
-----------------
+Applying B0
+-----------
 
-The outline is the bounding box less its northeast quarter, which the
-pooling unit holds. The box is *W* x 264 um and the notch *W*/2 x 132 um.
-*W* follows from the cell area at 54% utilization over the L and is about
-210 um at the planning estimate. The real width is set at the first
-placement from the synthesized cell area (Cieza-CE specification,
-Floorplan, Size). The outline is drawn as a
-polygon if every flow step accepts one, otherwise as the box with
-placement and routing blocked in the notch on every layer, and the LEF
-shows which.
+B0 is a metal-only respin of the routed A0 database. Its temporal clamp
+becomes -127..127, and status bit 77 reads the sticky saturation flag
+(Cieza-CE specification, B0 respin). No cell is added or moved, and every
+layer through M1 equals A0's, so only the masks from V1 upward change. The pins, the outline and the abstract are A0's, which ``make
+check_abstract_b0`` confirms. The netlist, parasitics and timing models
+change, so you take all of B0's views.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+To build B0 from a checkout:
 
-   * - edge
-     - ports
-   * - west
-     - ``act_*`` (north half of the middle third), then ``wgt_*``
-   * - notch inner edges, within 30 um of the corner
-     - ``out_*``, and ``clk`` and ``rst_n`` at the corner on the south inner
-       edge
-   * - south
-     - ``ring_*``, ``scan_*``
+1. ``make final`` builds the routed A0 database.
+2. ``make eco_b0`` runs ``flow/cieza_ce/eco_b0.tcl`` on it and writes the
+   B0 database and GDS into ``build/cieza_ce_b0/final/``.
+3. ``signoff run signoff/cieza_ce_b0.toml`` signs B0 off to A0's limits,
+   with its own targets and the frozen layers.
+4. ``make views_b0`` writes B0's views into ``build/cieza_ce_b0/views/``.
 
-Pin layers and positions are in Cieza-CE specification, Floorplan, Pins,
-and exactly in the LEF. The block routes signals on M2 to M7, so M8 and
-M9 are free over it.
+What has been run
+-----------------
 
-Power
------
-
-``VDD`` and ``VSS`` are pins on M7 straps across the whole L, which your
-grid meets from M8. The supply is 0.7 V typical and 0.63 V at the slow
-corner. The specification's static IR-drop limit of 2.5% a rail (17.5 mV
-at 0.7 V) is the block's own share, measured from its M7 pins at the
-workload's power. The drop of the grid above adds to it, so your grid
-needs its own share of the chip's total. The ten memories are counted at
-26.5 mW (4 mW for the 256x256 macro and 2.5 mW for each 256x128), and
-the cells' power is filled in from the first sign-off run.
-
-What is not yet closed
-----------------------
-
-The first routed sign-off run has not been made yet. Only the first full
-synthesis has measured the block (cell count and area, Cieza-CE
-specification, Pass time and Floorplan), so its box width, timing slack,
-power and IR drop are not measured yet. Apart from the synthesized
-netlist, the views above have not been written. The B0 respin is built
-only after A0 passes sign-off. Until then the outline width, the pin
-positions along each edge and the chain lengths may still move within the
-edges and layers stated here.
+Every view and the abstract check were written and run by ``make views``
+on a copy of the routed A0 database (the route stage, before repair and
+fill). The check fails, as it must, on the raw ``write_abstract_lef``
+output of that database, which obstructs the notch on every layer and
+has no ``OVERLAP`` shape. The views of the final A0 database, the A0
+sign-off figures above and everything of B0 are written by the commands
+above once those databases exist, and the README says whether the block
+is signed off.

@@ -31,23 +31,48 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_timing,$(stage))))
 # Hand-off views
 # Each Liberty view is written in a session of its own, because with
 # several corners loaded a view takes the slow corner's clock-to-output.
-VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).v \
-  $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) $(VIEWS_DIR)/$(TOP).gds
+B0_VIEWS_FROM := build/$(TOP)_b0
 
-views: $(VIEW_FILES)
+# Outline the abstract must show
+# These are the specification's box and notch, fixed at RTL freeze, so that
+# the check compares the abstract with the plan and not with its own source.
+OUTLINE_SIZE := 220.158 265.140
+OUTLINE_NOTCH := 110.106 132.570
 
-$(VIEWS_DIR)/inputs.sha256: $(BUILD_DIR)/final/$(TOP).odb FORCE
-	$(call write_hash,$(BUILD_DIR)/final/$(TOP).odb flow/cieza_ce/views.tcl $(LOAD) $(SDC),)
+.PHONY: views_b0 check_abstract check_abstract_b0
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.sha256
-	VIEW=abstract $(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
-$(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP).lef
+# Views of one build folder from its final database and GDS
+# $(eval $(call hand_off_views,SUFFIX,FOLDER,REFERENCE_ABSTRACT))
+define hand_off_views
+views$(1): $(2)/views/$(TOP).lef $(2)/views/$(TOP).v $(2)/views/$(TOP).spef \
+  $(2)/views/$(TOP)_func.sdc $(2)/views/$(TOP)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$(corner).lib) $(2)/views/$(TOP).gds check_abstract$(1)
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef
-	VIEW=$* $(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
+$(2)/views/inputs.sha256: $(2)/final/$(TOP).odb FORCE
+	$$(call write_hash,$(2)/final/$(TOP).odb flow/cieza_ce/views.tcl $$(LOAD) $$(SDC),)
 
-$(VIEWS_DIR)/$(TOP).gds: $(BUILD_DIR)/final/$(TOP).gds
-	cp $< $@
+$(2)/views/$(TOP).lef $(2)/views/$(TOP).v $(2)/views/$(TOP).spef $(2)/views/$(TOP)_func.sdc $(2)/views/$(TOP)_shift.sdc &: $(2)/views/inputs.sha256
+	BUILD_DIR=$(2) VIEW=abstract $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit flow/cieza_ce/views.tcl 2>&1 | tee $(2)/views/abstract.log
+	@test -f $(2)/views/$(TOP).lef -a -f $(2)/views/$(TOP).spef || { echo "views: abstract or parasitics missing in $(2)/views"; exit 1; }
+
+$(2)/views/$(TOP)_%.lib: $(2)/views/$(TOP).spef
+	BUILD_DIR=$(2) VIEW=$$* $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit flow/cieza_ce/views.tcl 2>&1 | tee $(2)/views/$$*.log
+	@test -f $$@ || { echo "views: no $$@ written"; exit 1; }
+
+$(2)/views/$(TOP).gds: $(2)/final/$(TOP).gds
+	cp $$< $$@
+
+check_abstract$(1): $(2)/views/$(TOP).lef $(2)/views/$(TOP).v $(3)
+	scripts/check_abstract.py --lef $(2)/views/$(TOP).lef --netlist $(2)/views/$(TOP).v \
+	  --size $$(OUTLINE_SIZE) --notch $$(OUTLINE_NOTCH) --blocked M1,M2,M3,M4,M5,M6,M7 --free M8,M9 \
+	  $(if $(3),--reference $(3)) 2>&1 | tee $(2)/views/check_abstract.log
+endef
+
+# A0 from this build folder, B0 from its ECO's folder
+# B0's abstract must repeat A0's, since its pins and layers through M1 are
+# frozen.
+$(eval $(call hand_off_views,,$(BUILD_DIR),))
+ifneq ($(B0_VIEWS_FROM),$(BUILD_DIR))
+$(eval $(call hand_off_views,_b0,$(B0_VIEWS_FROM),$(BUILD_DIR)/views/$(TOP).lef))
+endif
