@@ -833,7 +833,7 @@ Pins
    * - ``out_*``
      - 131
      - notch inner edges, within 30 um of the corner
-     - M5 on the south inner edge, M4 on the west inner edge
+     - M5 on the south inner edge, M6 on the west inner edge
    * - ``clk``, ``rst_n``
      - 2
      - notch south inner edge, at the corner
