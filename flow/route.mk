@@ -3,14 +3,31 @@
 .PHONY: views
 
 # Routing stages run on eight threads, whatever the rest of the flow uses
-ROUTE_STAGES := cts grt route final
+ROUTE_STAGES := cts grt route eco final
 $(foreach stage,$(ROUTE_STAGES),$(BUILD_DIR)/$(stage)/$(TOP).odb): THREADS := 8
 
-# Clock tree, global route, detailed route, fill and GDS
+# Clock tree, global route, detailed route, repair, fill and GDS
 $(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(TOP).odb,flow/cieza_ce/cts.tcl))
 $(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(TOP).odb,flow/cieza_ce/grt.tcl))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(TOP).odb,flow/cieza_ce/route.tcl))
-$(eval $(call openroad_stage,final,$(BUILD_DIR)/route/$(TOP).odb,flow/cieza_ce/final.tcl))
+# Extract the routed design, then repair it on those parasitics
+$(BUILD_DIR)/route/$(TOP).spef: $(BUILD_DIR)/route/$(TOP).odb flow/cieza_ce/extract.tcl
+	STAGE=route $(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/extract.tcl 2>&1 | tee $(BUILD_DIR)/route/extract.log
+	@test -f $@ || { echo "extract: no $@ written"; exit 1; }
+$(eval $(call openroad_stage,eco,$(BUILD_DIR)/route/$(TOP).odb $(BUILD_DIR)/route/$(TOP).spef,flow/cieza_ce/eco.tcl))
+$(eval $(call openroad_stage,final,$(BUILD_DIR)/eco/$(TOP).odb,flow/cieza_ce/final.tcl))
+
+# Setup slack of the clamp stage that the B0 respin patches
+.PHONY: clamp_slack
+clamp_slack: $(BUILD_DIR)/final/clamp_slack.txt
+$(BUILD_DIR)/final/clamp_slack.txt: $(BUILD_DIR)/final/$(TOP).odb flow/cieza_ce/clamp_slack.tcl
+	STAGE=final $(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/clamp_slack.tcl 2>&1 | tee $(BUILD_DIR)/final/clamp_slack.log
+
+# Compare the estimates with extraction on the worst paths of the routed design
+.PHONY: correlate
+correlate: $(BUILD_DIR)/route/correlation.txt
+$(BUILD_DIR)/route/correlation.txt: $(BUILD_DIR)/route/$(TOP).spef flow/cieza_ce/correlate.tcl
+	$(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/correlate.tcl 2>&1 | tee $(BUILD_DIR)/route/correlate.log
 
 # Stream the GDS with the final database
 final: $(BUILD_DIR)/final/$(TOP).gds

@@ -3,7 +3,8 @@
 source flow/cieza_ce/setup.tcl
 source flow/common/design.tcl
 set ::clock_tree_built 1
-load_design route
+set upstream [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
+load_design $upstream
 set final_dir $build_dir/final
 file mkdir $final_dir
 

@@ -22,9 +22,9 @@ switch $stage {
   default {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/$stage/$top.spef
+    write_spef $build_dir/$stage/timing.spef
     foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/$stage/$top.spef
+      read_spef -corner $corner $build_dir/$stage/timing.spef
     }
   }
 }

@@ -1,0 +1,124 @@
+# Cieza-CE post-route repair
+
+source flow/cieza_ce/setup.tcl
+source flow/common/design.tcl
+set ::clock_tree_built 1
+load_design route
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells $dont_use]
+unset_case_analysis [get_ports scan_en]
+
+# Restore the global route of every net
+# No estimate is made, so repair works on the extracted parasitics alone
+# (EST-0027 warns of it). Estimates from placement read the worst paths
+# up to 74 ps better than extraction, and those from the guides stop at
+# nets that the route stage changed (RSZ-0074).
+read_guides $build_dir/grt/$top.guide
+global_route -start_incremental
+
+# Read the extracted parasitics at each corner
+# Each corner reads the file on its own, because one extraction read while
+# both corners are loaded gives the fast corner the wrong delays.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route/$top.spef
+}
+puts "eco: before repair"
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# Record each net's pins and their places
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set before [net_signatures]
+
+# Lock every placed cell
+# Repair then moves only the cells it adds or resizes.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst [[$inst getMaster] getName]
+  }
+}
+puts "eco: [expr {[llength $locked] / 2}] cells locked"
+
+# Repair slew, capacitance, setup and hold
+# The margins cover the new wires, which carry no parasitics until they
+# are routed.
+set setup_margin 10
+set hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# Legalize the new and resized cells around the locked ones
+set resized 0
+foreach {inst master} $locked {
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized cells resized"
+detailed_placement -incremental
+foreach {inst master} $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Unroute every net whose pins changed or moved
+set after [net_signatures]
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+
+# Route the touched nets
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
+detailed_route \
+  -output_drc $build_dir/eco/drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+# Report the result on the estimate of the new wires
+puts "eco: after repair"
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+save_design eco
