@@ -181,9 +181,24 @@ dict for {role inst} $memories {
   dict set quadrants $role $quadrant
 }
 
+# Check no two memories overlap
+set overlaps {}
+set names [dict keys $memories]
+for {set i 0} {$i < [llength $names]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
+    set a [[dict get $memories [lindex $names $i]] getBBox]
+    set b [[dict get $memories [lindex $names $j]] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend overlaps "[lindex $names $i]/[lindex $names $j]"
+    }
+  }
+}
+check memory_overlap [expr {[llength $overlaps] == 0}] "overlapping memories: [expr {[llength $overlaps] ? $overlaps : {none}}]"
+
 # Check the west stack
-# Neighbours may stand apart by less than one M4 pitch, which puts each
-# memory's pins on the tracks.
+# Neighbours stand at least 24 nm apart, which M4's wide-metal spacing
+# needs, and less than two M4 pitches, which puts each memory's pins on
+# the tracks.
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
 set gaps {}
@@ -200,7 +215,7 @@ foreach inst $stack {
   }
   if {$previous ne {}} {
     set gap [expr {[$box yMin] - [[$previous getBBox] yMax]}]
-    if {$gap < 0 || $gap >= $track_pitch} {
+    if {$gap < $track_pitch / 2 || $gap >= 2 * $track_pitch} {
       set ok 0
     }
     lappend gaps [format %.3f [um $gap]]
@@ -208,7 +223,7 @@ foreach inst $stack {
   set previous $inst
 }
 check west_stack $ok "u_in_buf1, u_sp_wgt and u_in_buf0 on the west core edge from south to north, pins east,\
-  gaps [join $gaps {, }] um (under one M4 pitch)"
+  gaps [join $gaps {, }] um (at least 0.024, under two M4 pitches)"
 
 # Check every memory's pins sit on the M4 tracks
 set off_track {}

@@ -174,19 +174,19 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Place a memory at or just above and right of a corner
+# Place a memory at or just above a corner
 # The memories' signal pins are 24 nm squares on a 48 nm pitch. The corner
-# is rounded down to a site in x and up in y until the pins sit on the M4
-# tracks, because the router cannot reach pins off the tracks (DRT-0255).
-# Rounding up never overlaps a memory stacked below.
+# is rounded up in y until the pins sit on the M4 tracks, because the
+# router cannot reach pins off the tracks (DRT-0255). Rounding up never
+# overlaps a memory stacked below. Rounding x to the sites would overlap
+# the slot banks that abut side by side.
 proc put_macro {inst x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
   lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
-  set site [expr {round($::site_width * $dbu)}]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu) / $site * $site}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set pin [[$inst findITerm clk] getBBox]
   set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch}]
   if {$offset != 0} {
@@ -207,11 +207,15 @@ proc macro_height {inst} {
 }
 
 # Stack the west edge, pins east and read pins towards the middle
+# The lowest and highest pins of a memory lie 48 nm inside its edge, and
+# M4 needs 72 nm between a minimum wire and the wide obstruction of the
+# memory next to it, so neighbours stand at least 24 nm apart.
+set stack_gap 0.024
 set y [expr {$margin + [snap $edge_margin $row_height]}]
 put_macro $in_buf1 $margin $y R180
-set y [expr {double([[$in_buf1 getBBox] yMax]) / $dbu}]
+set y [expr {double([[$in_buf1 getBBox] yMax]) / $dbu + $stack_gap}]
 put_macro $sp_wgt $margin $y MY
-set y [expr {double([[$sp_wgt getBBox] yMax]) / $dbu}]
+set y [expr {double([[$sp_wgt getBBox] yMax]) / $dbu + $stack_gap}]
 put_macro $in_buf0 $margin $y MY
 
 # Keep slots and temporal weights off the corner so that its logic has room

@@ -27,7 +27,7 @@ foreach {corner tag} {slow SS fast FF typical TT} {
 
 # Operating points
 set corner_voltage {slow 0.63 fast 0.77 typical 0.70}
-set corner_temperature {slow 100 fast 25 typical 0}
+set corner_temperature {slow 100 fast 0 typical 25}
 
 # Cell LEF by Vt
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
