@@ -3,19 +3,22 @@
 .PHONY: views
 
 # Routing stages run on eight threads, whatever the rest of the flow uses
-ROUTE_STAGES := cts grt route eco final
+ROUTE_STAGES := cts grt route eco vt_swap final
 $(foreach stage,$(ROUTE_STAGES),$(BUILD_DIR)/$(stage)/$(TOP).odb): THREADS := 8
 
 # Clock tree, global route, detailed route, repair, fill and GDS
 $(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(TOP).odb,flow/cieza_ce/cts.tcl))
 $(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(TOP).odb,flow/cieza_ce/grt.tcl))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(TOP).odb,flow/cieza_ce/route.tcl))
-# Extract the routed design, then repair it on those parasitics
-$(BUILD_DIR)/route/$(TOP).spef: $(BUILD_DIR)/route/$(TOP).odb flow/cieza_ce/extract.tcl
-	STAGE=route $(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/extract.tcl 2>&1 | tee $(BUILD_DIR)/route/extract.log
+# Extract the routed design and swap thresholds on its setup misses
+# The post-route repair stage (eco) is built but left out of the chain
+# until its detailed route runs clean (runs/closure_eco.rst).
+$(BUILD_DIR)/route/$(TOP).spef $(BUILD_DIR)/eco/$(TOP).spef: $(BUILD_DIR)/%/$(TOP).spef: $(BUILD_DIR)/%/$(TOP).odb flow/cieza_ce/extract.tcl
+	STAGE=$* $(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/extract.tcl 2>&1 | tee $(BUILD_DIR)/$*/extract.log
 	@test -f $@ || { echo "extract: no $@ written"; exit 1; }
 $(eval $(call openroad_stage,eco,$(BUILD_DIR)/route/$(TOP).odb $(BUILD_DIR)/route/$(TOP).spef,flow/cieza_ce/eco.tcl))
-$(eval $(call openroad_stage,final,$(BUILD_DIR)/eco/$(TOP).odb,flow/cieza_ce/final.tcl))
+$(eval $(call openroad_stage,vt_swap,$(BUILD_DIR)/route/$(TOP).odb $(BUILD_DIR)/route/$(TOP).spef,flow/cieza_ce/vt_swap.tcl))
+$(eval $(call openroad_stage,final,$(BUILD_DIR)/vt_swap/$(TOP).odb,flow/cieza_ce/final.tcl))
 
 # Setup slack of the clamp stage that the B0 respin patches
 .PHONY: clamp_slack

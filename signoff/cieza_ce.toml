@@ -4,14 +4,16 @@ include = "signoff/cieza_ce.limits.toml"
 design = "design.json"
 patience = 4
 
-# Stage whose database is judged; -D stage=place checks the placed design
+# Build folder and stage whose database is judged; -D stage=place checks
+# the placed design, -D build=FOLDER another build
 [vars]
 stage = "final"
+build = "build/cieza_ce"
 
 [files]
 synth = "build/cieza_ce/synth/cieza_ce.v"
-odb = "build/cieza_ce/$stage/cieza_ce.odb"
-gds = "build/cieza_ce/final/cieza_ce.gds"
+odb = "$build/$stage/cieza_ce.odb"
+gds = "$build/final/cieza_ce.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,7 @@
 source flow/cieza_ce/setup.tcl
 source flow/common/design.tcl
 set ::clock_tree_built 1
-set upstream [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
+set upstream [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "vt_swap"}]
 load_design $upstream
 set final_dir $build_dir/final
 file mkdir $final_dir
