@@ -61,6 +61,13 @@ extraction +180 ps on average, EST-0026 warnings) and the resizer stops
 on them (RSZ-0074). The global route stage's own figure above is the
 one to compare.
 
+This extraction agrees with sign-off's own on the routed database to the
+tenth of a picosecond: setup -18.3 ps against sign-off's -0.018295 ns
+(``u_reader.beat[78]``, 15 endpoints) and hold -7.4 ps against
+-0.007372 ns (``u_slot2`` bank A ``we_in``, 10 endpoints), in the whole
+sign-off run recorded in ``closure_signoff.rst``. The flow's stages after
+routing can therefore work on it.
+
 What follows from it:
 
 * The post-route repair stage (``flow/cieza_ce/eco.tcl``) works on the

@@ -5,3 +5,8 @@ place6,6d99722,place,6,0.0128,0,-0.0139,0,,58223,,
 signoff1,8181fd3,signoff,6,-0.0303,-0.271,-0.0016,0,1,74595,9694,signoff_first.rst
 eco1,8181fd3,eco,6,,,,congested,,,,eco_attempt.rst
 signoff2,8181fd3,signoff,6,-0.0303,-0.271,-0.0016,0,1,74595,9694,signoff_second.rst
+place7,fffe7a1,place,6,0.0271,0,,,,58147,,closure_memory_tracks.rst
+cts7,3e860b9,cts,6,0.0058,0,0.0097,,,,,closure_clock_tree.rst
+grt7,3e860b9,grt,6,-0.0007,-0.0011,0.0023,0,,,,closure_estimate.rst
+eco2,3e0ffc1,eco,6,,,,,,,,closure_eco.rst
+signoff3,78191a2,signoff,6,-0.0183,-0.1079,-0.0074,0,1,67753,9211,closure_signoff.rst

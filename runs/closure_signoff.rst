@@ -1,0 +1,96 @@
+Sign-off runs of the closure session
+====================================
+
+Both runs judge one placement and routing: synthesis of commit f02875b,
+floorplan of e2bc17c, placement of fffe7a1, clock tree and global and
+detailed route of 3e860b9, 8 threads.
+
+* Whole run: ``signoff run signoff/cieza_ce.toml -D
+  build=build/cieza_ce_rf --record`` on the routed database filled by
+  ``final.tcl`` (``FINAL_FROM=route``), before the threshold swap.
+  Verdict SIGNOFF FAIL: 23 passed, failed macros and clocks, open
+  routing, slack and electrical. ``runs/signoff.csv`` holds its figures.
+* Final run: ``--only slack,clocks,electrical,routing`` on the final
+  database of the chain at commit 78191a2 (route, extraction, threshold
+  swap, fill), which is also ``build/cieza_ce/final``.
+
+Results by class
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - second sign-off run (97abd22)
+     - whole run
+     - final run
+   * - setup, func, SS
+     - -30.3 ps, 22 endpoints
+     - -18.3 ps, 15 endpoints (``u_reader.beat``)
+     - met
+   * - hold, FF
+     - -1.6 ps, 4 endpoints
+     - -7.4 ps, 10 memory input pins
+     - -7.4 ps, 10 memory input pins
+   * - clock slew, TT
+     - 90.5 ps, 31 pins
+     - 61.0 ps, 9 pins
+     - see below
+   * - port skew
+     - met
+     - 129 ps against 46.9 ps, 12 port registers
+     - see below
+   * - pin slew, SS
+     - 47 pins, worst 0.457 ns
+     - 17 pins, worst 0.334 ns
+     - 12 pins, worst 0.332 ns
+   * - router markers
+     - 1 (M4 spacing)
+     - 1 (M4 spacing)
+     - see below
+   * - macro overlap
+     - none
+     - 34 nm between u_slot1 bank B and u_slot2 bank A
+     - not run
+
+.. code-block:: text
+
+   whole run
+   fail setup/func/SS: -0.018295 ns, u_reader.filled_q[1]$_SDFFE_PP0P_/QN to u_reader.beat[78]$_DFF_P_/D; 15 of 18590 endpoints miss
+   fail hold/func/FF: -0.007372 ns, u_sp_requant.mid_slot[1]$_DFF_P_/QN to u_slots.u_slot2.u_bank_a.u_macro/we_in; 10 of 18510 endpoints miss
+   fail slew/func/TT: 60.977 ps (at most 60), u_temporal.slice_q[1][14]$_DFF_P_/CLK; 9 of 8648 pins over
+   fail port_skew/func/SS/clk: 0.12906 ns (at most 0.0469), spare_35_flop0/CLK at 0.5507, mean 0.4217; 12 of 931 port registers over
+   fail overlap: 1 overlaps: u_slots.u_slot1.u_bank_b.u_macro and u_slots.u_slot2.u_bank_a.u_macro at (176.148, 36.696)
+   fail rules/Metal_Spacing/M4: 1 ... inst:u_spatial.u_sp_wgt.u_macro and u_reader.buffer_data0[0] at 17.291 174.552 um
+   final run
+   fail pending/setup/func/SS: nothing fails under the pending row cieza_ce:slack:setup/func/SS: remove the row
+   fail slew/func/SS: 12 pins over; worst u_slots.slot_word0[75]$_DFF_P_/D 0.3321 ns (at most 0.32)
+
+Causes and what was done
+------------------------
+
+Setup. The requantizer paths of the second run are gone from the misses:
+each lane now keeps its own multiplier copy (``f02875b``), and placed
+slack rose from +12.8 to +27.1 ps. The 15 misses of the whole run run
+from the input reader's fill counter into ``u_reader.beat``, which the
+placement estimate read 70 ps too well (``closure_estimate.rst``). The
+threshold swap cleared them (``closure_eco.rst``).
+
+Pin slew. Placement now repairs with 20% slew and capacitance margins
+(``fffe7a1``), which took the misses from 47 pins at 0.457 ns to 17 at
+0.334 ns. The worst that remain hang on ``net4406``, a placement repair
+buffer (``BUFx6f``) driving 58 loads over 16 x 45 um, and on short nets
+driven from it. The post-route repair found and buffered them, but its
+routing did not finish.
+
+Clock slew and port skew. The bounded alignment, the 60 um clock wire
+limit and leaf upsizing took clock slew from 90.5 ps on 31 pins to
+61.0 ps on 9 (``closure_clock_tree.rst``). The same bound kept twelve
+port registers' clock pins where the tree builder put them, 129 ps from
+the mean, where the second run's unbounded moves had met port skew.
+
+Hold, the M4 marker and the overlap: see ``closure_clock_tree.rst``,
+``closure_memory_tracks.rst`` and the floorplan commit 997ef44.
+
+Not run in this session: a whole run on the final database, any B0 layout
+check, and placement and routing of commit 997ef44.

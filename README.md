@@ -13,57 +13,73 @@ spatial columns, spare cells for a metal-only B0 respin, and full scan.
 
 <img src="doc/layout_routed.png" width="300" alt="Routed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
 
-The picture shows the routed design (`make final` at commit 8181fd3). The
-purple area is the notch held by the pooling unit.
+The picture shows the final database of this session's run (placement,
+clock tree and routing of commit 3e860b9, threshold swap and fill of
+commit 78191a2). The purple area is the notch held by the pooling unit.
 
 ## Targets and results
 
-Figures come from the first whole sign-off run (`signoff run
-signoff/cieza_ce.toml` on `make final` at commit 8181fd3, both modes at
-SS, TT and FF with extracted parasitics and 5% OCV) unless the run column
-names another. `runs/signoff_first.rst` has the report lines.
+A0 figures come from two sign-off runs on the same placement and routing:
+the whole run on the routed and filled database before the threshold
+swap ("whole run", recorded in `runs/signoff.csv`), and a run of the
+timing, clock, pin slew and routing checks on the final database after
+the swap ("final run"). `runs/closure_signoff.rst` has their report
+lines. B0 figures are given where a B0 run exists.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup | 0.938 ns at SS, 0.63 V, 100 C, 28 ps uncertainty | -30.3 ps, 22 of 18,495 endpoints miss (open) | sign-off, 8181fd3 |
-| hold | met at SS and FF, 8 ps uncertainty | -1.6 ps at FF, 4 endpoints miss (open); +3.2 ps at SS | sign-off, 8181fd3 |
-| ring clock | 5.0 ns, asynchronous | setup and hold met | sign-off, 8181fd3 |
-| scan shift | 100 MHz | setup +726 ps at SS; hold as in func | sign-off, 8181fd3 |
-| clock slew at TT | at most 60 ps | 90.5 ps on 31 of 8,600 clock pins (open) | sign-off, 8181fd3 |
-| pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 when scaled by 6/8 | bench `+test=workload` |
-| spatial columns | 6 to 8, planned 8 | 6 | first full synthesis, `runs/synthesis_columns.rst` |
-| size | about 50,000 cells, at most 100,000 | 55,846 cells at synthesis; 74,595 placed with 8,538 hold buffers, spares, taps | sign-off, 8181fd3 |
-| starting utilization | 54% over the L | 54.2% at floorplan, 55.0% placed, 58.1% routed (9,688 um2 of cells and 15,433 um2 of memories over 43,260 um2) | `make check_floorplan` on the placed and the routed database |
-| SLVT share | at most 32% of cells | 0.6% routed | `make check_vt` on the routed database |
-| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.05% routed, farthest logic cell 21.6 um | `make check_spares` on the routed database |
-| static IR drop | 2.5% per rail | 0.76% (5.3 mV), fed over the 21 supply pin shapes of each rail on M7 | second sign-off run, `runs/signoff_second.rst` |
-| power | | 72.0 mW on the workload, 51.0 mW of it in the memories as specified | sign-off, 8181fd3 |
-| signal layers | M2 to M7, nothing on M1 | 0 of 74,955 routed nets on M1, M8 and M9 unused | `make check_floorplan` on the routed database |
-| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass; 1 router spacing marker on M4 (open) | sign-off, 8181fd3 |
-| scan | full scan, eight chains on `clk`, one on `ring_clk` | 8,600 scan flops, chains of 1,053 to 1,054 and 169, all shift correctly | `make scan_sim` |
+| target | specification | A0 measured | run | B0 |
+|---|---|---|---|---|
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | met at SS, TT and FF; -18.3 ps (15 endpoints) before the swap | final run; whole run | not run |
+| hold | met at SS and FF | -7.4 ps at FF on 10 memory input pins (open); +3.6 ps at SS | final run | not run |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +744 ps at SS | whole run | not run |
+| clock slew at TT | at most 60 ps | 61.0 ps on 9 of 8,648 clock pins (open), from 90.5 ps on 31 | whole run | not run |
+| port skew | at most 46.9 ps | 129 ps on 12 of 931 port registers (open) | whole run | not run |
+| pin slew | 0.32 ns Liberty limit | 12 pins over, worst 0.332 ns at SS (open), from 47 and 0.457 ns | final run | not run |
+| clamp stage slack (B0 design-in) | at least 150 ps at SS | 516.8 ps, worst through `u_lane0.clamp_low` | `make clamp_slack` on the final database | |
+| pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 | bench `+test=workload` | same RTL path |
+| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 67,753 placed (7,976 hold buffers after the tree) | whole run | 55,895 at synthesis |
+| outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | whole run | the same |
+| static IR drop | 2.5% per rail | 0.58% (4.0 mV) | whole run | not run |
+| power | | 72.0 mW on the workload, 50.9 mW of it in the memories | whole run | not run |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | whole run | not run |
+| macros | no overlap | u_slot1 bank B and u_slot2 bank A overlap by 34 nm (open, fixed in the floorplan at 997ef44, not yet run) | whole run | not run |
+| DRC, LVS | clean | DRC and LVS pass; 1 router spacing marker on M4 (open, fixed in the floorplan at 997ef44, not yet run) | whole run | not run |
+| function | | bench, coverage (100% lines and branches), mutants, gate-level simulation, equivalence and RTL match pass | whole run | bench (12 runs), coverage and mutants pass |
 
 ## Status
 
-The block is not signed off. The second whole sign-off run (after the
-spare cells' supplies were joined) judged every check: function,
-coverage (100% of lines and branches), mutants, gate-level simulation,
-equivalence, crossings, the power grid, IR drop, DRC, LVS and power pass,
-and four checks stay open. Each miss stands in `signoff/pending` with its
-figure and cause: setup and hold slack, clock slew, pin slew and one
-router marker, plus the project's own floorplan check of the flush west
-stack on the routed database. A post-route repair stage is the next step
-for the timing and slew misses (a first attempt failed,
-`runs/eco_attempt.rst`), and the memories must be placed on the M4
-tracks by the floorplan to clear the router marker. Flat timing across a hierarchy does not
-apply, since the block is one level.
+Neither A0 nor B0 is signed off.
 
-RTL freeze is declared at commit cbfb8f2, the last change to `rtl/`. From
-there on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message.
+A0's whole run passed 23 checks and failed or left open: the macro
+overlap, clock slew and port skew, the router marker, pin slew, setup and
+hold. The threshold swap stage closed setup on the final database. Each
+remaining miss stands in `signoff/pending` with its figure and cause.
+Two of them, the macro overlap and the M4 marker, are fixed in
+`floorplan.tcl` at commit 997ef44, which was not placed and routed again
+in this session, so the committed flow no longer builds the database
+that these figures describe. The records of the closure work are in
+`runs/closure_*.rst`: memories on the tracks, the estimate against
+extraction (the route stage's extraction agrees with sign-off's to
+0.1 ps), clock slew, scan order and hold buffers, and the post-route
+repair, whose second attempt stopped in detailed routing (DRT-1231) and
+which is kept out of the chain to `final`.
 
-The B0 respin has not started: its two changes are designed in (the
-clamp nets kept by name, the reserved status bit from a tie cell, the
-spares on clock leaves and in the chains) but no ECO script exists yet.
+Open work, in order: run the flow on commit 997ef44; feed the memories'
+clocks from a trunk net through delay chains sized to their 35 ps lead,
+which removes most hold buffers and the memory hold misses; let the
+port registers' clock pins move again under a load bound that the
+repair of the tree then meets; make the post-route repair route clean.
+
+B0 is built as RTL (the patch `eco/b0/rtl.patch`, `make rtl_b0`), model
+and cases (`tests/cases_b0`), and bench (`tb/cieza_ce_b0_tb.sv`, with
+the nine A0 runs on the B0 clamp), and `signoff/cieza_ce_b0.toml` passes
+lock, design, bench, coverage and mutants. The ECO script
+`flow/cieza_ce/eco_b0.tcl` (`make eco_b0`) is in progress and B0 has had
+no layout sign-off run.
+
+RTL freeze is declared at commit cbfb8f2. After it, one change went in
+with its reason from a report: each temporal lane keeps its own copy of
+the multiplier register (commit f02875b), since one copy for four lanes
+missed setup by 30.3 ps at the second sign-off run.
 
 ## Using it
 
@@ -75,10 +91,13 @@ is copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: model checks, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation; about 5 minutes on a warm build and 25 from an empty one |
+| `make ci` | the test command of CI: model checks, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation; 28 minutes from an empty build with six threads beside a routing run |
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
-| `make final`, `make views` | clock tree, routing, post-route repair, fill and GDS; then LEF, Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/` |
+| `make final`, `make views` | clock tree, routing, extraction, threshold swap, fill and GDS; then LEF (with the L as its OVERLAP outline), Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/`, checked by `scripts/check_abstract.py` |
+| `make eco` | the post-route repair stage, outside the chain to `final` |
+| `make correlate`, `make clamp_slack` | the estimate against extraction on the worst paths; the clamp stage's slack for B0 |
+| `make rtl_b0`, `make eco_b0`, `make views_b0` | the B0 RTL, the B0 ECO on A0's final database, and B0's views |
 | `make signoff` | the whole sign-off run and the project's own checks on the routed design (hours) |
 | `make check_place` | the floorplan, spare and Vt checks of the placed design |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
