@@ -379,10 +379,10 @@ workload's power. The drop of your grid adds to it, so your grid needs
 its own share of the chip's total. The drop is computed at the power of
 the workload run, to which the sign-off adds 4.0 mW for the 256x256
 memory (``u_sp_wgt``) and 2.5 mW for each of the nine 256x128 memories,
-26.5 mW in all, as the specification sets. The A0 sign-off run (``signoff run
-signoff/cieza_ce.toml``, figures ``ir_drop_pct``, ``ir_drop_mv`` and
-``power_mw`` in ``runs/signoff.csv``) measures a drop of [ir_drop_pct] %
-([ir_drop_mv] mV) on the worse rail at [power_mw] mW.
+26.5 mW in all, as the specification sets. The whole A0 sign-off run of
+the closure session (``runs/closure_signoff.rst``, figures
+``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` in ``runs/signoff.csv``)
+measures a drop of 0.58% (4.0 mV) on the worse rail at 72.0 mW.
 
 Register ring
 -------------
@@ -419,11 +419,12 @@ To build B0 from a checkout:
 What has been run
 -----------------
 
-Every view and the abstract check were written and run by ``make views``
-on a copy of the routed A0 database (the route stage, before repair and
-fill). The check fails, as it must, on the raw ``write_abstract_lef``
-output of that database, which obstructs the notch on every layer and
-has no ``OVERLAP`` shape. The views of the final A0 database, the A0
-sign-off figures above and everything of B0 are written by the commands
-above once those databases exist, and the README says whether the block
-is signed off.
+Every view and the abstract check were first run by ``make views`` on a
+copy of the routed A0 database. The check fails, as it must, on the raw
+``write_abstract_lef`` output of that database, which obstructs the notch
+on every layer and has no ``OVERLAP`` shape. On the final A0 database of
+the closure session (``runs/closure_signoff.rst``) the abstract, netlist,
+SPEF, both SDC copies and the Liberty views at slow, typical and fast were
+written by ``views.tcl`` one session each, and ``check_abstract.py``
+passes on that abstract. No B0 database exists yet, so no B0 view has
+been written. The README says whether the block is signed off.

@@ -10,7 +10,8 @@ detailed route of 3e860b9, 8 threads.
   ``final.tcl`` (``FINAL_FROM=route``), before the threshold swap.
   Verdict SIGNOFF FAIL: 23 passed, failed macros and clocks, open
   routing, slack and electrical. ``runs/signoff.csv`` holds its figures.
-* Final run: ``--only slack,clocks,electrical,routing`` on the final
+* Final run: ``--only slack,clocks,electrical,routing --out
+  build/signoff_vt -D build=build/cieza_ce_vt`` on the final
   database of the chain at commit 78191a2 (route, extraction, threshold
   swap, fill), which is also ``build/cieza_ce/final``.
 
@@ -27,7 +28,7 @@ Results by class
    * - setup, func, SS
      - -30.3 ps, 22 endpoints
      - -18.3 ps, 15 endpoints (``u_reader.beat``)
-     - met
+     - +8.1 ps
    * - hold, FF
      - -1.6 ps, 4 endpoints
      - -7.4 ps, 10 memory input pins
@@ -35,11 +36,11 @@ Results by class
    * - clock slew, TT
      - 90.5 ps, 31 pins
      - 61.0 ps, 9 pins
-     - see below
+     - 61.0 ps, 9 pins
    * - port skew
      - met
      - 129 ps against 46.9 ps, 12 port registers
-     - see below
+     - the same
    * - pin slew, SS
      - 47 pins, worst 0.457 ns
      - 17 pins, worst 0.334 ns
@@ -47,7 +48,7 @@ Results by class
    * - router markers
      - 1 (M4 spacing)
      - 1 (M4 spacing)
-     - see below
+     - the same
    * - macro overlap
      - none
      - 34 nm between u_slot1 bank B and u_slot2 bank A

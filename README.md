@@ -28,7 +28,7 @@ lines. B0 figures are given where a B0 run exists.
 
 | target | specification | A0 measured | run | B0 |
 |---|---|---|---|---|
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | met at SS, TT and FF; -18.3 ps (15 endpoints) before the swap | final run; whole run | not run |
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +8.1 ps at SS, +174 ps at TT; -18.3 ps (15 endpoints) before the swap | final run; whole run | not run |
 | hold | met at SS and FF | -7.4 ps at FF on 10 memory input pins (open); +3.6 ps at SS | final run | not run |
 | ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +744 ps at SS | whole run | not run |
 | clock slew at TT | at most 60 ps | 61.0 ps on 9 of 8,648 clock pins (open), from 90.5 ps on 31 | whole run | not run |
