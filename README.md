@@ -37,6 +37,9 @@ lines. B0 figures are given where a B0 run exists.
 | clamp stage slack (B0 design-in) | at least 150 ps at SS | 516.8 ps, worst through `u_lane0.clamp_low` | `make clamp_slack` on the final database | |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 | bench `+test=workload` | same RTL path |
 | size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 67,753 placed (7,976 hold buffers after the tree) | whole run | 55,895 at synthesis |
+| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.15%, farthest logic cell 21.6 um | `check_spares` on the final database | |
+| SLVT share | at most 32% of cells | 1.5% (983 of 67,624) | `check_vt` on the final database | |
+| utilization | 54% over the L at the start | 54.1% at floorplan, 57.0% on the final database | `check_floorplan` | |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | whole run | the same |
 | static IR drop | 2.5% per rail | 0.58% (4.0 mV) | whole run | not run |
 | power | | 72.0 mW on the workload, 50.9 mW of it in the memories | whole run | not run |
