@@ -79,6 +79,7 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 -include flow/route.mk
 -include flow/verify.mk
 -include flow/b0.mk
+-include flow/eco_b0.mk
 
 # Checks that run on every landing
 ci:

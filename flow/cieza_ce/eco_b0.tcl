@@ -1,0 +1,454 @@
+# Cieza-CE B0 respin
+
+source flow/cieza_ce/setup.tcl
+source flow/common/design.tcl
+set ::clock_tree_built 1
+load_design final
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set b0_dir [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "build/${top}_b0"}]
+set eco_dir $b0_dir/eco_b0
+file mkdir $eco_dir
+
+# Find a net by its RTL name
+# The database escapes the brackets of bus bits.
+proc rtl_net {name} {
+  set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} {
+    error "eco_b0: no net $name"
+  }
+  return $net
+}
+
+# Find a register by its RTL name, which synthesis extends with a cell suffix
+proc rtl_register {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {$plain eq $name || [string first "$name\$" $plain] == 0} {
+      return $inst
+    }
+  }
+  error "eco_b0: no register $name"
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+# Manhattan distance in um from a cell's centre to a point
+proc distance {inst point} {
+  lassign [center $inst] x y
+  lassign $point to_x to_y
+  return [expr {(abs($x - $to_x) + abs($y - $to_y)) / double($::dbu)}]
+}
+
+# Trace a clock pin back through buffers and inverters to its port
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      return {}
+    }
+    set iterm [$source findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$source findITerm CLK]
+    }
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Touched nets lose their wires before routing
+set touched [dict create]
+proc touch {net} {
+  dict set ::touched [$net getId] $net
+}
+
+# Move one pin onto a net
+# The spares and their tie nets are dont_touch, which blocks every
+# connection change, so the flag is lifted for the change alone.
+proc attach {iterm net} {
+  set inst [$iterm getInst]
+  set inst_flag [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    set net_flag [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $net_flag
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+    touch $net
+  }
+  $inst setDoNotTouch $inst_flag
+}
+
+# List the free spares
+# A spare is free while every data input sits on a tie cell's net and a
+# gate's output drives nothing. A flop's output may feed its scan chain.
+set free {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_} [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set is_free 1
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $pin ni {CLK SE SI}} {
+      if {$net eq "NULL" || [driver $net] eq "NULL" || ![string match TIELO* [[[driver $net] getMaster] getName]]} {
+        set is_free 0
+      }
+    } elseif {[$iterm isOutputSignal] && $pin ne "QN" && $net ne "NULL" && [llength [loads $net]] > 0} {
+      set is_free 0
+    }
+  }
+  if {$is_free} {
+    lappend free $inst
+  }
+}
+puts "eco_b0: [llength $free] free spare cells"
+
+# Take the nearest free spare of a kind
+# A flop must also sit on the named clock. A synchronizer's first stage
+# must not end a scan chain, because its output may reach only the second
+# stage.
+set used {}
+proc take_spare {change kind point role {clock {}} {first_stage 0}} {
+  set best NULL
+  set best_distance {}
+  foreach inst $::free {
+    if {![string match ${kind}* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$clock ne {} && [clock_port [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    if {$first_stage && [llength [[[$inst findITerm QN] getNet] getBTerms]] > 0} {
+      continue
+    }
+    set gap [distance $inst $point]
+    if {$best_distance eq {} || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco_b0: no free $kind spare left for $role"
+  }
+  set index [lsearch -exact $::free $best]
+  set ::free [lreplace $::free $index $index]
+  $best setDoNotTouch 0
+  lappend ::used [list $change $role [$best getName] [[$best getMaster] getName] $best_distance]
+  return $best
+}
+
+# Build a gate from the nearest spare and give its output a net
+# An existing net of that name is reused when nothing drives it, so a gate
+# can be wired to the output of one that is built later.
+proc gate {change kind point inputs output role} {
+  set inst [take_spare $change $kind $point $role]
+  set pins [dict get {NOR2x {A B} NAND2x {A B} XOR2x {A B} AO22x {A1 A2 B1 B2} INVx {A}} $kind]
+  foreach pin $pins net $inputs {
+    attach [$inst findITerm $pin] $net
+  }
+  set net [[ord::get_db_block] findNet $output]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $output]
+  } elseif {[driver $net] ne "NULL"} {
+    error "eco_b0: net $output is driven already"
+  }
+  attach [$inst findITerm Y] $net
+  return $net
+}
+
+# Follow every connection change in the global router
+# The routing layers set here hold for the detailed router too.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+
+# Find the clamp mux of each lane
+set lanes {0 1 2 3}
+foreach lane $lanes {
+  set prefix u_tp_requant.u_lane$lane
+  set high($lane) [rtl_net $prefix.clamp_high]
+  set mux {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set clamped($lane,$bit) [rtl_net "$prefix.clamped\[$bit\]"]
+    lappend mux [driver $clamped($lane,$bit)]
+  }
+  set anchor($lane) [centroid $mux]
+  set result_loads($lane) [loads $clamped($lane,0)]
+
+  # Take bit 7 inverted from the input of its driver where that is an inverter
+  set sign [driver $clamped($lane,7)]
+  if {[string match INV* [[$sign getMaster] getName]]} {
+    set negative_n($lane) [[$sign findITerm A] getNet]
+  } else {
+    set negative_n($lane) [gate 1 INVx $anchor($lane) [list $clamped($lane,7)] $prefix.clamped_7_n "lane $lane bit 7 inverted"]
+  }
+}
+
+# Build the clear-bit terms and the 0x80 detector of each lane
+# These gates lie on the flag's path, which is the tight one, so they take
+# the spares nearest to their lane first. The terms of bits 6 to 1 serve
+# both changes. The detector does not start from the forced bit 0 of
+# change 1, which would put two more gates on the flag's path.
+foreach lane $lanes {
+  set prefix u_tp_requant.u_lane$lane
+  set zero_6_5($lane) [gate 1 NOR2x $anchor($lane) [list $clamped($lane,6) $clamped($lane,5)] $prefix.zero_6_5 "lane $lane bits 6 and 5 clear"]
+  set zero_4_3 [gate 1 NOR2x $anchor($lane) [list $clamped($lane,4) $clamped($lane,3)] $prefix.zero_4_3 "lane $lane bits 4 and 3 clear"]
+  set zero_2_1 [gate 1 NOR2x $anchor($lane) [list $clamped($lane,2) $clamped($lane,1)] $prefix.zero_2_1 "lane $lane bits 2 and 1 clear"]
+  set any_4_1($lane) [gate 1 NAND2x $anchor($lane) [list $zero_4_3 $zero_2_1] $prefix.any_4_1 "lane $lane any of bits 4 to 1"]
+
+  set negative_0 [gate 2 NOR2x $anchor($lane) [list $negative_n($lane) $clamped($lane,0)] $prefix.negative_even "lane $lane bit 7, bit 0 clear"]
+  set upper_n [gate 2 NAND2x $anchor($lane) [list $negative_0 $zero_6_5($lane)] $prefix.not_minimum_upper "lane $lane bits 7, 6, 5 and 0 off 0x80"]
+  set minimum [gate 2 NOR2x $anchor($lane) [list $any_4_1($lane) $upper_n] $prefix.at_minimum "lane $lane at 0x80"]
+  set saturated($lane) [gate 2 AO22x $anchor($lane) \
+    [list $high($lane) $high($lane) $minimum $minimum] $prefix.saturated "lane $lane saturated"]
+}
+
+# Change 2: sticky flag between the lanes
+# The next state is ~reset & (flag | valid & any lane), one AO22 of two
+# early terms, so that a lane passes only three gates to the flag.
+set middle [centroid [lmap lane $lanes {driver $saturated($lane)}]]
+set flag_register [take_spare 2 SDFH $middle "flag register" clk]
+set flag_n [[$flag_register findITerm QN] getNet]
+touch $flag_n
+$flag_n rename u_tp_requant.saturation_q_n
+set at_flag [center $flag_register]
+set clear_0_1 [gate 2 NOR2x $middle [list $saturated(0) $saturated(1)] u_tp_requant.unsaturated_0_1 "lanes 0 and 1 clear"]
+set clear_2_3 [gate 2 NOR2x $middle [list $saturated(2) $saturated(3)] u_tp_requant.unsaturated_2_3 "lanes 2 and 3 clear"]
+set any_lane [gate 2 NAND2x $at_flag [list $clear_0_1 $clear_2_3] u_tp_requant.any_saturated "any lane saturated"]
+set valid_set [odb::dbNet_create $block u_tp_requant.saturation_may_set]
+set hold [odb::dbNet_create $block u_tp_requant.saturation_hold]
+set next [gate 2 AO22x $at_flag [list $valid_set $any_lane $hold $hold] u_tp_requant.saturation_next "flag next state"]
+attach [$flag_register findITerm D] $next
+
+# Change 1: force bit 0
+# This path keeps more slack than the flag's, so it takes the spares left
+# near each lane.
+foreach lane $lanes {
+  set prefix u_tp_requant.u_lane$lane
+  set negative_4_1 [gate 1 NOR2x $anchor($lane) [list $negative_n($lane) $any_4_1($lane)] $prefix.negative_4_1 "lane $lane bit 7, bits 4 to 1 clear"]
+  set symmetric($lane) [gate 1 AO22x $anchor($lane) \
+    [list $clamped($lane,0) $clamped($lane,0) $zero_6_5($lane) $negative_4_1] $prefix.symmetric_0 "lane $lane bit 0 forced"]
+
+  # Move the lane result register's bit 0 onto the new bit
+  foreach iterm $result_loads($lane) {
+    attach $iterm $symmetric($lane)
+  }
+}
+
+# Take the core reset from its copy nearest to the flag
+# Repair buffered core_reset, so every copy behind its buffers is a candidate.
+set resets [list [rtl_net core_reset]]
+for {set index 0} {$index < [llength $resets]} {incr index} {
+  foreach iterm [loads [lindex $resets $index]] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend resets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+set reset [lindex $resets 0]
+foreach net $resets {
+  if {[distance [driver $net] $at_flag] < [distance [driver $reset] $at_flag]} {
+    set reset $net
+  }
+}
+
+# Change 2: early terms of the flag
+set valid_n [[[rtl_register {u_tp_requant.stage_valid_q[3]}] findITerm QN] getNet]
+gate 2 NOR2x $at_flag [list $reset $valid_n] [$valid_set getName] "valid out of reset"
+gate 2 NOR2x $at_flag [list $reset $flag_n] [$hold getName] "flag out of reset"
+
+# Free the tie cell's net, which carries the flag to the ring from here on
+# The tie cell stays placed with its output unconnected. The net takes the
+# name that the B0 netlist gives the flag.
+set tie [$block findInst u_ring.u_saturation_tie.u_tie]
+set status_net [[$tie findITerm L] getNet]
+set status_loads [loads $status_net]
+set status_anchor [centroid [lmap iterm $status_loads {$iterm getInst}]]
+foreach iterm $status_loads {
+  attach $iterm NULL
+}
+attach [$tie findITerm L] NULL
+$status_net rename saturation
+set flag [gate 2 INVx $at_flag [list $flag_n] saturation "flag"]
+
+# Change 2: two-flop synchronizer on ring_clk into status bit 77
+# SDFHx1 has only QN, so an inverter after each stage keeps every register
+# at the polarity of its RTL twin.
+set first [take_spare 2 SDFH $status_anchor "synchronizer first stage" ring_clk 1]
+attach [$first findITerm D] $flag
+set first_q [gate 2 INVx $status_anchor [list [[$first findITerm QN] getNet]] u_ring.u_saturation_sync.first_stage "first stage inverted"]
+set second [take_spare 2 SDFH $status_anchor "synchronizer second stage" ring_clk]
+attach [$second findITerm D] $first_q
+set status [gate 2 INVx $status_anchor [list [[$second findITerm QN] getNet]] u_ring.saturation_sync "second stage inverted"]
+foreach iterm $status_loads {
+  attach $iterm $status
+}
+touch [[$first findITerm QN] getNet]
+touch [[$second findITerm QN] getNet]
+
+# Report the spares of each change
+set gate_limit 30
+foreach change {1 2} {
+  set gates 0
+  set flops 0
+  foreach entry $used {
+    lassign $entry entry_change role name master gap
+    if {$entry_change != $change} {
+      continue
+    }
+    if {[string match SDFH* $master]} {
+      incr flops
+    } else {
+      incr gates
+    }
+    puts [format "eco_b0: change %d  %-18s %-22s %5.1f um  %s" $change $name $master $gap $role]
+  }
+  puts "eco_b0: change $change uses $gates gates and $flops flops"
+  if {$gates >= $gate_limit} {
+    error "eco_b0: change $change needs $gates gates, fewer than $gate_limit allowed"
+  }
+}
+puts "eco_b0: [dict size $touched] nets touched"
+
+# Unroute every touched net
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route the touched nets on M2 to M7
+# On a routed block the router can stop with DRT-1231 at a pin, often on a
+# net that was not touched, whose access points the wires around it cover.
+# That net loses its wires too and the router runs again.
+global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
+set route_command [list detailed_route \
+  -output_drc $eco_dir/drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1]
+for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || [llength $blocked] == 0} {
+    error $message
+  }
+  foreach {match pin} $blocked {
+    set split [string last / $pin]
+    set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    touch $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco_b0: [expr {[llength $blocked] / 2}] pins without access, their nets unrouted, routing again"
+}
+
+# Check the routing
+# The router reports every marker of the design. Those on a touched net or
+# a used spare are the ECO's own; any other was in the A0 database.
+set used_names [lmap entry $used {lindex $entry 2}]
+set touched_names [lmap net [dict values $touched] {$net getName}]
+set markers 0
+set own_markers 0
+set report [open $eco_dir/drc.rpt]
+foreach marker [lrange [split [regsub -all -line {^violation type:} [read $report] "\x01"] "\x01"] 1 end] {
+  incr markers
+  set own 0
+  foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $marker] {
+    if {($kind eq "net" && $name in $touched_names) || ($kind eq "inst" && $name in $used_names)} {
+      set own 1
+    }
+  }
+  incr own_markers $own
+}
+close $report
+
+# Count signal wires on M1 anywhere, because the router may move neighbours
+set on_m1 {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
+        lappend on_m1 [$net getName]
+      }
+    }
+  }
+}
+set on_m1 [lsort -unique $on_m1]
+set routed [design_is_routed -verbose]
+puts "eco_b0: $markers router markers, $own_markers on the ECO's nets and cells"
+puts "eco_b0: [llength $on_m1] nets with wire on M1 [lrange $on_m1 0 4], routed $routed"
+
+# Report the paths through the changes on placement estimates
+estimate_parasitics -placement
+foreach lane $lanes {
+  report_checks -path_delay max -through [get_nets [$symmetric($lane) getName]] -format end -digits 1
+}
+report_checks -path_delay max -to [$flag_register getName]/D -format end -digits 1
+
+if {$own_markers > 0 || [llength $on_m1] > 0 || !$routed} {
+  write_db $eco_dir/${top}_failed.odb
+  error "eco_b0: routing not clean, see $eco_dir/${top}_failed.odb"
+}
+write_db $eco_dir/$top.odb
+puts "eco_b0: $eco_dir/$top.odb written"

@@ -1,0 +1,38 @@
+# Cieza-CE B0 metal-only respin
+
+B0_DIR ?= build/$(TOP)_b0
+A0_FINAL := $(BUILD_DIR)/final/$(TOP).odb
+B0_ECO := $(B0_DIR)/eco_b0/$(TOP).odb
+B0_FINAL := $(B0_DIR)/final/$(TOP).odb
+
+.PHONY: eco_b0 scan_sim_b0
+
+# The ECO routes a few dozen nets, which four threads serve
+$(B0_ECO) $(B0_FINAL): THREADS := 4
+
+eco_b0: $(B0_DIR)/final/$(TOP).gds
+
+# Rewire the spares of the routed A0 database and route the touched nets
+$(B0_DIR)/eco_b0/inputs.sha256: $(A0_FINAL) FORCE
+	$(call write_hash,$(A0_FINAL) flow/cieza_ce/eco_b0.tcl $(LOAD) $(SDC),)
+
+$(B0_ECO): $(B0_DIR)/eco_b0/inputs.sha256
+	@rm -f $@
+	B0_DIR=$(B0_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_b0.tcl 2>&1 | tee $(@D)/eco_b0.log
+	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
+
+# Fill and stream the GDS with the A0 stage's script
+$(B0_DIR)/final/inputs.sha256: $(B0_ECO) FORCE
+	$(call write_hash,$(B0_ECO) flow/cieza_ce/final.tcl $(LOAD) $(SDC),)
+
+$(B0_FINAL): $(B0_DIR)/final/inputs.sha256
+	@rm -f $@
+	BUILD_DIR=$(B0_DIR) FINAL_FROM=eco_b0 $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/final.tcl 2>&1 | tee $(@D)/final.log
+	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
+
+$(B0_DIR)/final/$(TOP).gds: $(B0_FINAL)
+	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
+
+# Scan shift through every chain of the B0 database
+scan_sim_b0: $(B0_FINAL)
+	scripts/sim_scan --database $< --out $(B0_DIR)/verify/scan

@@ -1,0 +1,102 @@
+# Cieza-CE B0 sign-off
+
+include = "signoff/cieza_ce.limits.toml"
+design = "design_b0.json"
+patience = 4
+
+[files]
+synth = "build/cieza_ce_b0/synth/cieza_ce.v"
+odb = "build/cieza_ce_b0/final/cieza_ce.odb"
+gds = "build/cieza_ce_b0/final/cieza_ce.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cieza_ce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cieza_ce_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = "tb/models/fakeram_256x128.v"
+
+[[macro]]
+name = "fakeram7_256x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x256.lib"
+model = "tb/models/fakeram7_256x256.v"
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement; scan_en is held low in functional mode"
+
+# Settings request into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request*"]
+reason = "four-phase request level from the ring side"
+
+# Settings acknowledge back to the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.ack*"]
+reason = "four-phase acknowledge level from the core"
+
+# Core status levels read over the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings.pending_full*", "u_sequencer.layer_running*", "u_reader.framing_error*"]
+reason = "slow status levels, each through its own two-flop synchronizer"
+
+# Saturation flag read over the ring
+# In the layout the flag is a spare flop, found by its output net, which
+# the ECO names after the register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tp_requant.saturation_q*"]
+reason = "sticky flag on clk, a level that only rises until the core reset, into two spare flops on ring_clk ahead of status bit 77"
+
+# Held settings copied under the synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_settings*"]
+reason = "held stable while the request is open; the core copies them once its request synchronizer is high"
+
+# Asynchronous reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters a two-flop synchronizer in its own domain"
+
+[power]
+mode = "func"
+
+# Metal-only respin of the routed A0 database
+[frozen]
+start = "build/cieza_ce/final/cieza_ce.odb"
+keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
+layers = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "V0", "M1"]
+
+# No cell is added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
