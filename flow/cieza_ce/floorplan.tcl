@@ -174,19 +174,19 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
-# Place a memory at or just above a corner
+# Place a memory at or just above and right of a corner
 # The memories' signal pins are 24 nm squares on a 48 nm pitch. The corner
-# is rounded up in y until the pins sit on the M4 tracks, because the
-# router cannot reach pins off the tracks (DRT-0255). Rounding up never
-# overlaps a memory stacked below. Rounding x to the sites would overlap
-# the slot banks that abut side by side.
+# is rounded down to a site in x and up in y until the pins sit on the M4
+# tracks, because the router cannot reach pins off the tracks (DRT-0255).
+# Rounding up never overlaps a memory stacked below.
 proc put_macro {inst x y orient} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
   lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+  set site [expr {round($::site_width * $dbu)}]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu) / $site * $site}] [expr {round($y * $dbu)}]
   set pin [[$inst findITerm clk] getBBox]
   set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch}]
   if {$offset != 0} {
@@ -223,7 +223,8 @@ set corner_gap [snap 12.0 $row_height]
 set pair_channel [snap 10.0 $site_width]
 
 # Slot 0 against the notch, read pins south towards the corner
-set bank_width [macro_width $bank_a(0)]
+# Step the banks by whole sites, so that banks side by side never overlap
+set bank_width [expr {ceil([macro_width $bank_a(0)] / $site_width - 1e-6) * $site_width}]
 set x [expr {$notch_x - $margin - 2 * $bank_width - $pair_channel}]
 set y [expr {$notch_y + $corner_gap}]
 put_macro $bank_a(0) $x $y MY
