@@ -91,7 +91,7 @@ port registers' clock pins where the tree builder put them, 129 ps from
 the mean, where the second run's unbounded moves had met port skew.
 
 Hold, the M4 marker and the overlap: see ``closure_clock_tree.rst``,
-``closure_memory_tracks.rst`` and the floorplan commit 997ef44.
+``closure_memory_tracks.rst`` and the floorplan commits 997ef44 and b927d6c.
 
 Not run in this session: a whole run on the final database, any B0 layout
-check, and placement and routing of commit 997ef44.
+check, and routing of the floorplan of commit b927d6c (its placement legalizes).

@@ -44,8 +44,8 @@ lines. B0 figures are given where a B0 run exists.
 | static IR drop | 2.5% per rail | 0.58% (4.0 mV) | whole run | not run |
 | power | | 72.0 mW on the workload, 50.9 mW of it in the memories | whole run | not run |
 | signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | whole run | not run |
-| macros | no overlap | u_slot1 bank B and u_slot2 bank A overlap by 34 nm (open, fixed in the floorplan at 997ef44, not yet run) | whole run | not run |
-| DRC, LVS | clean | DRC and LVS pass; 1 router spacing marker on M4 (open, fixed in the floorplan at 997ef44, not yet run) | whole run | not run |
+| macros | no overlap | u_slot1 bank B and u_slot2 bank A overlap by 34 nm (open, fixed in the floorplan at b927d6c, placed but not yet routed) | whole run | not run |
+| DRC, LVS | clean | DRC and LVS pass; 1 router spacing marker on M4 (open, fixed in the floorplan at b927d6c, placed but not yet routed) | whole run | not run |
 | function | | bench, coverage (100% lines and branches), mutants, gate-level simulation, equivalence and RTL match pass | whole run | bench (12 runs), coverage and mutants pass |
 
 ## Status
@@ -57,16 +57,19 @@ overlap, clock slew and port skew, the router marker, pin slew, setup and
 hold. The threshold swap stage closed setup on the final database. Each
 remaining miss stands in `signoff/pending` with its figure and cause.
 Two of them, the macro overlap and the M4 marker, are fixed in
-`floorplan.tcl` at commit 997ef44, which was not placed and routed again
-in this session, so the committed flow no longer builds the database
-that these figures describe. The records of the closure work are in
+`floorplan.tcl` at commit b927d6c, which was placed (every cell legal,
+`check_floorplan` passes) but not routed in this session, so the
+committed flow no longer builds the database that these figures
+describe. The last CI run, on commit be6351c with the first version of
+that fix, failed in placement (DPL-0036), which b927d6c answers; CI was
+not run again on b927d6c. The records of the closure work are in
 `runs/closure_*.rst`: memories on the tracks, the estimate against
 extraction (the route stage's extraction agrees with sign-off's to
 0.1 ps), clock slew, scan order and hold buffers, and the post-route
 repair, whose second attempt stopped in detailed routing (DRT-1231) and
 which is kept out of the chain to `final`.
 
-Open work, in order: run the flow on commit 997ef44; feed the memories'
+Open work, in order: route commit b927d6c; feed the memories'
 clocks from a trunk net through delay chains sized to their 35 ps lead,
 which removes most hold buffers and the memory hold misses; let the
 port registers' clock pins move again under a load bound that the
