@@ -7,8 +7,9 @@ B0_FINAL := $(B0_DIR)/final/$(TOP).odb
 
 .PHONY: eco_b0 scan_sim_b0
 
-# The ECO routes a few dozen nets, which four threads serve
-$(B0_ECO) $(B0_FINAL): THREADS := 4
+# The detailed router still walks the whole die for a few dozen nets: at
+# four threads its first iteration took over 30 minutes
+$(B0_ECO) $(B0_FINAL): THREADS := 8
 
 eco_b0: $(B0_DIR)/final/$(TOP).gds
 

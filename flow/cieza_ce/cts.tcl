@@ -183,6 +183,12 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Order the scan chains along the tree
+# The order comes before the alignment below, because it changes which
+# flops end the chains, and those are port registers.
+source flow/cieza_ce/scan_order.tcl
+estimate_parasitics -placement
+
 # Find the registers on port paths
 set port_registers {}
 foreach port [all_inputs -no_clocks] {
@@ -211,27 +217,25 @@ proc branch_root {net} {
 }
 
 # Check that a net can take one more clock pin at a point
-# A move may not load a net past the tree's own cluster bounds, because
-# eleven moved pins on one leaf once gave 31 sinks and a slew of 90 ps.
+# A move may add one pin and a short wire to a net, but never load it past
+# the tree's own cluster size: eleven moved pins on one leaf once gave 31
+# sinks and a slew of 90 ps. The wire that a move adds is bounded by the
+# distance to the net's nearest pin, not by the net's whole span, because
+# the upper nets that give the earliest arrivals span the die already.
 set move_fanout 22
-set move_diameter [expr {round(40.0 * $dbu)}]
-proc fits_load {net x y diameter} {
+set move_reach [expr {round(20.0 * $dbu)}]
+proc fits_load {net x y reach} {
   set pins [$net getITerms]
-  if {[llength $pins] > $::move_fanout} {
+  if {[llength $pins] >= $::move_fanout} {
     return 0
   }
-  set x_min $x
-  set x_max $x
-  set y_min $y
-  set y_max $y
   foreach iterm $pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set x_min [expr {min($x_min, $pin_x)}]
-    set x_max [expr {max($x_max, $pin_x)}]
-    set y_min [expr {min($y_min, $pin_y)}]
-    set y_max [expr {max($y_max, $pin_y)}]
+    if {abs($pin_x - $x) + abs($pin_y - $y) <= $reach} {
+      return 1
+    }
   }
-  return [expr {$x_max - $x_min + $y_max - $y_min <= $diameter}]
+  return 0
 }
 
 # Balance the gated branches and align the port registers
@@ -296,10 +300,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set target [expr {[arrival $name] - $offset}]
       lassign [$clock_pin getAvgXY] found x y
       set radius $search_radius
-      set diameter $move_diameter
+      set reach $move_reach
       if {[dict exists $memory_pins $clock_pin]} {
         set radius [expr {2 * $search_radius}]
-        set diameter [expr {2 * $move_diameter}]
+        set reach [expr {2 * $move_reach}]
       }
       set best {}
       set best_error {}
@@ -309,7 +313,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           continue
         }
         lassign [$source getLocation] source_x source_y
-        if {abs($source_x - $x) + abs($source_y - $y) > $radius || ![fits_load $net $x $y $diameter]} {
+        if {abs($source_x - $x) + abs($source_y - $y) > $radius || ![fits_load $net $x $y $reach]} {
           continue
         }
         set output [lindex [get_pins -of_objects [get_cells [$source getName]] -filter "direction == output"] 0]
@@ -336,14 +340,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 repair_clock_nets -max_wire_length $clock_wire_limit
 detailed_placement
 
-# Order the scan chains along the tree
-source flow/cieza_ce/scan_order.tcl
-estimate_parasitics -placement
 
 # Upsize the clock drivers whose sinks see too much slew
 # Sign-off allows 60 ps at the typical corner. The slow corner's target
-# leaves room for the routed wires.
-set clock_slew_target 70.0
+# leaves room for the routed wires: a target of 70 ps gave 61 ps at the
+# typical corner on 9 routed clock pins.
+set clock_slew_target 64.0
 set clock_sizes {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
   ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R

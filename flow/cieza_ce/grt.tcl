@@ -21,8 +21,10 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # Repair slew and capacitance on the routed wires
+# The margin covers the step to extracted wires: without it 12 pins came
+# out of detailed routing up to 0.332 ns against the 0.32 ns limit.
 puts "grt: repair design"
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_design.rpt
