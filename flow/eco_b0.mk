@@ -37,3 +37,15 @@ $(B0_DIR)/final/$(TOP).gds: $(B0_FINAL)
 # Scan shift through every chain of the B0 database
 scan_sim_b0: $(B0_FINAL)
 	scripts/sim_scan --database $< --out $(B0_DIR)/verify/scan
+
+# Synthesis of the B0 RTL, which sign-off proves the ECO'd layout against
+.PHONY: synth_b0 signoff_b0
+synth_b0: rtl_b0
+	$(MAKE) synth BUILD_DIR=$(B0_DIR) DESIGN_JSON=design_b0.json RTL_DIR=$(B0_RTL)
+
+# Whole B0 sign-off from a clean checkout: the A0 chain to its final
+# database, the ECO, the views, the sign-off run, then the scan shift
+# simulation of the B0 database
+signoff_b0: synth_b0 eco_b0 views_b0
+	signoff run signoff/$(TOP)_b0.toml
+	$(MAKE) scan_sim_b0

@@ -40,12 +40,23 @@ step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
 step cases_b0 python3 model/gen_cases.py --stepping B0 --check
 
-# Run the bench, coverage and mutants
-step function verdict build/ci/function.log run signoff/cieza_ce.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/function
+# Wait for a step that runs in the background and show its log
+finish() {
+    local pid="$1" log="$2"
+    wait "$pid"
+    local status=$?
+    cat "$log"
+    return $status
+}
 
-# Build through placement
+# Run the bench, coverage and mutants beside the build through placement
+# The simulations and the placer use different cores, and together they
+# take about as long as the build alone.
+verdict build/ci/function.log run signoff/cieza_ce.toml \
+    --only lock,design,bench,coverage,mutants --out build/ci/function >/dev/null 2>&1 &
+function_pid=$!
 step place make place THREADS="$threads"
+step function finish "$function_pid" build/ci/function.log
 
 # Hold the placed design to its constraints and floorplan
 step early verdict build/ci/early.log run signoff/cieza_ce.toml \

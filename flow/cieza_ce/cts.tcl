@@ -184,9 +184,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Order the scan chains along the tree
-# The order comes before the alignment below, because it changes which
-# flops end the chains, and those are port registers.
 source flow/cieza_ce/scan_order.tcl
+order_chains
 estimate_parasitics -placement
 
 # Find the registers on port paths
@@ -339,6 +338,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # Buffer the long clock wires that the moves left
 repair_clock_nets -max_wire_length $clock_wire_limit
 detailed_placement
+estimate_parasitics -placement
+
+# Move the chain ends that the alignment left far from the mean
+move_chain_ends
+estimate_parasitics -placement
 
 
 # Upsize the clock drivers whose sinks see too much slew
@@ -346,11 +350,25 @@ detailed_placement
 # leaves room for the routed wires: a target of 70 ps gave 61 ps at the
 # typical corner on 9 routed clock pins.
 set clock_slew_target 64.0
+# The buffers that the wire repair inserts come in all sizes. A driver
+# that has no larger size has its own driver upsized instead, since a
+# slow input edge was the cause behind the largest buffer.
 set clock_sizes {
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
   ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
 }
-for {set pass 1} {$pass <= 3} {incr pass} {
+proc larger_size {inst} {
+  set name [[$inst getMaster] getName]
+  set index [lsearch $::clock_sizes $name]
+  set next [lindex $::clock_sizes $index+1]
+  if {$index < 0 || $next eq {} || [string range $next 0 2] ne [string range $name 0 2]} {
+    return {}
+  }
+  return $next
+}
+for {set pass 1} {$pass <= 6} {incr pass} {
   set slow_drivers [dict create]
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $clock_slew_target} {
@@ -363,14 +381,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   set resized 0
   foreach source [dict keys $slow_drivers] {
-    set name [[$source getMaster] getName]
-    set index [lsearch $clock_sizes $name]
-    if {$index < 0 || $index == [llength $clock_sizes] - 1
-        || [string range [lindex $clock_sizes $index+1] 0 2] ne [string range $name 0 2]} {
-      puts "cts: [$source getName] ($name) drives clock pins over $clock_slew_target ps and has no larger size"
-      continue
+    set next [larger_size $source]
+    if {$next eq {}} {
+      set input [$source findITerm [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]]
+      set upstream [driver [$input getNet]]
+      if {$upstream ne {} && [larger_size $upstream] ne {}} {
+        puts "cts: [$source getName] has no larger size, its driver [$upstream getName] is upsized"
+        set source $upstream
+        set next [larger_size $upstream]
+      } else {
+        puts "cts: [$source getName] ([[$source getMaster] getName]) drives clock pins over $clock_slew_target ps and has no larger size"
+        continue
+      }
     }
-    $source swapMaster [[ord::get_db] findMaster [lindex $clock_sizes $index+1]]
+    $source swapMaster [[ord::get_db] findMaster $next]
     incr resized
   }
   puts "cts: slew pass $pass, $resized clock drivers upsized"

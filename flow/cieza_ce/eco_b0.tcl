@@ -154,10 +154,28 @@ foreach inst [$block getInsts] {
 }
 puts "eco_b0: [llength $free] free spare cells"
 
+# Check whether a net reaches a port, directly or through buffers
+proc reaches_port {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && [reaches_port [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Take the nearest free spare of a kind
 # A flop must also sit on the named clock. A synchronizer's first stage
 # must not end a scan chain, because its output may reach only the second
-# stage.
+# stage: its output may not reach a port, even through buffers.
 set used {}
 proc take_spare {change kind point role {clock {}} {first_stage 0}} {
   set best NULL
@@ -169,7 +187,7 @@ proc take_spare {change kind point role {clock {}} {first_stage 0}} {
     if {$clock ne {} && [clock_port [$inst findITerm CLK]] ne $clock} {
       continue
     }
-    if {$first_stage && [llength [[[$inst findITerm QN] getNet] getBTerms]] > 0} {
+    if {$first_stage && [reaches_port [[$inst findITerm QN] getNet]]} {
       continue
     }
     set gap [distance $inst $point]
