@@ -103,3 +103,60 @@ behind the mean:
 A memory clock fed from a trunk net through a delay chain of its own,
 sized to the lead, is the fix that remains, and the README lists it as
 open work.
+
+Port skew, third run
+--------------------
+
+The bound above stopped the moves that had met port skew at the second
+sign-off run, and sign-off then found 129 ps against 46.9 ps on 12 port
+registers (worst ``spare_35_flop0``, ``closure_signoff.rst``). The tree
+stage at commit d9af053 (placement of the same commit) showed why:
+
+* The span bound compared a move with the net's whole extent. The upper
+  nets, whose early arrivals a late register needs, span the die, so no
+  move to them passed. The bound is now the wire that the move adds: the
+  moved pin must lie within 20 um of a pin of the target net (40 um for a
+  memory's buffer), and the net must keep fewer than 22 pins.
+* ``spare_35_flop0`` starts chain 0 from the die's northwest corner, 250
+  um from its port ``scan_in[0]`` on the south edge. Every net within
+  reach of that corner arrives late, so no move could help:
+
+  .. code-block:: text
+
+     spare_35_flop0 at 9.277 264.2 net net6471 arr 561.5 (mean 474.5)
+       nearest earlier nets: net6472 517.1 ps at 54.8 um, net6473 474.5 ps at 63.7 um
+
+Scan ordering (``scan_order.tcl``) now runs before the alignment and keeps
+each chain's ends; once the alignment is done, ``move_chain_ends`` moves
+an end that is more than 10 ps off the mean to the flop of its chain
+within 60 um of its port (else of the old end) whose clock arrives
+nearest the mean, keeping spares inside the chains and no synchronizer
+first stage at the end. From the tree stage of commit 12cd423:
+
+.. code-block:: text
+
+   scan_order: chain 0 ends on u_spatial.gen_column\[2\].u_column.activation_q\[13\]$_DFF_P_ (-7.8 ps) and ... from spare_35_flop0 (+74.2 ps) and ...
+   scan_order: chain 3 ends on ... (-5.2 ps) against the mean, from ... u_temporal.product_q\[3\]\[17\]$_DFF_P_ (-43.6 ps)
+   scan_order: chain 4 ends on ... (-16.7 ps) and ... (-1.6 ps), from ... (-36.3 ps) and ... (-37.9 ps)
+   scan_order: chain 5 ends on ... (+0.0 ps) and ... (-0.0 ps), from spare_91_flop0 (+33.7 ps) and ... (-41.9 ps)
+   scan_order: chain 6 ends on ... (-0.0 ps) and ... (+9.5 ps), from ... (-15.6 ps) and ... (+9.5 ps)
+   scan_order: chain 7 ends on ... (+9.3 ps) and spare_119_flop1 (+24.4 ps), from spare_107_flop0 (+28.6 ps) and spare_119_flop1 (+24.4 ps)
+   scan_order: 6 chains got new ends
+
+Clock slew, third run
+---------------------
+
+The slew pass could not upsize the buffers that the wire repair inserts
+(``BUFx12f`` and others were not in its size list), and a memory's own
+``BUFx16f`` stayed slow behind the ``ICGx1`` that drives its large input.
+The list now holds every buffer size, a driver at its largest size gets
+its own driver upsized, the pass runs up to six times, and the slow-corner
+target is 64 ps (70 ps gave 61 ps at TT on 9 routed pins):
+
+.. code-block:: text
+
+   cts: clkbuf_memory_u_reader_u_in_buf0_u_macro has no larger size, its driver u_reader.u_buffer0_gate.u_icg is upsized
+   cts: worst clock pin slew at the slow corner 65.5 ps at u_reader.u_in_buf0.u_macro/clk, 13 pins over 60 ps
+
+(70.0 ps before these changes on the same placement.) Hold buffers after
+the tree: 6,240, against 7,976 in the run above.

@@ -71,3 +71,43 @@ the extraction stays valid. Flops keep their flavour.
 
 Hold and pin slew are not touched by the swap. Sign-off's figures on the
 swapped database are in ``closure_signoff.rst``.
+
+Hold and pin slew by threshold swap
+-----------------------------------
+
+The swap stage now also treats hold and pin slew, still without a wire
+change (commit d9af053). Run by hand at 4 threads on the previous routed
+database (placement and tree of commit 3e860b9, the one that
+``closure_signoff.rst`` judged), ``SWAP_FROM=route``:
+
+* Pin slew: the drivers of the nets that ``report_check_types -max_slew
+  -violators`` lists are swapped LVT to SLVT. Two drivers were swapped;
+  the slew at the 12 worst pins fell from 0.334 to 0.327 ns and stayed
+  over the 0.32 ns limit. The cause is a placement repair buffer that
+  drives 58 loads (``closure_signoff.rst``), which a stronger flavour of
+  the same size does not cure. The global route stage now repairs slew
+  with a 10% margin, so that such nets are split before detailed routing.
+* Hold: while any hold endpoint at the fast corner has less than 3 ps,
+  up to two LVT logic cells a path are swapped to their RVT twins, each
+  only where its pins keep 40 ps of setup slack at the slow corner. One
+  pass slowed 67 cells and lifted hold from -7.4 to +3.0 ps with setup
+  unchanged at +8.1 ps. The worst of the failing paths, into
+  ``u_slot2`` bank A's ``we_in``, has 318 ps or more of setup slack in
+  every cell.
+
+.. code-block:: text
+
+   vt_swap: pass 1, 21 endpoints under 3.0 ps, 102 cells swapped
+   vt_swap: slew pass 1, 15 pins over the limit, 2 drivers swapped
+   vt_swap: slew pass 2, 12 pins over the limit, 0 drivers swapped
+   vt_swap: hold pass 1, 36 endpoints under 3.0 ps, 67 cells slowed to RVT
+   vt_swap: 0 hold endpoints under 0.0 ps after the swaps
+   worst slack max 8.1
+   worst slack min 3.0
+
+After the swaps to RVT, the same session first reported a setup slack
+of -1,099 ps, which a new session on the written database with the same
+extraction did not see (+8.1 ps setup, +3.0 ps hold). The stage now reads
+the extraction again after the swaps, which gives the new session's
+figures, before it reports. The flow's own figures are a guide only;
+sign-off's run on the final database is the judge.

@@ -49,21 +49,29 @@ finish() {
     return $status
 }
 
-# Run the bench, coverage and mutants beside the build through placement
-# The simulations and the placer use different cores, and together they
-# take about as long as the build alone.
+# Run the bench, coverage, mutants and the four-state simulation beside
+# the build through placement. They use other cores than the placer's
+# threads, and together they take less time than the build.
 verdict build/ci/function.log run signoff/cieza_ce.toml \
     --only lock,design,bench,coverage,mutants --out build/ci/function >/dev/null 2>&1 &
 function_pid=$!
+make four_state >build/ci/four_state.log 2>&1 &
+four_state_pid=$!
 step place make place THREADS="$threads"
 step function finish "$function_pid" build/ci/function.log
+step four_state finish "$four_state_pid" build/ci/four_state.log
 
-# Hold the placed design to its constraints and floorplan
-step early verdict build/ci/early.log run signoff/cieza_ce.toml \
-    --early build/cieza_ce/place/cieza_ce.odb
+# Hold the placed design to its constraints and floorplan, and shift the
+# chains, side by side
+verdict build/ci/early.log run signoff/cieza_ce.toml \
+    --early build/cieza_ce/place/cieza_ce.odb >/dev/null 2>&1 &
+early_pid=$!
+scripts/sim_scan --database build/cieza_ce/place/cieza_ce.odb --out build/cieza_ce/verify/scan \
+    >build/ci/scan.log 2>&1 &
+scan_pid=$!
 step floorplan make check_place THREADS="$threads"
-step four_state make four_state
-step scan make scan_sim THREADS="$threads"
+step early finish "$early_pid" build/ci/early.log
+step scan finish "$scan_pid" build/ci/scan.log
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
