@@ -307,8 +307,8 @@ odd count of inversions returns the complement of the shifted pattern.
      - ``clk``
      - 69.552
      - 70.560
-     - 1,059
-     - yes
+     - 1,060
+     - no
    * - 1
      - ``clk``
      - 90.384
@@ -349,8 +349,8 @@ odd count of inversions returns the complement of the shifted pattern.
      - ``clk``
      - 215.136
      - 216.144
-     - 1,060
-     - no
+     - 1,061
+     - yes
    * - 8
      - ``ring_clk``
      - 44.784
@@ -358,12 +358,13 @@ odd count of inversions returns the complement of the shifted pattern.
      - 169
      - yes
 
-The lengths were traced by ``scripts/sim_scan`` (``make scan_sim``) on
-the placed A0 database, 8,648 scan flops in all, and that simulation
-shifted every chain without an error. The same trace on the routed
-database gives the same chains, because they are stitched at placement
-and no later stage adds or removes a flop. B0's new flops are spares that
-were in the chains from A0, so B0 has the same chains.
+The lengths were traced by ``scripts/sim_scan`` on A0's final database
+(the run that ``runs/signoff.csv`` records), 8,650 scan flops in all,
+and that simulation shifted every chain without an error. Chains are stitched at placement; the clock tree stage orders each chain
+by clock leaf and may move its first and last flop to flops of the same
+chain whose clocks arrive near the mean, since the chain ends are port
+registers. No later stage adds or removes a flop. B0's new flops are
+spares that were in the chains from A0, so B0 has the same chains.
 
 Power
 -----
@@ -379,10 +380,10 @@ workload's power. The drop of your grid adds to it, so your grid needs
 its own share of the chip's total. The drop is computed at the power of
 the workload run, to which the sign-off adds 4.0 mW for the 256x256
 memory (``u_sp_wgt``) and 2.5 mW for each of the nine 256x128 memories,
-26.5 mW in all, as the specification sets. The whole A0 sign-off run of
-the closure session (``runs/closure_signoff.rst``, figures
-``ir_drop_pct``, ``ir_drop_mv`` and ``power_mw`` in ``runs/signoff.csv``)
-measures a drop of 0.58% (4.0 mV) on the worse rail at 72.0 mW.
+26.5 mW in all, as the specification sets. The whole A0 sign-off run
+recorded in ``runs/signoff.csv`` (``runs/closure_signoff.rst``, third
+run) measures a drop of 0.57% (3.97 mV) on ``VDD``, the worse rail, and
+0.54% on ``VSS``, at 71.9 mW.
 
 Register ring
 -------------
@@ -422,9 +423,10 @@ What has been run
 Every view and the abstract check were first run by ``make views`` on a
 copy of the routed A0 database. The check fails, as it must, on the raw
 ``write_abstract_lef`` output of that database, which obstructs the notch
-on every layer and has no ``OVERLAP`` shape. On the final A0 database of
-the closure session (``runs/closure_signoff.rst``) the abstract, netlist,
-SPEF, both SDC copies and the Liberty views at slow, typical and fast were
-written by ``views.tcl`` one session each, and ``check_abstract.py``
-passes on that abstract. No B0 database exists yet, so no B0 view has
-been written. The README says whether the block is signed off.
+on every layer and has no ``OVERLAP`` shape. On A0's final database that
+``runs/signoff.csv`` records, the abstract, netlist, SPEF, both SDC
+copies and the Liberty views at slow, typical and fast were written by
+``views.tcl`` one session each (the commands of the views rules, run by
+hand at four threads), and ``check_abstract.py`` passes on that abstract
+(552 pins, the L as three ``OVERLAP`` pieces, nothing over the notch).
+The README says whether the block is signed off and what was run on B0.

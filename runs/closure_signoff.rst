@@ -95,3 +95,78 @@ Hold, the M4 marker and the overlap: see ``closure_clock_tree.rst``,
 
 Not run in this session: a whole run on the final database, any B0 layout
 check, and routing of the floorplan of commit b927d6c (its placement legalizes).
+
+Third sign-off run
+------------------
+
+``signoff run signoff/cieza_ce.toml --record`` (8 threads for the flow,
+the command's own defaults) on ``build/cieza_ce/final``, built by ``make
+final`` from synthesis of commit f02875b, floorplan of b927d6c (first
+routed here), placement, tree and routing of 12cd423 and the threshold
+swap and fill of d9af053. Verdict SIGNOFF FAIL, because the run found
+the pending rows of the runs above with nothing failing under them, and
+one real miss, clock slew at TT. ``runs/signoff.csv`` holds its figures
+(commit 039997b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - whole run above
+     - third run
+   * - setup, func, SS
+     - -18.3 ps (+8.1 ps after the swap)
+     - +4.1 ps (``u_lane3.multiplier_q`` to ``partial_low_q``), no swap needed
+   * - hold, FF
+     - -7.4 ps, 10 memory input pins
+     - +1.2 ps (+1.0 ps at SS, scan input); 51 cells slowed to RVT
+   * - clock slew, TT
+     - 61.0 ps, 9 pins
+     - 72.4 ps, 12 pins (open)
+   * - port skew, SS
+     - 129 ps, 12 port registers
+     - 43.4 ps of 46.9 (``u_out_skid.spare_valid_q``), none over
+   * - pin slew, SS
+     - 17 pins, worst 0.334 ns
+     - none over, worst 0.273 ns
+   * - router markers
+     - 1 (M4 spacing)
+     - none
+   * - macro overlap
+     - 34 nm
+     - none
+
+.. code-block:: text
+
+   pass  slack:setup/func/SS 0.004081 ns (at least 0), u_tp_requant.u_lane3.multiplier_q[2]$_DFF_P_/QN to u_tp_requant.u_lane3.partial_low_q[30]$_DFF_P_/D
+   pass  slack:hold/func/FF 0.00119 ns (at least 0), wgt_data[196] to u_loader.u_wgt_skid.spare_data_q[196]$_DFF_P_/D
+   pass  clocks:port_skew/func/SS/clk 0.043411 ns (at most 0.0469), u_out_skid.spare_valid_q$_SDFF_PP0_/CLK at 0.4605, mean 0.4171; 0 of 931 port registers over
+   fail  clocks:slew/func/TT 72.393 ps (at most 60), u_spatial.gen_column[5].u_column.sum_q[7]$_DFF_P_/CLK; 12 of 8650 pins over
+   pass  electrical:slew/func/SS 0 pins over; worst place5335/A 0.2734 ns (at most 0.32)
+   pass  ir:drop/VDD 0.56714 % (at most 2.5), 3.97 mV
+   pass  power:total 71.9 mW on the run test=workload, mode func, corner TT
+   SIGNOFF FAIL cieza_ce (not signed off): 23 passed; failed: macros, routing, slack, clocks, electrical
+
+The flow's stages on the way (8 threads): global route without overflow,
+setup -0.1 ps and hold +8.8 ps on its estimate; detailed route clean
+after 13 iterations in 64 minutes, 26.3 GB peak; threshold swap stage:
+setup +4.1 ps before and after (no endpoint under 3 ps), no pin over the
+slew limit, hold -5.8 ps lifted to +2.0 ps by 51 cells slowed to RVT.
+
+The clock slew miss comes from one leaf. In the flow's slow-corner
+figures on the route stage's extraction, the 12 pins over 60 ps all hang
+on ``net6483`` of spatial column 5's gated tree, driven by ``wire6492``,
+a buffer that the clock wire repair inserted and the slew pass upsized
+to ``BUFx24``. Its output edge is 16 ps; the buffer sits at (45.2,
+144.9) um and 12 of its 14 sinks between y = 184 and 201 um, so the
+slew is the wire's, which no size or flavour of the driver cures. The
+tree script now moves a clock buffer that is the only load of its input
+net to the median of its sinks (``cts.tcl``); that change was not routed
+when this record was written.
+
+Own checks on the same database: ``check_floorplan`` PASS (memory
+overlap none, west stack gaps 0.024 and 0.048 um, placed utilization over
+the L 56.6%), ``check_spares`` PASS (2.20% of cell area, farthest logic
+cell 21.4 um from a spare flop), ``check_vt`` PASS (SLVT 0.5%, 329 of
+65,878 cells; RVT 94). ``clamp_slack``: worst 472.1 ps at SS through
+``u_lane0.clamp_low`` (at least 150 ps).

@@ -124,9 +124,10 @@ if {$middle ne {}} {
   puts "scan_chains: cut chain $cut at the scan input of $middle"
 }
 
-# Write the netlist without the tap cells, which have no function
+# Write the netlist without the tap and filler cells, which have no function
+# A final database holds fillers, a placed one none.
 foreach inst [$block getInsts] {
-  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [[$inst getMaster] getName]]} {
     odb::dbInst_destroy $inst
   }
 }
