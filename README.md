@@ -27,29 +27,72 @@ figures come from B0's own run where one exists.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +4.1 ps at SS, +157 ps at TT, +215 ps at FF | B0_SETUP |
-| hold | met at every corner | +1.0 ps at SS, +5.9 ps at TT, +1.2 ps at FF | B0_HOLD |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +733 ps at SS | B0_SHIFT |
-| clock slew at TT | at most 60 ps | 72.4 ps on 12 of 8,650 clock pins (open, one leaf of spatial column 5) | B0_SLEW |
-| port skew | at most 46.9 ps at every corner | 43.4 ps at SS, 34.9 at TT, 30.0 at FF | B0_SKEW |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.273 ns at SS | B0_PINSLEW |
-| clamp stage slack (B0 design-in) | at least 150 ps at SS | 472.1 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | B0_CLAMP |
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +4.1 ps at SS, +157 ps at TT, +215 ps at FF | not run yet |
+| hold | met at every corner | +1.0 ps at SS, +5.9 ps at TT, +1.2 ps at FF | not run yet |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +733 ps at SS | not run yet |
+| clock slew at TT | at most 60 ps | 72.4 ps on 12 of 8,650 clock pins (open, one leaf of spatial column 5) | not run yet (the clock tree is A0's, frozen) |
+| port skew | at most 46.9 ps at every corner | 43.4 ps at SS, 34.9 at TT, 30.0 at FF | not run yet |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.273 ns at SS | not run yet |
+| clamp stage slack (B0 design-in) | at least 150 ps at SS | 472.1 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | not run yet |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path |
 | size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 65,878 in the final database (6,240 hold buffers after the tree) | 55,895 at synthesis |
-| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.20%, farthest logic cell 21.4 um (`check_spares`) | B0_SPARES |
+| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.20%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 34.6 um from their logic |
 | SLVT share | at most 32% of cells | 0.5% (329 of 65,878; 94 RVT) (`check_vt`) | |
 | utilization | 54% over the L at the start | 54.1% at floorplan, 56.6% on the final database (`check_floorplan`) | the same cells |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
-| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | B0_IR |
-| power | | 71.9 mW on the workload at TT | B0_POWER |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | B0_M1 |
-| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | B0_ROUTING |
-| DRC, LVS | clean | pass | B0_DRC |
-| function | | bench, coverage (100% lines and branches), mutants, gate-level simulation, equivalence and RTL match pass | B0_FUNCTION |
+| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | not run yet |
+| power | | 71.9 mW on the workload at TT | not run yet |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | not run yet |
+| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | not run yet |
+| DRC, LVS | clean | pass | not run yet |
+| function | | bench, coverage (100% lines and branches), mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs), coverage and mutants pass (earlier run of the same B0 RTL and bench) |
 
 ## Status
 
-STATUS_TEXT
+Neither A0 nor B0 is signed off.
+
+A0 was rebuilt from the committed files through `make final` (the
+floorplan fix of commit b927d6c routed for the first time) and judged by
+the whole sign-off run, recorded in `runs/signoff.csv` at commit 039997b:
+23 checks pass, among them setup and hold at every corner in both modes
+(+4.1 ps setup at SS, +1.0 ps hold), port skew, pin slew, macro overlap,
+routing, DRC, LVS, IR drop, power, bench, coverage, mutants, gate-level
+simulation, equivalence and RTL match. The own checks pass on the same
+database: floorplan, spares, Vt share, scan shift of all nine chains,
+clamp stage slack and the abstract of the views. One miss remains, clock
+slew at TT: 72.4 ps on 12 of 8,650 clock pins, on one leaf of spatial
+column 5 whose wire-repair buffer sat 45 um from its sinks. It is the
+only class in `signoff/pending`; the sign-off run failed rather than
+stayed open only because it also found the rows of the previous run
+with nothing failing under them, which are now removed.
+
+What closed each earlier class, with the tool's lines, is in
+`runs/closure_*.rst`: port skew by moving chain ends and bounding tree
+moves by the wire they add (`closure_clock_tree.rst`), hold and pin slew
+by the threshold swap stage, which changes no wire (`closure_eco.rst`),
+the overlap and the M4 marker by the floorplan (`closure_memory_tracks.rst`),
+and the third sign-off run (`closure_signoff.rst`). The post-route repair
+stage with rerouting (`make eco`) stays outside the chain to `final`.
+
+The fix for the clock slew miss is written (the tree script moves a
+clock buffer that is the only load of its input net to the middle of its
+sinks) and its tree stage gave 59.8 ps worst at the slow corner, no pin
+over 60 ps, where the tree of the signed-off database had 65.5 ps and 13
+pins; it was not yet routed when this was written, so it is not in the
+committed flow.
+
+B0: the RTL patch, model, cases, bench (12 runs) and
+`signoff/cieza_ce_b0.toml` are built, and the function groups passed in
+an earlier run. `make eco_b0` builds both changes from spares on A0's
+final database (`runs/b0_respin.rst`); its detailed route of the touched
+nets walks the whole block, twice stopped on a pin of an untouched net
+(DRT-1231) and was routing its third attempt when this was written. B0
+has no layout sign-off run yet.
+
+RTL freeze is declared at commit cbfb8f2. After it, one change went in
+with its reason from a report: each temporal lane keeps its own copy of
+the multiplier register (commit f02875b), since one copy for four lanes
+missed setup by 30.3 ps at the second sign-off run.
 
 ## Using it
 
