@@ -429,4 +429,6 @@ copies and the Liberty views at slow, typical and fast were written by
 ``views.tcl`` one session each (the commands of the views rules, run by
 hand at four threads), and ``check_abstract.py`` passes on that abstract
 (552 pins, the L as three ``OVERLAP`` pieces, nothing over the notch).
-The README says whether the block is signed off and what was run on B0.
+No B0 database exists yet: the last ``make eco_b0`` stopped in its
+detailed route (``runs/b0_respin.rst``), so no B0 view has been written.
+The README says whether the block is signed off.

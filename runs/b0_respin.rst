@@ -50,3 +50,21 @@ then unroutes that net and routes again, up to three times:
    eco_b0: 1 pins without access, their nets unrouted, routing again
    [ERROR DRT-1231] Pin u_temporal.entry_q\[0\]\[420\]$_DFF_P_/SI does not have access point
    eco_b0: 1 pins without access, their nets unrouted, routing again
+   [ERROR DRT-1231] Pin u_temporal.entry_q\[0\]\[388\]$_DFF_P_/SI does not have access point
+   Error: eco_b0.tcl, 413 DRT-1231
+
+The third attempt stopped the same way, in its third iteration, on a
+third pin of the same registers (``u_temporal`` working and entry
+registers, scan enable and scan input pins), and the stage failed after
+about 2 h 25 min. No B0 database was written, so B0 has no GDS, no scan
+shift simulation, no views and no layout sign-off.
+
+Each retry unroutes only the net that the router names and starts the
+whole detailed route again, and each finds another pin. What remains to
+try, in order: unroute the nets on every pin of the cells around the
+named pins at once (the pins lie in the dense ``u_temporal`` rows); or
+route the whole block again from A0's guides with every signal wire
+destroyed, which computes pin access afresh and takes about as long as
+A0's own detailed route (64 minutes at 8 threads); or route the touched
+nets alone in a scratch session with every other net held as special
+wiring and splice them back.

@@ -84,10 +84,11 @@ committed flow.
 B0: the RTL patch, model, cases, bench (12 runs) and
 `signoff/cieza_ce_b0.toml` are built, and the function groups passed in
 an earlier run. `make eco_b0` builds both changes from spares on A0's
-final database (`runs/b0_respin.rst`); its detailed route of the touched
-nets walks the whole block, twice stopped on a pin of an untouched net
-(DRT-1231) and was routing its third attempt when this was written. B0
-has no layout sign-off run yet.
+final database (`runs/b0_respin.rst`), but its detailed route of the
+touched nets walks the whole block and stopped three times on a pin of
+an untouched net (DRT-1231), so the stage failed and wrote no B0
+database. B0 has no layout, no scan shift simulation of its netlist, no
+views and no layout sign-off; the record lists what to try next.
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
