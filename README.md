@@ -78,8 +78,10 @@ The fix for the clock slew miss is written (the tree script moves a
 clock buffer that is the only load of its input net to the middle of its
 sinks) and its tree stage gave 59.8 ps worst at the slow corner, no pin
 over 60 ps, where the tree of the signed-off database had 65.5 ps and 13
-pins; it was not yet routed when this was written, so it is not in the
-committed flow.
+pins. Its detailed route was started late in the session and stopped
+unfinished, so no sign-off has judged it. The change is kept on the
+branch `clock-slew-buffer-move` (commit 2fa4a56), off main, so that
+main's flow still rebuilds the database that these figures describe.
 
 B0: the RTL patch, model, cases, bench (12 runs) and
 `signoff/cieza_ce_b0.toml` are built, and the function groups passed in
