@@ -344,6 +344,69 @@ estimate_parasitics -placement
 move_chain_ends
 estimate_parasitics -placement
 
+# Move each lone clock buffer to the middle of its sinks
+# The wire repair puts its buffers along the long wire, and one of them
+# sat 45 um below the 12 sinks it drove: 72 ps of slew at TT behind a
+# BUFx24 whose own output edge was 16 ps. A buffer that is the only load
+# of its input net moves to the median of its sinks, which shortens its
+# loaded wire and lengthens the lightly loaded one before it.
+proc clock_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || [string match fakeram* $master]} {
+      continue
+    }
+    set output {}
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+    }
+    if {$output ne {} && $output ne "NULL"} {
+      lappend nets {*}[clock_nets $output]
+    }
+  }
+  return $nets
+}
+set clock_move_limit [expr {round(15.0 * $dbu)}]
+set buffers_moved 0
+foreach net [concat [clock_nets $core_clock] [clock_nets [[$block findBTerm ring_clk] getNet]]] {
+  set source [driver $net]
+  if {$source eq {} || ![string match BUF* [[$source getMaster] getName]]} {
+    continue
+  }
+  set input [[$source findITerm A] getNet]
+  if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]] != 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  lassign [$source getLocation] source_x source_y
+  if {abs($x - $source_x) + abs($y - $source_y) > $clock_move_limit} {
+    $source setLocation $x $y
+    incr buffers_moved
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $buffers_moved lone clock buffers moved to the middle of their sinks"
+
 
 # Upsize the clock drivers whose sinks see too much slew
 # Sign-off allows 60 ps at the typical corner. The slow corner's target
