@@ -160,3 +160,25 @@ target is 64 ps (70 ps gave 61 ps at TT on 9 routed pins):
 
 (70.0 ps before these changes on the same placement.) Hold buffers after
 the tree: 6,240, against 7,976 in the run above.
+
+Clock slew, fourth run: lone buffers
+------------------------------------
+
+The third sign-off run (commit 039997b) left 12 clock pins at 72.4 ps of
+slew at TT, all on ``net6483`` of spatial column 5. Its driver was the
+wire-repair buffer ``wire6492`` (``BUFx24``, 16 ps at its own output) at
+(45.2, 144.9) um, while 12 of its 14 sinks lay at y = 184 to 201 um: the
+slew was the 45 um of loaded wire, which no upsizing changes. The tree
+stage now moves a clock buffer that is the only load of its input net to
+the median of its sinks when it stands more than 15 um away, then
+legalizes. Tree stage of the merged flow (commit 2fa4a56, same placement
+as commit 12cd423's flow):
+
+.. code-block:: text
+
+   cts: 29 lone clock buffers moved to the middle of their sinks
+   cts: slew pass 1, 0 clock drivers upsized
+   cts: worst clock pin slew at the slow corner 59.8 ps at spare_60_flop1/CLK, 0 pins over 60 ps
+
+(65.5 ps and 13 pins over 60 ps in the tree of the third sign-off run.)
+The routed result is in ``closure_signoff.rst``, fourth run.

@@ -10,6 +10,12 @@ set b0_dir [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "build/${top}_b
 set eco_dir $b0_dir/eco_b0
 file mkdir $eco_dir
 
+# Take the fillers out, as before A0's detailed route
+# With them in, the router's pin access scans eight times the instances
+# and chose no access point for some untouched scan pins (DRT-1231). The
+# final stage fills the rows again.
+remove_fillers
+
 # Find a net by its RTL name
 # The database escapes the brackets of bus bits.
 proc rtl_net {name} {
@@ -396,20 +402,75 @@ set route_command [list detailed_route \
   -output_drc $eco_dir/drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1]
-for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || [llength $blocked] == 0} {
-    error $message
-  }
-  foreach {match pin} $blocked {
-    set split [string last / $pin]
-    set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    touch $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Unroute the nets on every pin of the cells near a cell
+# Clock pins are left alone, so the tree keeps its wires. Returns the
+# number of wires destroyed.
+proc unroute_near {inst margin_um} {
+  set block [ord::get_db_block]
+  set margin [$block micronsToDbu $margin_um]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  set count 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+        continue
+      }
+      touch $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
     }
   }
-  puts "eco_b0: [expr {[llength $blocked] / 2}] pins without access, their nets unrouted, routing again"
+  return $count
+}
+
+# Find the cell of a pin that the router names
+proc pin_cell {pin} {
+  set block [ord::get_db_block]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_b0: no cell for pin $pin"
+  }
+  return $inst
+}
+
+# Free the pins around each used spare
+# The spares sit in full rows, and A0's wires there left the router's new
+# access points on neighbouring scan pins blocked (DRT-1231 on pins 2 and
+# 16 um from spare_98_nor0 in the first ECO runs). The nets on every cell
+# within 2 um of a used spare are routed again with the touched ones.
+set freed 0
+foreach entry $used {
+  incr freed [unroute_near [$block findInst [lindex $entry 2]] 2.0]
+}
+puts "eco_b0: $freed nets around the used spares unrouted"
+
+# Route, and on DRT-1231 free the named pin's neighbourhood and route again
+set attempts 4
+for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt == $attempts || [llength $blocked] == 0} {
+    error $message
+  }
+  set unrouted 0
+  foreach {match pin} $blocked {
+    incr unrouted [unroute_near [pin_cell $pin] 1.0]
+  }
+  puts "eco_b0: [expr {[llength $blocked] / 2}] pins without access, $unrouted nets around them unrouted, routing again"
 }
 
 # Check the routing
