@@ -85,6 +85,22 @@ proc swap_flavour {inst from to} {
   return 1
 }
 
+# Swap a scan flop to another flavour, if it is of the flavour given
+# Only for hold: the flavours of one flop share their pins and clock load.
+# Spare flops are dont-touch and keep theirs.
+proc swap_flop_flavour {inst from to} {
+  set master [[$inst getMaster] getName]
+  if {![string match SDF*_ASAP7_75t_$from $master] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster [string map [list _75t_$from _75t_$to] $master]]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $twin
+  return 1
+}
+
 # Swap the drivers of the nets over the Liberty slew limit to SLVT
 # Twelve pins came out of routing up to 0.332 ns against 0.32 ns behind
 # drivers of long, loaded nets. A stronger flavour of the same cell keeps
@@ -157,6 +173,15 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       }
       if {[swap_flavour $inst $lvt_suffix $rvt_suffix]} {
         incr taken
+      }
+    }
+    # A scan hop from one flop straight into the next has no logic cell:
+    # the launching flop itself is slowed where its output keeps the guard
+    if {$taken == 0 && [llength $outputs] > 0} {
+      set pin [lindex $outputs 0]
+      set inst [pin_inst $pin]
+      if {$inst ne "NULL" && [get_property $pin slack_max] >= $setup_guard} {
+        incr taken [swap_flop_flavour $inst $lvt_suffix $rvt_suffix]
       }
     }
     incr count $taken
