@@ -143,15 +143,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # path in each pass, so that setup is timed again between passes.
 set hold_target 3.0
 set setup_guard 40.0
+# Paths from input ports get more: their budget is the mean clock arrival
+# at the port registers, which sign-off measures on its own extraction,
+# and its fast-corner hold on wgt_data into the weight skid buffer read
+# 4.1 to 5.3 ps below the flow's (-3.1 ps against at least +2.2).
+set port_hold_target 9.0
 set rvt_suffix [dict get $vt_suffix RVT]
-set slowed 0
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $hold_target]
-  if {[llength $paths] == 0} {
-    break
-  }
-  # Collect the output pins first: a slack query retimes and frees the paths
+proc hold_path_pins {paths} {
   set path_pins {}
   foreach path $paths {
     set outputs {}
@@ -162,6 +160,19 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       }
     }
     lappend path_pins $outputs
+  }
+  return $path_pins
+}
+set slowed 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  # Collect the output pins of each query before the next: a query or a
+  # slack retimes and frees the paths of the one before
+  set path_pins [hold_path_pins [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max $hold_target]]
+  lappend path_pins {*}[hold_path_pins [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+    -endpoint_path_count 1 -from [all_inputs -no_clocks] -slack_max $port_hold_target]]
+  if {[llength $path_pins] == 0} {
+    break
   }
   set count 0
   foreach outputs $path_pins {
@@ -187,7 +198,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     incr count $taken
   }
   incr slowed $count
-  puts "vt_swap: hold pass $pass, [llength $paths] endpoints under $hold_target ps, $count cells slowed to RVT"
+  puts "vt_swap: hold pass $pass, [llength $path_pins] paths under $hold_target ps (from ports $port_hold_target ps), $count cells slowed to RVT"
   if {$count == 0} {
     break
   }
