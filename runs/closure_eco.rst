@@ -111,3 +111,48 @@ extraction did not see (+8.1 ps setup, +3.0 ps hold). The stage now reads
 the extraction again after the swaps, which gives the new session's
 figures, before it reports. The flow's own figures are a guide only;
 sign-off's run on the final database is the judge.
+
+Hold on scan hops and from ports
+--------------------------------
+
+On the route of the lone-buffer tree (commit 9705f66, in build folder
+``cieza_ce_next``) the swap left one hold endpoint at -1.4 ps in the
+flow's fast corner: ``u_spatial.gen_column[2].u_column.weight_q[5]`` QN
+straight into ``u_spatial.gen_packed.realign_q[6]`` SI, a scan hop with
+no logic cell between the flops and 35.5 ps of clock skew between them,
+so the pass had nothing to slow. A path without a logic cell now slows
+its launching flop to RVT when its output keeps the 40 ps setup guard
+(commit b57f278). The flavours of one flop share pins and clock load.
+
+.. code-block:: text
+
+   vt_swap: hold pass 1, 91 endpoints under 3.0 ps, 165 cells slowed to RVT
+   vt_swap: hold pass 2, 3 endpoints under 3.0 ps, 4 cells slowed to RVT
+   vt_swap: hold pass 3, 1 endpoints under 3.0 ps, 2 cells slowed to RVT
+   vt_swap: 0 hold endpoints under 0.0 ps after the swaps
+   worst slack max 11.6
+   worst slack min 1.5
+
+A sign-off probe of that database (``signoff run --only
+clocks,slack,electrical``) then failed hold at FF only: -3.1 ps on
+``wgt_data[201]`` into ``u_loader.u_wgt_skid.spare_data_q[201]``, 39
+endpoints, all from ``wgt_data`` into the weight skid buffer. The same
+endpoints read +2.0 to +2.2 ps in the flow, so sign-off's figure for
+paths from ports lies 4.1 to 5.3 ps below the flow's: the input budget is
+the mean clock arrival at the port registers, which sign-off takes from
+its own extraction. Internal paths showed no such gap (the worst internal
+hold at FF was +11.5 ps at sign-off). The swap now takes paths from input
+ports up to 9 ps, the others up to 3 ps (commit 77ed264):
+
+.. code-block:: text
+
+   vt_swap: hold pass 1, 201 paths under 3.0 ps (from ports 9.0 ps), 372 cells slowed to RVT
+   vt_swap: hold pass 2, 11 paths under 3.0 ps (from ports 9.0 ps), 12 cells slowed to RVT
+   vt_swap: hold pass 3, 1 paths under 3.0 ps (from ports 9.0 ps), 2 cells slowed to RVT
+   vt_swap: 386 cells slowed to RVT
+   vt_swap: 0 hold endpoints under 0.0 ps after the swaps
+   worst slack max 11.6
+   worst slack min 2.6
+
+The same probe passed clock slew at TT and every electrical item. Sign-off's
+whole run on this database is the fourth run in ``closure_signoff.rst``.

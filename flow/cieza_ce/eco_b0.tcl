@@ -448,16 +448,27 @@ proc pin_cell {pin} {
   return $inst
 }
 
-# Free the pins around each used spare
-# The spares sit in full rows, and A0's wires there left the router's new
-# access points on neighbouring scan pins blocked (DRT-1231 on pins 2 and
-# 16 um from spare_98_nor0 in the first ECO runs). The nets on every cell
-# within 2 um of a used spare are routed again with the touched ones.
+# Route every net again from A0's guides
+# With A0's wires kept, the router stopped on DRT-1231 at a pin of an
+# untouched net in each of five attempts: twice on scan pins 2 and 16 um
+# from a used spare with only the touched nets unrouted, once in the third
+# iteration after that, and once in a later iteration (a scan input of
+# u_spatial column 2) with the nets on every cell within 2 um of each used
+# spare unrouted as well. The router then rips up a net whose pins it had
+# no access for. So every wire of every net is destroyed, clock nets
+# included, and the whole block is routed from the guides, as A0's route
+# stage did: the same access analysis, the same guides but for the
+# touched nets, and no wire below M2.
 set freed 0
-foreach entry $used {
-  incr freed [unroute_near [$block findInst [lindex $entry 2]] 2.0]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  touch $net
+  odb::dbWire_destroy [$net getWire]
+  incr freed
 }
-puts "eco_b0: $freed nets around the used spares unrouted"
+puts "eco_b0: $freed nets unrouted, the whole block is routed again from the guides"
 
 # Route, and on DRT-1231 free the named pin's neighbourhood and route again
 set attempts 4
