@@ -170,3 +170,53 @@ the L 56.6%), ``check_spares`` PASS (2.20% of cell area, farthest logic
 cell 21.4 um from a spare flop), ``check_vt`` PASS (SLVT 0.5%, 329 of
 65,878 cells; RVT 94). ``clamp_slack``: worst 472.1 ps at SS through
 ``u_lane0.clamp_low`` (at least 150 ps).
+
+Fourth sign-off run: SIGNOFF PASS
+---------------------------------
+
+Database: ``build/cieza_ce/final`` rebuilt by ``make final`` with the
+flow of commit 77ed264 (synthesis and placement as before; tree with the
+lone-buffer move of commit 2fa4a56, merged as 9705f66; routing; threshold
+swap with the scan-hop and port hold passes). Run:
+``signoff run signoff/cieza_ce.toml --record -j 5``, with
+``signoff/pending`` empty, recorded in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS cieza_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items from ``report.json``:
+
+.. code-block:: text
+
+   setup/func/SS   0.011564 ns, u_tp_requant.u_lane0.multiplier_q[8] to u_tp_requant.u_lane0.partial_high_q[31]
+   hold/func/SS    0.008025 ns, spare_26_flop1/QN to u_loader.u_wgt_skid.spare_data_q[59]/SI
+   hold/func/TT    0.009134 ns, wgt_data[133] to u_loader.u_wgt_skid.spare_data_q[133]/D
+   hold/func/FF    0.002967 ns, wgt_data[41] to u_loader.u_wgt_skid.spare_data_q[41]/D
+   setup/shift/SS  0.72803 ns
+   slew/func/TT    53.855 ps (at most 60), u_spatial.gen_column[5].u_column.product_q[0][1]/CLK; 0 of 8650 pins over
+   port_skew/func/SS/clk  0.030051 ns (at most 0.0469); TT 0.027493, FF 0.025817
+   slew/func/SS    0 pins over; worst u_slots.slot_word0[62]/D 0.2972 ns (at most 0.32)
+   drop/VDD        0.56729 % (at most 2.5), 3.97 mV
+   power total     71.83 mW on the run test=workload, mode func, corner TT
+
+Against the third run: clock slew at TT 72.4 -> 53.9 ps (the lone-buffer
+move), port skew at SS 43.4 -> 30.1 ps, setup at SS +4.1 -> +11.6 ps,
+hold at FF +1.2 -> +3.0 ps (port hold target), 65,878 -> 66,467 cells in
+the final database (the same synthesis; the tree, its buffers and the
+repairs differ).
+
+Own checks on the same database: ``check_floorplan`` PASS (no signal wire
+on M1 among 66,951 routed nets), ``check_spares`` PASS (farthest logic
+cell 21.4 um from a spare flop), ``check_vt`` PASS (66,467 cells: LVT
+65,631, RVT 429, SLVT 407, 0.6%), ``clamp_slack`` PASS (worst 506.5 ps at
+SS against 150 ps), scan shift simulation of the final netlist PASS (nine
+chains, 8,650 flops), views written and ``check_abstract`` PASS.

@@ -11,3 +11,4 @@ grt7,3e860b9,grt,6,-0.0007,-0.0011,0.0023,0,,,,closure_estimate.rst
 eco2,3e0ffc1,eco,6,,,,,,,,closure_eco.rst
 signoff3,78191a2,signoff,6,-0.0183,-0.1079,-0.0074,0,1,67753,9211,closure_signoff.rst
 signoff4,039997b,signoff,6,0.0041,0,0.0010,0,0,65878,9075,closure_signoff.rst
+signoff5,77ed264,signoff,6,0.0116,0,0.0030,0,0,66467,9118,closure_signoff.rst
