@@ -381,9 +381,9 @@ its own share of the chip's total. The drop is computed at the power of
 the workload run, to which the sign-off adds 4.0 mW for the 256x256
 memory (``u_sp_wgt``) and 2.5 mW for each of the nine 256x128 memories,
 26.5 mW in all, as the specification sets. The whole A0 sign-off run
-recorded in ``runs/signoff.csv`` (``runs/closure_signoff.rst``, third
+recorded in ``runs/signoff.csv`` (``runs/closure_signoff.rst``, fourth
 run) measures a drop of 0.57% (3.97 mV) on ``VDD``, the worse rail, and
-0.54% on ``VSS``, at 71.9 mW.
+0.54% on ``VSS``, at 71.8 mW.
 
 Register ring
 -------------

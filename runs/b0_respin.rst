@@ -2,8 +2,10 @@ B0 respin on A0's final database
 ================================
 
 ``make eco_b0`` (``flow/cieza_ce/eco_b0.tcl``, 8 threads) on A0's final
-database, the one that ``runs/signoff.csv`` records for ``cieza_ce``
-(commit 039997b). B0's RTL is A0's with ``eco/b0/rtl.patch``, synthesized
+database. The first attempts below ran on the database of the third A0
+sign-off run (commit 039997b); the ones from "Route of the whole block"
+on run on the database of the fourth, signed-off run (flow of commit
+77ed264, recorded at commit 10acfd9). B0's RTL is A0's with ``eco/b0/rtl.patch``, synthesized
 by ``make synth_b0`` (55,895 cells).
 
 The changes from spares
@@ -68,3 +70,45 @@ destroyed, which computes pin access afresh and takes about as long as
 A0's own detailed route (64 minutes at 8 threads); or route the touched
 nets alone in a scratch session with every other net held as special
 wiring and splice them back.
+
+Fillers out, and the neighbourhood of the spares
+------------------------------------------------
+
+The ECO had started from the filled database: pin access scanned 618,398
+instances, eight times A0's route, and two of the three pins that the
+router named lay 1.7 and 16 um from the used spare ``spare_98_nor0`` at
+(114.53, 127.98) um. From commit e8fde88 the script removes the fillers
+first (the final stage fills again) and unroutes, with the touched nets,
+the nets on every cell within 2 um of each used spare (2,051 nets), and
+on DRT-1231 the nets on every cell within 1 um of the named pin. On the
+signed-off A0 database that route passed its first iteration (2,897
+markers) and stopped in a later one:
+
+.. code-block:: text
+
+   eco_b0: 107 nets touched
+   eco_b0: 2051 nets around the used spares unrouted
+   [INFO DRT-0199]   Number of violations = 2897.
+   [ERROR DRT-1231] Pin u_spatial.gen_column\[2\].u_column.product_q\[2\]\[11\]$_DFF_P_/SI does not have access point
+   eco_b0: 1 pins without access, 49 nets around them unrouted, routing again
+
+That was the fifth attempt to stop on a pin of a net that the ECO had
+not touched, and each retry costs a whole detailed route (about 55
+minutes), so the retry was stopped.
+
+Route of the whole block from A0's guides
+-----------------------------------------
+
+The router rips up nets around its markers in later iterations, and a
+net with A0's wires whose pin it had no access point for then stops it.
+From commit e2015db the script destroys every wire, clock nets included,
+after the incremental global route, and routes the whole block from the
+guides as A0's route stage does: the same access analysis, A0's guides
+for every net but the touched ones, and nothing below M2. This departs
+from routing the touched nets alone, which five attempts could not
+finish; the cells, their places and the clock tree's cells are A0's, and
+only the masks from V1 upward change.
+
+.. code-block:: text
+
+   eco_b0: 66892 nets unrouted, the whole block is routed again from the guides

@@ -220,3 +220,14 @@ cell 21.4 um from a spare flop), ``check_vt`` PASS (66,467 cells: LVT
 65,631, RVT 429, SLVT 407, 0.6%), ``clamp_slack`` PASS (worst 506.5 ps at
 SS against 150 ps), scan shift simulation of the final netlist PASS (nine
 chains, 8,650 flops), views written and ``check_abstract`` PASS.
+
+Release run of A0
+-----------------
+
+``signoff run signoff/cieza_ce.toml --release -j 5`` at commit 10acfd9,
+on the same final database, beside the B0 route:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cieza_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -13,84 +13,64 @@ spatial columns, spare cells for a metal-only B0 respin, and full scan.
 
 <img src="doc/layout_routed.png" width="300" alt="Routed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
 
-The picture shows A0's final database (`make picture`): placement, clock
-tree and routing of commit 12cd423 with the threshold swap and fill of
-the chain to `final`, the run that `runs/signoff.csv` records (commit
-039997b). The purple area is the notch held by the pooling unit.
+The picture shows A0's final database (`make picture`), built by the flow
+of commit 77ed264, the database that the recorded A0 sign-off run judged
+(commit 10acfd9). The purple area is the notch held by the pooling unit.
 
 ## Targets and results
 
 A0 figures come from the whole sign-off run of A0's final database
 (`signoff run signoff/cieza_ce.toml --record`, recorded at commit
-039997b, report lines in `runs/closure_signoff.rst`, third run). B0
-figures come from B0's own run where one exists.
+10acfd9 for the flow of commit 77ed264, report lines in
+`runs/closure_signoff.rst`, fourth run). B0 figures come from B0's own
+run, named in its column.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +4.1 ps at SS, +157 ps at TT, +215 ps at FF | not run yet |
-| hold | met at every corner | +1.0 ps at SS, +5.9 ps at TT, +1.2 ps at FF | not run yet |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +733 ps at SS | not run yet |
-| clock slew at TT | at most 60 ps | 72.4 ps on 12 of 8,650 clock pins (open, one leaf of spatial column 5) | not run yet (the clock tree is A0's, frozen) |
-| port skew | at most 46.9 ps at every corner | 43.4 ps at SS, 34.9 at TT, 30.0 at FF | not run yet |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.273 ns at SS | not run yet |
-| clamp stage slack (B0 design-in) | at least 150 ps at SS | 472.1 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | not run yet |
+| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | B0_VERDICT |
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +11.6 ps at SS, +187 ps at TT, +236 ps at FF | B0_SETUP |
+| hold | met at every corner | +8.0 ps at SS, +9.1 ps at TT, +3.0 ps at FF | B0_HOLD |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +728 ps at SS | B0_SHIFT |
+| clock slew at TT | at most 60 ps | 53.9 ps, no pin over | B0_SLEW |
+| port skew | at most 46.9 ps at every corner | 30.1 ps at SS, 27.5 at TT, 25.8 at FF | B0_SKEW |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.297 ns at SS | B0_PINSLEW |
+| clamp stage slack (B0 design-in) | at least 150 ps at SS | 506.5 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | see the B0 record |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path |
-| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 65,878 in the final database (6,240 hold buffers after the tree) | 55,895 at synthesis |
-| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.20%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 34.6 um from their logic |
-| SLVT share | at most 32% of cells | 0.5% (329 of 65,878; 94 RVT) (`check_vt`) | |
-| utilization | 54% over the L at the start | 54.1% at floorplan, 56.6% on the final database (`check_floorplan`) | the same cells |
+| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,467 in the final database | 55,895 at synthesis; no cell added, removed, moved or resized by the ECO |
+| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 34.6 um from their logic |
+| SLVT share | at most 32% of cells | 0.6% (407 of 66,467; 429 RVT) (`check_vt`) | the same cells |
+| utilization | 54% over the L at the start | 54.1% at floorplan, 56.7% on the final database (`check_floorplan`) | the same cells |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
-| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | not run yet |
-| power | | 71.9 mW on the workload at TT | not run yet |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | not run yet |
-| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | not run yet |
-| DRC, LVS | clean | pass | not run yet |
-| function | | bench, coverage (100% lines and branches), mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs), coverage and mutants pass (earlier run of the same B0 RTL and bench) |
+| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | B0_IR |
+| power | | 71.8 mW on the workload at TT | B0_POWER |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | B0_LAYERS |
+| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | B0_ROUTING |
+| DRC, LVS | clean | pass | B0_DECKS |
+| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | B0_FUNCTION |
 
 ## Status
 
-Neither A0 nor B0 is signed off.
+B0_STATUS_LEAD
 
-A0 was rebuilt from the committed files through `make final` (the
-floorplan fix of commit b927d6c routed for the first time) and judged by
-the whole sign-off run, recorded in `runs/signoff.csv` at commit 039997b:
-23 checks pass, among them setup and hold at every corner in both modes
-(+4.1 ps setup at SS, +1.0 ps hold), port skew, pin slew, macro overlap,
-routing, DRC, LVS, IR drop, power, bench, coverage, mutants, gate-level
-simulation, equivalence and RTL match. The own checks pass on the same
-database: floorplan, spares, Vt share, scan shift of all nine chains,
-clamp stage slack and the abstract of the views. One miss remains, clock
-slew at TT: 72.4 ps on 12 of 8,650 clock pins, on one leaf of spatial
-column 5 whose wire-repair buffer sat 45 um from its sinks. It is the
-only class in `signoff/pending`; the sign-off run failed rather than
-stayed open only because it also found the rows of the previous run
-with nothing failing under them, which are now removed.
+A0 is signed off: the whole sign-off run on A0's final database gives
+SIGNOFF PASS with an empty `signoff/pending`, recorded in
+`runs/signoff.csv` at commit 10acfd9 (flow of commit 77ed264). The own
+checks pass on the same database: floorplan, spares, Vt share, scan
+shift of all nine chains (8,650 flops), clamp stage slack and the
+abstract of the views.
 
-What closed each earlier class, with the tool's lines, is in
-`runs/closure_*.rst`: port skew by moving chain ends and bounding tree
-moves by the wire they add (`closure_clock_tree.rst`), hold and pin slew
-by the threshold swap stage, which changes no wire (`closure_eco.rst`),
-the overlap and the M4 marker by the floorplan (`closure_memory_tracks.rst`),
-and the third sign-off run (`closure_signoff.rst`). The post-route repair
-stage with rerouting (`make eco`) stays outside the chain to `final`.
+What closed each class, with the tool's lines, is in `runs/closure_*.rst`:
+port skew by moving chain ends and bounding tree moves by the wire they
+add, and clock slew by moving a lone clock buffer to its sinks
+(`closure_clock_tree.rst`); hold and pin slew by the threshold swap
+stage, which changes no wire, with a larger hold target on paths from
+input ports set from a measured gap to sign-off (`closure_eco.rst`); the
+overlap and the M4 marker by the floorplan (`closure_memory_tracks.rst`);
+the estimate against extraction (`closure_estimate.rst`); the sign-off
+runs (`closure_signoff.rst`). The post-route repair stage with rerouting
+(`make eco`) stays outside the chain to `final`.
 
-The fix for the clock slew miss is written (the tree script moves a
-clock buffer that is the only load of its input net to the middle of its
-sinks) and its tree stage gave 59.8 ps worst at the slow corner, no pin
-over 60 ps, where the tree of the signed-off database had 65.5 ps and 13
-pins. Its detailed route was started late in the session and stopped
-unfinished, so no sign-off has judged it. The change is kept on the
-branch `clock-slew-buffer-move` (commit 2fa4a56), off main, so that
-main's flow still rebuilds the database that these figures describe.
-
-B0: the RTL patch, model, cases, bench (12 runs) and
-`signoff/cieza_ce_b0.toml` are built, and the function groups passed in
-an earlier run. `make eco_b0` builds both changes from spares on A0's
-final database (`runs/b0_respin.rst`), but its detailed route of the
-touched nets walks the whole block and stopped three times on a pin of
-an untouched net (DRT-1231), so the stage failed and wrote no B0
-database. B0 has no layout, no scan shift simulation of its netlist, no
-views and no layout sign-off; the record lists what to try next.
+B0_STATUS_BODY
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
@@ -107,7 +87,7 @@ is copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation. A trial of commit 12cd423 with an empty HOME at four threads, beside a detailed route, took 28 minutes; the steps now run side by side where they can (commit 94ec152), which was not yet timed |
+| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation. With the steps side by side where they can run so, CI passed on commit 7ce9efe in 1,521 s (about 25 minutes, against an aim of 20) |
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
 | `make final`, `make views`, `make picture` | clock tree, routing, extraction, threshold swap (setup, pin slew and hold, no wire changed), fill and GDS; then LEF (with the L as its OVERLAP outline), Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/`, checked by `scripts/check_abstract.py`; then `doc/layout_routed.png` (generated, committed with this target) |
