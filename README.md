@@ -27,13 +27,13 @@ run, named in its column.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | B0_VERDICT |
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +11.6 ps at SS, +187 ps at TT, +236 ps at FF | B0_SETUP |
-| hold | met at every corner | +8.0 ps at SS, +9.1 ps at TT, +3.0 ps at FF | B0_HOLD |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +728 ps at SS | B0_SHIFT |
-| clock slew at TT | at most 60 ps | 53.9 ps, no pin over | B0_SLEW |
-| port skew | at most 46.9 ps at every corner | 30.1 ps at SS, 27.5 at TT, 25.8 at FF | B0_SKEW |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.297 ns at SS | B0_PINSLEW |
+| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | not run yet (routing) |
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +11.6 ps at SS, +187 ps at TT, +236 ps at FF | not run yet |
+| hold | met at every corner | +8.0 ps at SS, +9.1 ps at TT, +3.0 ps at FF | not run yet |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +728 ps at SS | not run yet |
+| clock slew at TT | at most 60 ps | 53.9 ps, no pin over | not run yet |
+| port skew | at most 46.9 ps at every corner | 30.1 ps at SS, 27.5 at TT, 25.8 at FF | not run yet |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.297 ns at SS | not run yet |
 | clamp stage slack (B0 design-in) | at least 150 ps at SS | 506.5 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | see the B0 record |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path |
 | size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,467 in the final database | 55,895 at synthesis; no cell added, removed, moved or resized by the ECO |
@@ -41,16 +41,16 @@ run, named in its column.
 | SLVT share | at most 32% of cells | 0.6% (407 of 66,467; 429 RVT) (`check_vt`) | the same cells |
 | utilization | 54% over the L at the start | 54.1% at floorplan, 56.7% on the final database (`check_floorplan`) | the same cells |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
-| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | B0_IR |
-| power | | 71.8 mW on the workload at TT | B0_POWER |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | B0_LAYERS |
-| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | B0_ROUTING |
-| DRC, LVS | clean | pass | B0_DECKS |
-| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | B0_FUNCTION |
+| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | not run yet |
+| power | | 71.8 mW on the workload at TT | not run yet |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | not run yet |
+| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | not run yet |
+| DRC, LVS | clean | pass | not run yet |
+| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs), coverage and mutants pass (earlier run of the same B0 RTL and bench) |
 
 ## Status
 
-B0_STATUS_LEAD
+A0 is signed off and its release run passes. B0 is not signed off yet.
 
 A0 is signed off: the whole sign-off run on A0's final database gives
 SIGNOFF PASS with an empty `signoff/pending`, recorded in
@@ -70,7 +70,14 @@ the estimate against extraction (`closure_estimate.rst`); the sign-off
 runs (`closure_signoff.rst`). The post-route repair stage with rerouting
 (`make eco`) stays outside the chain to `final`.
 
-B0_STATUS_BODY
+B0: the RTL patch, model, cases, bench (12 runs) and
+`signoff/cieza_ce_b0.toml` are built, and the function groups passed in
+an earlier run. `make eco_b0` builds both changes from spares on A0's
+final database (`runs/b0_respin.rst`). Routing only the touched nets
+stopped five times on DRT-1231 at pins of nets the ECO had not touched,
+so the script now routes the whole block again from A0's guides (commit
+e2015db); that route was running when this was written, and B0 has no
+layout sign-off yet.
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
