@@ -429,6 +429,11 @@ copies and the Liberty views at slow, typical and fast were written by
 ``views.tcl`` one session each (the commands of the views rules, run by
 hand at four threads), and ``check_abstract.py`` passes on that abstract
 (552 pins, the L as three ``OVERLAP`` pieces, nothing over the notch).
-No B0 database exists yet: the last ``make eco_b0`` stopped in its
-detailed route (``runs/b0_respin.rst``), so no B0 view has been written.
+B0's views were written the same way from the B0 database of the
+whole-block route (``runs/b0_respin.rst``), and ``check_abstract.py
+--reference`` finds B0's pins, size and obstructions equal to A0's. That
+database fails B0's frozen M1 check, so these B0 views are not for
+hand-off. The SDC copies in B0's views are A0's two files; B0's sign-off
+also reads ``constraints/cieza_ce_b0_crossing.sdc`` (the flag's
+crossing), which the views do not yet copy.
 The README says whether the block is signed off.

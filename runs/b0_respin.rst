@@ -112,3 +112,73 @@ only the masks from V1 upward change.
 .. code-block:: text
 
    eco_b0: 66892 nets unrouted, the whole block is routed again from the guides
+
+The whole-block route finished clean in 69 minutes at 8 threads (26.4 GB
+peak), and the final stage filled and streamed it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_b0: 0 router markers, 0 on the ECO's nets and cells
+   eco_b0: 0 nets with wire on M1 , routed 1
+
+Paths through the changes on placement estimates (the ECO's own report):
+the lanes' forced bit 0 into ``lane_bytes`` +218.5 to +269.4 ps, the
+flag register's input +127.6 ps. The scan shift simulation of the B0
+database (``scripts/sim_scan``) passed: nine chains, 8,650 flops, the
+same lengths and ends as A0. B0's views were written from it, and
+``check_abstract.py --reference`` found its pins, size and obstructions
+equal to A0's.
+
+First B0 sign-off run
+---------------------
+
+``signoff run signoff/cieza_ce_b0.toml --record -j 6`` on that database
+(figures in ``runs/signoff.csv`` under ``cieza_ce_b0``):
+
+.. code-block:: text
+
+   FAIL  frozen       7 of 18 items passed
+           fail layer/M1: 19118 changes: _00004_ (VIA12 new at 108.729 88.605), ... and 19113 more
+   FAIL  slack        31 of 36 items passed
+           fail setup/func/SS: -0.59327 ns, spare_10_flop0/QN to spare_126_flop2/D
+           fail hold/func/FF: -0.000137 ns, u_sp_requant.mid_pixel[101]/QN to u_slots.u_slot1.u_bank_a.u_macro/wd_in[101]
+   FAIL  goals        7 of 8 items passed
+           fail cells_removed: 1 (at most 0)
+   SIGNOFF FAIL cieza_ce_b0 (not signed off): 26 passed; failed: frozen, slack, goals
+
+Equivalence with the B0 RTL's synthesis, rtl, crossings (8 of 8, the
+flag's among them), bench (12 runs, the three B0 runs included),
+coverage (100% lines and branches), mutants (30 of 30; 19 of 20 in
+control), gatesim, placement, clocks (clock slew 55.1 ps at TT, port
+skew 30.7 ps), electrical, routing, DRC, LVS, IR drop (0.57%) and power
+(71.8 mW) pass. Frozen placement, base layers, clock tree, ports, pins
+and outline show 0 changes. What fails, and why:
+
+* ``frozen`` layer/M1: the whole-block route placed new ``VIA12`` cuts,
+  whose M1 landing is an M1 change, on 19,118 pins. Routing the whole
+  block is therefore no metal-only change through M1, and this database
+  is not an acceptable B0; B0 needs the touched nets routed with every
+  other wire held. The next approach is the scratch session of the
+  tool's closing notes: every other net made special with its shapes,
+  the touched nets routed, their wiring spliced back. Even then, each
+  new connection to a spare's M1 pin needs a ``VIA12``; the specification
+  names V1 as the first changed mask, so those vias are listed as the
+  ECO's own.
+  The device-layer entries of ``[frozen] layers`` were errors (the check
+  knows V0 to Pad; ``base_layers`` covers the device layers), so the list
+  is now V0 and M1.
+* ``slack`` setup: the flag's crossing from ``clk`` into the ``ring_clk``
+  synchronizer had no exception, so it was timed as a single-cycle path
+  between the two clocks. ``constraints/cieza_ce_b0_crossing.sdc`` now
+  bounds it by one core period like A0's status levels, read in both
+  B0 modes. Rerun of ``--only slack,exceptions,sdc,constrained,crossings``:
+  setup passes at every corner; exceptions, sdc and constrained pass.
+  ``-through`` the net crashed OpenSTA (signal 11), so it names the
+  net's load pins.
+* ``slack`` hold at FF: -0.14 ps at one memory data input, from the
+  whole-block reroute (A0's own route of the same path meets hold).
+* ``goals`` cells_removed: 1, while frozen placement reports no start
+  cell moved or removed. Not yet traced.
+
+These rows stand in ``signoff/pending``. B0 is not signed off.

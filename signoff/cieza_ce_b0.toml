@@ -11,11 +11,11 @@ gds = "build/cieza_ce_b0/final/cieza_ce.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cieza_ce_func.sdc"]
+sdc = ["constraints/cieza_ce_func.sdc", "constraints/cieza_ce_b0_crossing.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cieza_ce_shift.sdc"]
+sdc = ["constraints/cieza_ce_shift.sdc", "constraints/cieza_ce_b0_crossing.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -82,7 +82,7 @@ mode = "func"
 [frozen]
 start = "build/cieza_ce/final/cieza_ce.odb"
 keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
-layers = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "V0", "M1"]
+layers = ["V0", "M1"]
 
 # No cell is added, removed, resized or moved
 [[goal]]

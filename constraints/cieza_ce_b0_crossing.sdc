@@ -1,0 +1,12 @@
+# Cieza-CE B0: the saturation flag's crossing to the ring
+# Read after the mode's own constraints, in B0 only: A0 has no net
+# saturation (status bit 77 comes from a tie cell there).
+
+# Saturation flag, core to ring
+# The sticky flag (net saturation, B0 respin) enters a two-flop synchronizer
+# on ring_clk ahead of status bit 77. It only rises until the core reset,
+# so one core period bounds its wire. The exception names the loads' pins
+# of the net: OpenSTA crashed (signal 11) on -through a net here.
+set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -through [get_pins -of_objects [get_nets saturation] -filter "direction == input"] -to [get_clocks ring_clk]
+# The flag crosses to an unrelated clock, so it has no hold check.
+set_false_path -hold -from [get_clocks clk] -through [get_pins -of_objects [get_nets saturation] -filter "direction == input"] -to [get_clocks ring_clk]

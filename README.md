@@ -27,13 +27,13 @@ run, named in its column.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | not run yet (routing) |
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +11.6 ps at SS, +187 ps at TT, +236 ps at FF | not run yet |
-| hold | met at every corner | +8.0 ps at SS, +9.1 ps at TT, +3.0 ps at FF | not run yet |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +728 ps at SS | not run yet |
-| clock slew at TT | at most 60 ps | 53.9 ps, no pin over | not run yet |
-| port skew | at most 46.9 ps at every corner | 30.1 ps at SS, 27.5 at TT, 25.8 at FF | not run yet |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.297 ns at SS | not run yet |
+| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF FAIL: 26 pass; frozen M1, hold at FF and one removed cell open (first B0 run) |
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +11.6 ps at SS, +187 ps at TT, +236 ps at FF | -593 ps at SS on the flag's crossing, which had no exception; met at every corner with the B0 crossing constraints (`--only` rerun) |
+| hold | met at every corner | +8.0 ps at SS, +9.1 ps at TT, +3.0 ps at FF | +8.2 ps at SS, +7.6 ps at TT, -0.14 ps at FF (open) |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +728 ps at SS | met; shift setup +728 ps at SS |
+| clock slew at TT | at most 60 ps | 53.9 ps, no pin over | 55.1 ps, no pin over |
+| port skew | at most 46.9 ps at every corner | 30.1 ps at SS, 27.5 at TT, 25.8 at FF | 30.7 ps at SS |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.297 ns at SS | none over |
 | clamp stage slack (B0 design-in) | at least 150 ps at SS | 506.5 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | see the B0 record |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path |
 | size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,467 in the final database | 55,895 at synthesis; no cell added, removed, moved or resized by the ECO |
@@ -41,16 +41,16 @@ run, named in its column.
 | SLVT share | at most 32% of cells | 0.6% (407 of 66,467; 429 RVT) (`check_vt`) | the same cells |
 | utilization | 54% over the L at the start | 54.1% at floorplan, 56.7% on the final database (`check_floorplan`) | the same cells |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
-| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | not run yet |
-| power | | 71.8 mW on the workload at TT | not run yet |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | not run yet |
-| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | not run yet |
-| DRC, LVS | clean | pass | not run yet |
-| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs), coverage and mutants pass (earlier run of the same B0 RTL and bench) |
+| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | 0.57% (3.97 mV) on VDD |
+| power | | 71.8 mW on the workload at TT | 71.8 mW on the workload at TT |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; but 19,118 new VIA12 cuts land on M1 (frozen M1 fails, open) |
+| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open |
+| DRC, LVS | clean | pass | pass |
+| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass |
 
 ## Status
 
-A0 is signed off and its release run passes. B0 is not signed off yet.
+A0 is signed off and its release run passes (commit 10acfd9). B0 is not signed off.
 
 A0 is signed off: the whole sign-off run on A0's final database gives
 SIGNOFF PASS with an empty `signoff/pending`, recorded in
@@ -70,14 +70,22 @@ the estimate against extraction (`closure_estimate.rst`); the sign-off
 runs (`closure_signoff.rst`). The post-route repair stage with rerouting
 (`make eco`) stays outside the chain to `final`.
 
-B0: the RTL patch, model, cases, bench (12 runs) and
-`signoff/cieza_ce_b0.toml` are built, and the function groups passed in
-an earlier run. `make eco_b0` builds both changes from spares on A0's
-final database (`runs/b0_respin.rst`). Routing only the touched nets
-stopped five times on DRT-1231 at pins of nets the ECO had not touched,
-so the script now routes the whole block again from A0's guides (commit
-e2015db); that route was running when this was written, and B0 has no
-layout sign-off yet.
+B0: `make eco_b0` builds both changes from spares on A0's signed-off
+final database (24 gates; 25 gates and 3 flops). Routing only the touched
+nets stopped five times on DRT-1231 at pins of nets that the ECO had not
+touched, so the script now routes the whole block again from A0's guides
+(commit e2015db), which finished with no marker. The scan shift of the B0
+database passes, and B0's views are written with the abstract equal to
+A0's. The first B0 sign-off run (figures in `runs/signoff.csv` under
+`cieza_ce_b0`, record in `runs/b0_respin.rst`) fails: the whole-block
+route put 19,118 new VIA12 cuts on M1 pins, so this database is no
+metal-only change through M1 and is not an acceptable B0; hold at FF
+misses by 0.14 ps on one memory input after the reroute; one cell is
+counted removed, not yet traced; and the flag's crossing had no
+exception (now `constraints/cieza_ce_b0_crossing.sdc`, after which setup
+passes). These stand in `signoff/pending`. Next: route the touched nets
+alone with every other net held as special wiring, as the B0 record
+describes.
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
