@@ -182,3 +182,8 @@ and outline show 0 changes. What fails, and why:
   cell moved or removed. Not yet traced.
 
 These rows stand in ``signoff/pending``. B0 is not signed off.
+
+Rerun of ``--only frozen,goals`` with ``layers = ["V0", "M1"]``: frozen 7
+of 8 items pass, layer/M1 alone fails (19,118 changes, as above); V0
+shows no change. (The goals on bench and area figures error in an
+``--only`` run, which measures none of them; cells_removed is 1 again.)
