@@ -7,19 +7,40 @@ B0_FINAL := $(B0_DIR)/final/$(TOP).odb
 
 .PHONY: eco_b0 scan_sim_b0
 
-# The detailed router still walks the whole die for a few dozen nets: at
-# four threads its first iteration took over 30 minutes
-$(B0_ECO) $(B0_FINAL): THREADS := 8
+B0_PATCHED := $(B0_DIR)/eco_b0/patched.odb
+B0_WIRES := $(B0_DIR)/eco_b0/routed_wires.txt
+
+$(B0_PATCHED) $(B0_WIRES) $(B0_ECO) $(B0_FINAL): THREADS := 8
 
 eco_b0: $(B0_DIR)/final/$(TOP).gds
 
-# Rewire the spares of the routed A0 database and route the touched nets
+# Rewire the spares of the routed A0 database, unroute the touched nets and
+# write the patched block as a database and a DEF
 $(B0_DIR)/eco_b0/inputs.sha256: $(A0_FINAL) FORCE
 	$(call write_hash,$(A0_FINAL) flow/cieza_ce/eco_b0.tcl $(LOAD) $(SDC),)
 
-$(B0_ECO): $(B0_DIR)/eco_b0/inputs.sha256
+$(B0_PATCHED): $(B0_DIR)/eco_b0/inputs.sha256
 	@rm -f $@
 	B0_DIR=$(B0_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_b0.tcl 2>&1 | tee $(@D)/eco_b0.log
+	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
+
+# Route the touched nets alone in a scratch session from the DEF, with
+# every other net held as special wiring
+$(B0_DIR)/eco_b0/route.sha256: $(B0_PATCHED) FORCE
+	$(call write_hash,$(B0_PATCHED) flow/cieza_ce/eco_b0_route.tcl $(SETUP),)
+
+$(B0_WIRES): $(B0_DIR)/eco_b0/route.sha256
+	@rm -f $@
+	B0_DIR=$(B0_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_b0_route.tcl 2>&1 | tee $(@D)/route.log
+	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
+
+# Splice their wires into the patched database and check the routing
+$(B0_DIR)/eco_b0/splice.sha256: $(B0_WIRES) FORCE
+	$(call write_hash,$(B0_PATCHED) $(B0_WIRES) flow/cieza_ce/eco_b0_splice.tcl $(LOAD) $(SDC),)
+
+$(B0_ECO): $(B0_DIR)/eco_b0/splice.sha256
+	@rm -f $@
+	B0_DIR=$(B0_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_b0_splice.tcl 2>&1 | tee $(@D)/splice.log
 	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
 
 # Fill and stream the GDS with the A0 stage's script
@@ -33,6 +54,14 @@ $(B0_FINAL): $(B0_DIR)/final/inputs.sha256
 
 $(B0_DIR)/final/$(TOP).gds: $(B0_FINAL)
 	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
+
+# B0's GDS against A0's on every mask through M1
+# scripts/test_check_b0_masks.py shows the check failing on bad streams.
+.PHONY: check_masks_b0
+check_masks_b0: $(B0_DIR)/final/$(TOP).gds $(BUILD_DIR)/final/$(TOP).gds
+	@mkdir -p $(B0_DIR)/verify
+	$(or $(PYTHON_EXE),python3) scripts/check_b0_masks.py $(BUILD_DIR)/final/$(TOP).gds $(B0_DIR)/final/$(TOP).gds \
+	  --report $(B0_DIR)/verify/masks.txt
 
 # Scan shift through every chain of the B0 database
 scan_sim_b0: $(B0_FINAL)
@@ -48,4 +77,4 @@ synth_b0: rtl_b0
 # simulation of the B0 database
 signoff_b0: synth_b0 eco_b0 views_b0
 	signoff run signoff/$(TOP)_b0.toml
-	$(MAKE) scan_sim_b0
+	$(MAKE) check_masks_b0 scan_sim_b0

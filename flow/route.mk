@@ -63,21 +63,21 @@ OUTLINE_NOTCH := 110.106 132.570
 .PHONY: views_b0 check_abstract check_abstract_b0
 
 # Views of one build folder from its final database and GDS
-# $(eval $(call hand_off_views,SUFFIX,FOLDER,REFERENCE_ABSTRACT))
+# $(eval $(call hand_off_views,SUFFIX,FOLDER,REFERENCE_ABSTRACT,EXTRA_SDC))
 define hand_off_views
 views$(1): $(2)/views/$(TOP).lef $(2)/views/$(TOP).v $(2)/views/$(TOP).spef \
   $(2)/views/$(TOP)_func.sdc $(2)/views/$(TOP)_shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(TOP)_$(corner).lib) $(2)/views/$(TOP).gds check_abstract$(1)
 
 $(2)/views/inputs.sha256: $(2)/final/$(TOP).odb FORCE
-	$$(call write_hash,$(2)/final/$(TOP).odb flow/cieza_ce/views.tcl $$(LOAD) $$(SDC),)
+	$$(call write_hash,$(2)/final/$(TOP).odb flow/cieza_ce/views.tcl $$(LOAD) $$(SDC) $(4),)
 
 $(2)/views/$(TOP).lef $(2)/views/$(TOP).v $(2)/views/$(TOP).spef $(2)/views/$(TOP)_func.sdc $(2)/views/$(TOP)_shift.sdc &: $(2)/views/inputs.sha256
-	BUILD_DIR=$(2) VIEW=abstract $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit flow/cieza_ce/views.tcl 2>&1 | tee $(2)/views/abstract.log
+	BUILD_DIR=$(2) VIEW=abstract VIEW_EXTRA_SDC="$(4)" $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit flow/cieza_ce/views.tcl 2>&1 | tee $(2)/views/abstract.log
 	@test -f $(2)/views/$(TOP).lef -a -f $(2)/views/$(TOP).spef || { echo "views: abstract or parasitics missing in $(2)/views"; exit 1; }
 
 $(2)/views/$(TOP)_%.lib: $(2)/views/$(TOP).spef
-	BUILD_DIR=$(2) VIEW=$$* $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit flow/cieza_ce/views.tcl 2>&1 | tee $(2)/views/$$*.log
+	BUILD_DIR=$(2) VIEW=$$* VIEW_EXTRA_SDC="$(4)" $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit flow/cieza_ce/views.tcl 2>&1 | tee $(2)/views/$$*.log
 	@test -f $$@ || { echo "views: no $$@ written"; exit 1; }
 
 $(2)/views/$(TOP).gds: $(2)/final/$(TOP).gds
@@ -94,7 +94,7 @@ endef
 # frozen.
 $(eval $(call hand_off_views,,$(BUILD_DIR),))
 ifneq ($(B0_VIEWS_FROM),$(BUILD_DIR))
-$(eval $(call hand_off_views,_b0,$(B0_VIEWS_FROM),$(BUILD_DIR)/views/$(TOP).lef))
+$(eval $(call hand_off_views,_b0,$(B0_VIEWS_FROM),$(BUILD_DIR)/views/$(TOP).lef,constraints/cieza_ce_b0_crossing.sdc))
 endif
 
 # The README's layout picture, drawn from the final database

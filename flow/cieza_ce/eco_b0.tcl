@@ -231,12 +231,6 @@ proc gate {change kind point inputs output role} {
   return $net
 }
 
-# Follow every connection change in the global router
-# The routing layers set here hold for the detailed router too.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -start_incremental
-
 # Find the clamp mux of each lane
 set lanes {0 1 2 3}
 foreach lane $lanes {
@@ -333,8 +327,10 @@ gate 2 NOR2x $at_flag [list $reset $valid_n] [$valid_set getName] "valid out of 
 gate 2 NOR2x $at_flag [list $reset $flag_n] [$hold getName] "flag out of reset"
 
 # Free the tie cell's net, which carries the flag to the ring from here on
-# The tie cell stays placed with its output unconnected. The net takes the
-# name that the B0 netlist gives the flag.
+# The tie cell stays placed and drives a stub net of its own, so a later
+# change can take a constant from it. (Left with no net at all, the cell
+# counts as removed in the frozen check's netlist.) The freed net takes
+# the name that the B0 netlist gives the flag.
 set tie [$block findInst u_ring.u_saturation_tie.u_tie]
 set status_net [[$tie findITerm L] getNet]
 set status_loads [loads $status_net]
@@ -342,7 +338,7 @@ set status_anchor [centroid [lmap iterm $status_loads {$iterm getInst}]]
 foreach iterm $status_loads {
   attach $iterm NULL
 }
-attach [$tie findITerm L] NULL
+attach [$tie findITerm L] [odb::dbNet_create $block u_ring.u_saturation_tie.spare_low]
 $status_net rename saturation
 set flag [gate 2 INVx $at_flag [list $flag_n] saturation "flag"]
 
@@ -393,142 +389,6 @@ foreach net [dict values $touched] {
   }
 }
 
-# Route the touched nets on M2 to M7
-# On a routed block the router can stop with DRT-1231 at a pin, often on a
-# net that was not touched, whose access points the wires around it cover.
-# That net loses its wires too and the router runs again.
-global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion.rpt
-set route_command [list detailed_route \
-  -output_drc $eco_dir/drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1]
-# Unroute the nets on every pin of the cells near a cell
-# Clock pins are left alone, so the tree keeps its wires. Returns the
-# number of wires destroyed.
-proc unroute_near {inst margin_um} {
-  set block [ord::get_db_block]
-  set margin [$block micronsToDbu $margin_um]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set count 0
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {CLK GCLK}} {
-        continue
-      }
-      touch $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
-# Find the cell of a pin that the router names
-proc pin_cell {pin} {
-  set block [ord::get_db_block]
-  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "eco_b0: no cell for pin $pin"
-  }
-  return $inst
-}
-
-# Route every net again from A0's guides
-# With A0's wires kept, the router stopped on DRT-1231 at a pin of an
-# untouched net in each of five attempts: twice on scan pins 2 and 16 um
-# from a used spare with only the touched nets unrouted, once in the third
-# iteration after that, and once in a later iteration (a scan input of
-# u_spatial column 2) with the nets on every cell within 2 um of each used
-# spare unrouted as well. The router then rips up a net whose pins it had
-# no access for. So every wire of every net is destroyed, clock nets
-# included, and the whole block is routed from the guides, as A0's route
-# stage did: the same access analysis, the same guides but for the
-# touched nets, and no wire below M2.
-set freed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  touch $net
-  odb::dbWire_destroy [$net getWire]
-  incr freed
-}
-puts "eco_b0: $freed nets unrouted, the whole block is routed again from the guides"
-
-# Route, and on DRT-1231 free the named pin's neighbourhood and route again
-set attempts 4
-for {set attempt 1} {[catch {tee -variable route_log $route_command} message]} {incr attempt} {
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == $attempts || [llength $blocked] == 0} {
-    error $message
-  }
-  set unrouted 0
-  foreach {match pin} $blocked {
-    incr unrouted [unroute_near [pin_cell $pin] 1.0]
-  }
-  puts "eco_b0: [expr {[llength $blocked] / 2}] pins without access, $unrouted nets around them unrouted, routing again"
-}
-
-# Check the routing
-# The router reports every marker of the design. Those on a touched net or
-# a used spare are the ECO's own; any other was in the A0 database.
-set used_names [lmap entry $used {lindex $entry 2}]
-set touched_names [lmap net [dict values $touched] {$net getName}]
-set markers 0
-set own_markers 0
-set report [open $eco_dir/drc.rpt]
-foreach marker [lrange [split [regsub -all -line {^violation type:} [read $report] "\x01"] "\x01"] 1 end] {
-  incr markers
-  set own 0
-  foreach {match kind name} [regexp -all -inline {(net|inst):(\S+)} $marker] {
-    if {($kind eq "net" && $name in $touched_names) || ($kind eq "inst" && $name in $used_names)} {
-      set own 1
-    }
-  }
-  incr own_markers $own
-}
-close $report
-
-# Count signal wires on M1 anywhere, because the router may move neighbours
-set on_m1 {}
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set paths [odb::dbWirePathItr]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
-    continue
-  }
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
-        lappend on_m1 [$net getName]
-      }
-    }
-  }
-}
-set on_m1 [lsort -unique $on_m1]
-set routed [design_is_routed -verbose]
-puts "eco_b0: $markers router markers, $own_markers on the ECO's nets and cells"
-puts "eco_b0: [llength $on_m1] nets with wire on M1 [lrange $on_m1 0 4], routed $routed"
-
 # Report the paths through the changes on placement estimates
 estimate_parasitics -placement
 foreach lane $lanes {
@@ -536,9 +396,20 @@ foreach lane $lanes {
 }
 report_checks -path_delay max -to [$flag_register getName]/D -format end -digits 1
 
-if {$own_markers > 0 || [llength $on_m1] > 0 || !$routed} {
-  write_db $eco_dir/${top}_failed.odb
-  error "eco_b0: routing not clean, see $eco_dir/${top}_failed.odb"
+# Hand the patched block to the route of the touched nets
+# eco_b0_route.tcl routes them in a scratch session from the DEF, with
+# every other net held as special wiring, and eco_b0_splice.tcl copies
+# their wires into this database.
+set names [open $eco_dir/touched.txt w]
+foreach net [lsort [lmap net [dict values $touched] {$net getName}]] {
+  puts $names $net
 }
-write_db $eco_dir/$top.odb
-puts "eco_b0: $eco_dir/$top.odb written"
+close $names
+set spares [open $eco_dir/spares.txt w]
+foreach entry $used {
+  puts $spares [lindex $entry 2]
+}
+close $spares
+write_def $eco_dir/patched.def
+write_db $eco_dir/patched.odb
+puts "eco_b0: $eco_dir/patched.odb and patched.def written"

@@ -4,6 +4,8 @@ source flow/cieza_ce/setup.tcl
 source flow/common/design.tcl
 set view $::env(VIEW)
 set views_dir $build_dir/views
+# Constraints that a respin adds to both modes, read after each mode's own
+set extra_sdc [expr {[info exists ::env(VIEW_EXTRA_SDC)] ? $::env(VIEW_EXTRA_SDC) : {}}]
 file mkdir $views_dir
 set ::clock_tree_built 1
 set_thread_count $threads
@@ -175,12 +177,15 @@ if {$view eq "abstract"} {
 
   # Copy the constraints of both modes
   # The copies are written anew, so that make sees them newer than the inputs.
+  # A respin's own constraints (VIEW_EXTRA_SDC) follow each mode's.
   dict for {mode file} $sdc_files {
-    set source [open $file]
     set copy [open $views_dir/${top}_$mode.sdc w]
-    puts -nonewline $copy [read $source]
+    foreach part [concat [list $file] $extra_sdc] {
+      set source [open $part]
+      puts -nonewline $copy [read $source]
+      close $source
+    }
     close $copy
-    close $source
   }
 
   # Extract the routed wires
@@ -221,6 +226,9 @@ if {$view eq "abstract"} {
   close $undriven
   read_sdc $undriven_sdc
   file delete $undriven_sdc
+  foreach part $extra_sdc {
+    read_sdc $part
+  }
   source $platform_rc
   read_spef $views_dir/$top.spef
 
