@@ -5,8 +5,11 @@
 # Saturation flag, core to ring
 # The sticky flag (net saturation, B0 respin) enters a two-flop synchronizer
 # on ring_clk ahead of status bit 77. It only rises until the core reset,
-# so one core period bounds its wire. The exception names the loads' pins
-# of the net: OpenSTA crashed (signal 11) on -through a net here.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -through [get_pins -of_objects [get_nets saturation] -filter "direction == input"] -to [get_clocks ring_clk]
+# so one core period bounds its wire. The exceptions end at the loads' pins
+# of the net, the synchronizer's first stage: OpenSTA crashed (signal 11)
+# on -through the net, and a path search from clk through the load pin to
+# ring_clk finds nothing, so the sign-off audit saw no path under a
+# -through form.
+set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to [get_pins -of_objects [get_nets saturation] -filter "direction == input"]
 # The flag crosses to an unrelated clock, so it has no hold check.
-set_false_path -hold -from [get_clocks clk] -through [get_pins -of_objects [get_nets saturation] -filter "direction == input"] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_pins -of_objects [get_nets saturation] -filter "direction == input"]

@@ -69,7 +69,9 @@ the two ECO scripts and the sign-off records:
 * ``flow/cieza_ce/eco.tcl`` is A0's own post-route repair, the stage
   between detailed routing and fill.
 * ``flow/cieza_ce/eco_b0.tcl`` is the B0 respin, a script on the routed
-  A0 database.
+  A0 database; ``eco_b0_route.tcl`` routes the nets that it rewires in a
+  scratch session with every other wire held, and ``eco_b0_splice.tcl``
+  copies their wires back into the patched database.
 * ``runs/signoff.csv`` holds the figures of the A0 sign-off run
   (``signoff run signoff/cieza_ce.toml``) and of the B0 run
   (``signoff run signoff/cieza_ce_b0.toml``), and ``runs/`` keeps the
@@ -411,11 +413,18 @@ change, so you take all of B0's views.
 To build B0 from a checkout:
 
 1. ``make final`` builds the routed A0 database.
-2. ``make eco_b0`` runs ``flow/cieza_ce/eco_b0.tcl`` on it and writes the
-   B0 database and GDS into ``build/cieza_ce_b0/final/``.
+2. ``make eco_b0`` runs ``flow/cieza_ce/eco_b0.tcl`` on it (the changes
+   from spares), routes the rewired nets alone with every other wire
+   held (``eco_b0_route.tcl``, ``eco_b0_splice.tcl``), and writes the B0
+   database and GDS into ``build/cieza_ce_b0/final/``.
 3. ``signoff run signoff/cieza_ce_b0.toml`` signs B0 off to A0's limits,
-   with its own targets and the frozen layers.
-4. ``make views_b0`` writes B0's views into ``build/cieza_ce_b0/views/``.
+   with its own targets and the frozen layers; ``make check_masks_b0``
+   compares B0's GDS with A0's on every layer through M1.
+4. ``make views_b0`` writes B0's views into ``build/cieza_ce_b0/views/``,
+   with the flag's crossing (``constraints/cieza_ce_b0_crossing.sdc``)
+   added to both SDC copies.
+
+``make signoff_b0`` runs all of these in turn from a checkout.
 
 What has been run
 -----------------

@@ -187,3 +187,60 @@ Rerun of ``--only frozen,goals`` with ``layers = ["V0", "M1"]``: frozen 7
 of 8 items pass, layer/M1 alone fails (19,118 changes, as above); V0
 shows no change. (The goals on bench and area figures error in an
 ``--only`` run, which measures none of them; cells_removed is 1 again.)
+
+Route of the touched nets alone, every other wire held
+------------------------------------------------------
+
+From commit 076c98a the ECO follows the tool's closing notes: it stops
+after the edits and writes the patched block (database, DEF and the list
+of touched nets); ``flow/cieza_ce/eco_b0_route.tcl`` reads the DEF into a
+scratch session, turns every other net's wires into special wiring
+(66,899 nets, 459,279 segments and 597,260 vias), and routes the touched
+nets alone; ``flow/cieza_ce/eco_b0_splice.tcl`` replays their wires with
+the wire encoder into the patched database. Every other net keeps A0's
+wires shape for shape. On the first try the route took about 10 minutes
+at 8 threads with 0 markers (385 in the first iteration), against 69
+for the whole block, and a comparison of every touched net's shapes
+between the scratch and the spliced database found them equal.
+
+``scripts/check_b0_masks.py`` (``make check_masks_b0``) then compared the
+two GDS on every layer through M1: every cell both define, the top's own
+shapes, and each placement that is only in one stream against the other
+stream's geometry. Its self-test (``scripts/test_check_b0_masks.py``, in
+CI) shows it failing on an extra M1 shape, a via off its pin, a moved
+cell and a changed V0 cut, and passing a via inside its pin. On the B0
+database of the whole-block route it fails with 22,417 differences. On
+the first route of the touched nets alone it failed with 110: VIA12 cuts
+whose M1 enclosure (18 x 22 nm) reaches past the pin's shapes, 35 of
+A0's taken away with their nets' wires and 77 new ones, on pin stubs and
+pin ends. So B0's M1 mask was not A0's, although no wire ran on M1.
+
+What the script does about it, each from those findings:
+
+* A0's VIA12 cuts on the touched nets whose M1 part leaves the pin stay
+  in place (96 of 356 at the first count, 97 once ``slot_word0[98]``
+  joined the touched nets), each on the net that its pin has in B0. The
+  route treats their cut and M2 pad as blockages, and the splice puts
+  them back. A second run left no A0 cut missing.
+* New vias must stay inside their pins. The router's via-in-pin option
+  on M1 alone still left 66 outside (``make check_masks_b0``: 66
+  differences, all new cuts). A ring of M1 blockage one spacing (18 nm)
+  around every pin of a touched net, with the spacing zone of every
+  other such pin left open, makes a via that leaves its pin break
+  spacing: that left 1, at a concave corner of ``spare_83_nand0/Y`` next
+  to its A pin's zone. A blockage on the part outside the pin and a
+  second route in the same session put the via at the same place, so
+  the stage now checks each new VIA12 after the route, writes the part
+  of any that leaves its pin as a blockage, and routes again in a fresh
+  session (make runs it up to three times). On the database below, the
+  first attempt left that via, the second one at the pin's other stub
+  (``u_tp_requant.u_lane2.not_minimum_upper`` at 80.145, 128.061), and
+  the third none.
+* With new vias inside their pins, the router found no access to
+  ``spare_88_mux/B2`` (94 nm tall) under the M2 wire of
+  ``slot_word0[98]``; a short marker between the two nets stayed through
+  20 iterations. That net is now touched too (109 touched nets).
+* The tie cell of status bit 77 drives a stub net of its own. Left with
+  no net, it counted as removed in the frozen check's netlist
+  (``cells_removed`` 1; a probe on the earlier database with the stub
+  gave 0).

@@ -381,6 +381,147 @@ foreach change {1 2} {
 }
 puts "eco_b0: [dict size $touched] nets touched"
 
+# Route again the nets whose A0 wire leaves a new connection no access
+# With every other wire held and new vias inside their pins, the route of
+# the touched nets found no access to spare_88_mux/B2 (a pin 94 nm tall)
+# under the M2 wire of slot_word0[98]: a short marker between the two nets
+# stayed through 20 iterations. That net loses its wires too.
+foreach name {slot_word0[98]} {
+  touch [rtl_net $name]
+}
+
+# Keep A0's vias whose M1 part leaves their pin
+# The router reaches an M1 pin with a VIA12, whose M1 enclosure (18 x 22
+# nm) reaches past the pin's shapes at some access points. Removing such a
+# via with its net's wires would change the M1 mask, which B0 must keep
+# (specification, B0 section). Those vias stay in place, each on the net
+# that its pin has in B0. The route of the touched nets treats their cut
+# and M2 pad as blockages, and its own new vias lie inside their pins.
+set via12 [[[ord::get_db] getTech] findVia VIA12]
+foreach box [$via12 getBoxes] {
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    set enclosure [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The M1 shapes of every pin on a touched net
+set pin_shapes {}
+foreach net [dict values $touched] {
+  foreach iterm [$net getITerms] {
+    set rects {}
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] eq "M1"} {
+        lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    lappend pin_shapes [list $iterm $rects]
+  }
+}
+
+# Whether rectangles cover a rectangle, square by database unit
+proc covers {rects box} {
+  lassign $box x0 y0 x1 y1
+  for {set x $x0} {$x < $x1} {incr x} {
+    for {set y $y0} {$y < $y1} {incr y} {
+      set inside 0
+      foreach rect $rects {
+        lassign $rect rx0 ry0 rx1 ry1
+        if {$rx0 <= $x && $x + 1 <= $rx1 && $ry0 <= $y && $y + 1 <= $ry1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set kept {}
+set pin_vias 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  # The net's M2 segments, to give a kept via the M2 that it stood on
+  set m2_segments {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+        lappend m2_segments [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia] || [$shape getTechVia] ne $via12} {
+        continue
+      }
+      incr pin_vias
+      lassign [$shape getViaXY] x y
+      lassign $enclosure ex0 ey0 ex1 ey1
+      set box [list [expr {$x + $ex0}] [expr {$y + $ey0}] [expr {$x + $ex1}] [expr {$y + $ey1}]]
+      set pin NULL
+      foreach entry $pin_shapes {
+        lassign $entry iterm rects
+        foreach rect $rects {
+          lassign $rect rx0 ry0 rx1 ry1
+          if {$rx0 <= $x && $x <= $rx1 && $ry0 <= $y && $y <= $ry1} {
+            set pin $iterm
+            break
+          }
+        }
+        if {$pin ne "NULL"} {
+          break
+        }
+      }
+      if {$pin eq "NULL"} {
+        error "eco_b0: VIA12 of net [$net getName] at $x $y lands on no pin of a touched net"
+      }
+      if {[covers [lindex [lsearch -inline -index 0 $pin_shapes $pin] 1] $box]} {
+        continue
+      }
+      if {[$pin getNet] eq "NULL"} {
+        error "eco_b0: pin [[$pin getInst] getName]/[[$pin getMTerm] getName] under a kept via has no net"
+      }
+      # Alone, the via's M2 pad (28 x 18 nm) is under M2's minimum area
+      # (a 37 nm length). It keeps up to 23 nm each way of the M2 wire
+      # that it stood on in A0, and at least 37 nm in all.
+      set patch {-14 -9 14 9}
+      foreach segment $m2_segments {
+        lassign $segment sx0 sy0 sx1 sy1
+        if {$sx0 <= $x && $x <= $sx1 && $sy0 <= $y && $y <= $sy1} {
+          set patch [list [expr {min(-14, max($sx0 - $x, -23))}] -9 [expr {max(14, min($sx1 - $x, 23))}] 9]
+          break
+        }
+      }
+      lassign $patch px0 py0 px1 py1
+      if {$px1 - $px0 < 37} {
+        set grow [expr {37 - ($px1 - $px0)}]
+        set patch [list [expr {$px0 - $grow / 2}] -9 [expr {$px1 + $grow - $grow / 2}] 9]
+      }
+      lappend kept [list [[$pin getNet] getName] $x $y [[$pin getInst] getName] [[$pin getMTerm] getName] {*}$patch]
+    }
+  }
+}
+puts "eco_b0: [llength $kept] of $pin_vias VIA12 on the touched nets' pins reach past their pin and stay"
+set kept_file [open $eco_dir/kept_vias.txt w]
+foreach entry $kept {
+  puts $kept_file $entry
+}
+close $kept_file
+
 # Unroute every touched net
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -107,6 +107,36 @@ if {$net ne "NULL"} {
   error "eco_b0_splice: the wires of [$net getName] end early"
 }
 
+# Put back A0's vias whose M1 part leaves their pin, on their pin's net
+set via12 [find_or_fail via [$tech findVia VIA12] VIA12]
+set m1 [find_or_fail layer [$tech findLayer M1] M1]
+set kept_file [open $eco_dir/kept_vias.txt]
+set kept [split [string trim [read $kept_file]] \n]
+close $kept_file
+set kept_by_net [dict create]
+foreach entry $kept {
+  dict lappend kept_by_net [lindex $entry 0] [concat [lrange $entry 1 2] [lrange $entry 5 8]]
+}
+dict for {name points} $kept_by_net {
+  set net [find_or_fail net [$block findNet $name] $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append $wire
+  }
+  foreach point $points {
+    lassign $point x y px0 py0 px1 py1
+    $encoder newPath $m1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $via12
+    # M2 for minimum area, from the wire that the via stood on in A0
+    $encoder addRect $px0 $py0 $px1 $py1
+  }
+  $encoder end
+}
+puts "eco_b0_splice: [llength $kept] A0 vias kept on [dict size $kept_by_net] nets"
+
 # Every touched net with two or more pins must now have wires
 set names [open $eco_dir/touched.txt]
 set touched [split [string trim [read $names]] \n]
@@ -158,6 +188,61 @@ foreach net [$block getNets] {
 set on_m1 [lsort -unique $on_m1]
 set routed [design_is_routed -verbose]
 puts "eco_b0_splice: $markers router markers"
+
+# Check the rules around the touched nets with every wire a regular one
+# In the scratch session the held wires were special, and the router
+# does not hold every rule against special wiring (corner spacing, for
+# one). Each break becomes a blockage for the next route attempt, grown by
+# one M2 pitch, and the stage routes again.
+set x0 {}
+foreach name $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set box [[$wire getBBox] value]
+  if {$x0 eq {}} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  } else {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+}
+set margin [$block micronsToDbu 2.0]
+file delete $eco_dir/check_drc.rpt
+drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+  -output_file $eco_dir/check_drc.rpt -marker_name eco_b0
+if {![file exists $eco_dir/check_drc.rpt]} {
+  error "eco_b0_splice: the rule check wrote no report"
+}
+set breaks {}
+set report [open $eco_dir/check_drc.rpt]
+set text [read $report]
+close $report
+foreach {match x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline \
+    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+  set grow 36
+  lappend breaks [list $layer_name \
+    [expr {[$block micronsToDbu $x_lo] - $grow}] [expr {[$block micronsToDbu $y_lo] - $grow}] \
+    [expr {[$block micronsToDbu $x_hi] + $grow}] [expr {[$block micronsToDbu $y_hi] + $grow}]]
+}
+set counted [regexp -all {violation type:} $text]
+if {$counted != [llength $breaks]} {
+  error "eco_b0_splice: $counted rule breaks in the report, [llength $breaks] read"
+}
+puts "eco_b0_splice: [llength $breaks] rule breaks around the touched nets: [lrange [regexp -all -inline {violation type: [^\n]*\n[^\n]*} $text] 0 5]"
+if {[llength $breaks] > 0} {
+  set blocks_file [open $eco_dir/drc_blocks.txt a]
+  foreach entry $breaks {
+    puts $blocks_file $entry
+  }
+  close $blocks_file
+  close [open $eco_dir/route_again w]
+  puts "eco_b0_splice: the places are blocked for the next route attempt"
+  exit 0
+}
 puts "eco_b0_splice: [llength $on_m1] nets with wire on M1 [lrange $on_m1 0 4], routed $routed"
 if {$markers > 0 || [llength $on_m1] > 0 || !$routed} {
   write_db $eco_dir/${top}_failed.odb

@@ -102,13 +102,13 @@ is copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation. With the steps side by side where they can run so, CI passed on commit 7ce9efe in 1,521 s (about 25 minutes, against an aim of 20) |
+| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, the self-test of the B0 mask check, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation. With the steps side by side where they can run so, CI passed on commit 7ce9efe in 1,521 s (about 25 minutes, against an aim of 20) |
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
 | `make final`, `make views`, `make picture` | clock tree, routing, extraction, threshold swap (setup, pin slew and hold, no wire changed), fill and GDS; then LEF (with the L as its OVERLAP outline), Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/`, checked by `scripts/check_abstract.py`; then `doc/layout_routed.png` (generated, committed with this target) |
 | `make eco` | the post-route repair stage, outside the chain to `final` |
 | `make correlate`, `make clamp_slack` | the estimate against extraction on the worst paths; the clamp stage's slack for B0 |
-| `make rtl_b0`, `make synth_b0`, `make eco_b0`, `make scan_sim_b0`, `make views_b0` | the B0 RTL and its synthesis, the B0 ECO on A0's final database, the scan shift of B0's database, and B0's views |
+| `make rtl_b0`, `make synth_b0`, `make eco_b0`, `make check_masks_b0`, `make scan_sim_b0`, `make views_b0` | the B0 RTL and its synthesis, the B0 ECO on A0's final database (changes from spares, then the rewired nets routed alone with every other wire held), B0's GDS against A0's on every layer through M1, the scan shift of B0's database, and B0's views |
 | `make signoff`, `make signoff_b0` | the whole A0 sign-off run and the project's own checks on the routed design; the same for B0 after its ECO (hours each) |
 | `make check_place` | the floorplan, spare and Vt checks of the placed design |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
