@@ -515,6 +515,23 @@ foreach net [dict values $touched] {
     }
   }
 }
+# Two kept vias of one net on one M2 track stood on the same A0 wire; where
+# their M2 pieces end less than 60 nm apart, each takes the M2 between
+# them, since facing ends that close break the end-of-line rule.
+for {set i 0} {$i < [llength $kept]} {incr i} {
+  for {set j 0} {$j < [llength $kept]} {incr j} {
+    lassign [lindex $kept $i] net_i x_i y_i inst_i pin_i ax0 ay0 ax1 ay1
+    lassign [lindex $kept $j] net_j x_j y_j
+    if {$i == $j || $net_i ne $net_j || $y_i != $y_j || $x_j <= $x_i} {
+      continue
+    }
+    lassign [lrange [lindex $kept $j] 5 8] bx0 by0 bx1 by1
+    if {($x_j + $bx0) - ($x_i + $ax1) < 60} {
+      lset kept $i 7 [expr {max($ax1, $x_j + $bx1 - $x_i)}]
+      lset kept $j 5 [expr {min($bx0, $x_i + $ax0 - $x_j)}]
+    }
+  }
+}
 puts "eco_b0: [llength $kept] of $pin_vias VIA12 on the touched nets' pins reach past their pin and stay"
 set kept_file [open $eco_dir/kept_vias.txt w]
 foreach entry $kept {

@@ -195,19 +195,27 @@ puts "eco_b0_splice: $markers router markers"
 # one). Each break becomes a blockage for the next route attempt, grown by
 # one M2 pitch, and the stage routes again.
 set x0 {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  set box [[$wire getBBox] value]
-  if {$x0 eq {}} {
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  } else {
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set box [odb::dbWirePathShape_shape_get $path_shape]
+      if {$x0 eq {}} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
   }
 }
 set margin [$block micronsToDbu 2.0]
@@ -221,18 +229,32 @@ set breaks {}
 set report [open $eco_dir/check_drc.rpt]
 set text [read $report]
 close $report
-foreach {match x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline \
-    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+# Only breaks on a touched net are the ECO's: A0 passed the rule check,
+# and a box's edge cuts other nets' shapes into false breaks.
+set others 0
+foreach {match sources x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline \
+    {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+  set own 0
+  foreach source [split $sources " "] {
+    if {[string match net:* $source] && [string range $source 4 end] in $touched} {
+      set own 1
+    }
+  }
+  if {!$own} {
+    incr others
+    continue
+  }
   set grow 36
   lappend breaks [list $layer_name \
     [expr {[$block micronsToDbu $x_lo] - $grow}] [expr {[$block micronsToDbu $y_lo] - $grow}] \
     [expr {[$block micronsToDbu $x_hi] + $grow}] [expr {[$block micronsToDbu $y_hi] + $grow}]]
 }
 set counted [regexp -all {violation type:} $text]
-if {$counted != [llength $breaks]} {
+if {$counted != [llength $breaks] + $others} {
   error "eco_b0_splice: $counted rule breaks in the report, [llength $breaks] read"
 }
-puts "eco_b0_splice: [llength $breaks] rule breaks around the touched nets: [lrange [regexp -all -inline {violation type: [^\n]*\n[^\n]*} $text] 0 5]"
+puts "eco_b0_splice: $counted rule breaks in the box around the touched nets, $others on other nets only"
+puts "eco_b0_splice: [llength $breaks] rule breaks on touched nets: [lrange [regexp -all -inline {violation type: [^\n]*\n[^\n]*} $text] 0 5]"
 if {[llength $breaks] > 0} {
   set blocks_file [open $eco_dir/drc_blocks.txt a]
   foreach entry $breaks {
