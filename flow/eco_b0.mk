@@ -28,13 +28,13 @@ $(B0_PATCHED): $(B0_DIR)/eco_b0/inputs.sha256
 # every other net held as special wiring, splice their wires into the
 # patched database and check the rules there. A new via whose M1 part
 # leaves its pin, or a rule broken against a held wire, is blocked at that
-# place and the route runs again in a fresh session, up to six times.
+# place and the route runs again in a fresh session, up to eight times.
 $(B0_DIR)/eco_b0/route.sha256: $(B0_PATCHED) FORCE
 	$(call write_hash,$(B0_PATCHED) $(B0_DIR)/eco_b0/kept_vias.txt flow/cieza_ce/eco_b0_route.tcl flow/cieza_ce/eco_b0_splice.tcl $(LOAD) $(SDC),)
 
 $(B0_ECO): $(B0_DIR)/eco_b0/route.sha256
 	@rm -f $@ $(B0_WIRES) $(@D)/m1_blocks.txt $(@D)/drc_blocks.txt $(@D)/route_again $(@D)/route.log $(@D)/splice.log
-	for attempt in 1 2 3 4 5 6; do \
+	for attempt in 1 2 3 4 5 6 7 8; do \
 	  echo "eco_b0: route attempt $$attempt" | tee -a $(@D)/route.log; \
 	  B0_DIR=$(B0_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_b0_route.tcl 2>&1 | tee -a $(@D)/route.log || exit 1; \
 	  test -f $(@D)/route_again && continue; \

@@ -244,3 +244,32 @@ What the script does about it, each from those findings:
   no net, it counted as removed in the frozen check's netlist
   (``cells_removed`` 1; a probe on the earlier database with the stub
   gave 0).
+
+A sign-off run of the database with one via left outside its pin (not
+recorded; ``signoff run signoff/cieza_ce_b0.toml``, the frozen except
+list in place) passed frozen (9 of 9 items), equiv, slack (36 of 36:
+setup and hold at SS, TT and FF in both modes), lvs, gatesim, bench,
+coverage, crossings, grid, power, ir, clocks, macros and placement, and
+failed two checks, which the script now handles:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 7 items passed
+           fail rules/Corner_Spacing/M3: 15 ... _01874_ and u_tp_requant.u_lane3.clamped[2] at 86.427 138.841 um ...
+           fail rules/Min_Area/M2: 97 ... _37438_ at 83.205 128.565 um ...
+   FAIL  exceptions   2 of 3 items passed
+           fail paths: 2 of 28 exceptions match no path in any mode: set_max_delay at constraints/cieza_ce_b0_crossing.sdc:10, ...
+
+* Minimum area: each of the 97 kept A0 vias stood alone with its 28 x 18
+  nm M2 pad. The splice now gives each the M2 of the wire that it stood
+  on in A0, 37 nm long in all (23 nm each way at most), and the route
+  blocks that M2.
+* Corner spacing: the router does not hold corner spacing against
+  special wiring, so 16 new wires came too close to held ones. The
+  splice now runs the router's rule check (``drt::check_drc``) around
+  the touched nets with every wire a regular one, blocks each break's
+  place (grown by 36 nm) on its layer, and the route runs again.
+* Exceptions: with OpenSTA, a path search ``-from clk -through`` the
+  synchronizer's D pin ``-to ring_clk`` finds no path, while ``-from clk
+  -to`` that pin finds the flag's path (a probe on the B0 database). The
+  exceptions now end at the pin (``-to``), which times the same path.
