@@ -295,8 +295,14 @@ attach [$flag_register findITerm D] $next
 foreach lane $lanes {
   set prefix u_tp_requant.u_lane$lane
   set negative_4_1 [gate 1 NOR2x $anchor($lane) [list $negative_n($lane) $any_4_1($lane)] $prefix.negative_4_1 "lane $lane bit 7, bits 4 to 1 clear"]
+  # Bit 0 takes both B pins and the two terms the A pins, as in the flag's
+  # gate: B1 and B2 stand 54 nm apart, closer than two via pads of two
+  # nets on one track allow (31 nm between their ends), while one net on
+  # both needs a single access. With the terms on the B pins, the route
+  # found no way into spare_67_mux/B1 and B2 once a clean rebuild of A0
+  # had put another net's M2 over B2 (B0 respin record).
   set symmetric($lane) [gate 1 AO22x $anchor($lane) \
-    [list $clamped($lane,0) $clamped($lane,0) $zero_6_5($lane) $negative_4_1] $prefix.symmetric_0 "lane $lane bit 0 forced"]
+    [list $zero_6_5($lane) $negative_4_1 $clamped($lane,0) $clamped($lane,0)] $prefix.symmetric_0 "lane $lane bit 0 forced"]
 
   # Move the lane result register's bit 0 onto the new bit
   foreach iterm $result_loads($lane) {
@@ -529,6 +535,43 @@ for {set i 0} {$i < [llength $kept]} {incr i} {
     if {($x_j + $bx0) - ($x_i + $ax1) < 60} {
       lset kept $i 7 [expr {max($ax1, $x_j + $bx1 - $x_i)}]
       lset kept $j 5 [expr {min($bx0, $x_i + $ax0 - $x_j)}]
+    }
+  }
+}
+# Kept vias of two nets on one M2 track stood on one A0 wire where a spare's
+# inputs were tied together; their pieces, cut from that wire, face each
+# other closer than M2's end-to-end spacing (31 nm). The right piece then
+# ends at its via's pad on the facing side and takes its minimum length on
+# the other; if that is not enough, the left one does the same.
+proc facing_gap {left right} {
+  lassign $left net_l x_l y_l inst_l pin_l l0 l_y0 l1
+  lassign $right net_r x_r y_r inst_r pin_r r0
+  return [expr {($x_r + $r0) - ($x_l + $l1)}]
+}
+for {set i 0} {$i < [llength $kept]} {incr i} {
+  for {set j 0} {$j < [llength $kept]} {incr j} {
+    lassign [lindex $kept $i] net_i x_i y_i
+    lassign [lindex $kept $j] net_j x_j y_j
+    if {$i == $j || $net_i eq $net_j || $y_i != $y_j || $x_j <= $x_i} {
+      continue
+    }
+    if {[facing_gap [lindex $kept $i] [lindex $kept $j]] < 31} {
+      lset kept $j 5 -14
+      lset kept $j 7 [expr {max([lindex $kept $j 7], 23)}]
+      puts "eco_b0: kept piece of $net_j at $x_j $y_j cut back to its via facing $net_i"
+    }
+    if {[facing_gap [lindex $kept $i] [lindex $kept $j]] < 31} {
+      lset kept $i 7 14
+      lset kept $i 5 [expr {min([lindex $kept $i 5], -23)}]
+      puts "eco_b0: kept piece of $net_i at $x_i $y_i cut back to its via facing $net_j"
+    }
+  }
+}
+foreach left $kept {
+  foreach right $kept {
+    if {[lindex $left 0] ne [lindex $right 0] && [lindex $left 2] == [lindex $right 2] &&
+        [lindex $right 1] > [lindex $left 1] && [facing_gap $left $right] < 31} {
+      error "eco_b0: kept pieces of [lindex $left 0] and [lindex $right 0] still face each other [facing_gap $left $right] nm apart"
     }
   }
 }

@@ -191,9 +191,14 @@ puts "eco_b0_splice: $markers router markers"
 
 # Check the rules around the touched nets with every wire a regular one
 # In the scratch session the held wires were special, and the router
-# does not hold every rule against special wiring (corner spacing, for
-# one). Each break becomes a blockage for the next route attempt, grown by
-# one M2 pitch, and the stage routes again.
+# does not hold every rule against special wiring (corner spacing and end
+# of line, for two). Each break becomes a blockage for the next route
+# attempt, grown by one M2 pitch, and the stage routes again. An end of
+# line or spacing break grows along its layer's direction only: grown
+# across as well, such a blockage closed the neighbouring tracks, the only
+# way into some pins, and the router then shorted into it. A corner break
+# grows both ways, since the wire moved one track over met the same held
+# corner again.
 set x0 {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -232,8 +237,8 @@ close $report
 # Only breaks on a touched net are the ECO's: A0 passed the rule check,
 # and a box's edge cuts other nets' shapes into false breaks.
 set others 0
-foreach {match sources x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline \
-    {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+foreach {match kind sources x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
   set own 0
   foreach source [split $sources " "] {
     if {[string match net:* $source] && [string range $source 4 end] in $touched} {
@@ -245,9 +250,24 @@ foreach {match sources x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline \
     continue
   }
   set grow 36
+  if {[string match "Corner Spacing*" $kind]} {
+    # A corner break lies between two tracks: the next track over would
+    # meet the same held corner, so both ways are blocked
+    lassign [list $grow $grow] grow_x grow_y
+  } elseif {[[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL"} {
+    lassign [list $grow 0] grow_x grow_y
+  } else {
+    lassign [list 0 $grow] grow_x grow_y
+  }
+  # A break reported as an edge has no width across: give it half a wire
+  if {$grow_y == 0 && $y_lo == $y_hi} {
+    set grow_y 9
+  } elseif {$grow_x == 0 && $x_lo == $x_hi} {
+    set grow_x 9
+  }
   lappend breaks [list $layer_name \
-    [expr {[$block micronsToDbu $x_lo] - $grow}] [expr {[$block micronsToDbu $y_lo] - $grow}] \
-    [expr {[$block micronsToDbu $x_hi] + $grow}] [expr {[$block micronsToDbu $y_hi] + $grow}]]
+    [expr {[$block micronsToDbu $x_lo] - $grow_x}] [expr {[$block micronsToDbu $y_lo] - $grow_y}] \
+    [expr {[$block micronsToDbu $x_hi] + $grow_x}] [expr {[$block micronsToDbu $y_hi] + $grow_y}]]
 }
 set counted [regexp -all {violation type:} $text]
 if {$counted != [llength $breaks] + $others} {
