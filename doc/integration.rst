@@ -383,9 +383,9 @@ its own share of the chip's total. The drop is computed at the power of
 the workload run, to which the sign-off adds 4.0 mW for the 256x256
 memory (``u_sp_wgt``) and 2.5 mW for each of the nine 256x128 memories,
 26.5 mW in all, as the specification sets. The whole A0 sign-off run
-recorded in ``runs/signoff.csv`` (``runs/closure_signoff.rst``, fourth
-run) measures a drop of 0.57% (3.97 mV) on ``VDD``, the worse rail, and
-0.54% on ``VSS``, at 71.8 mW.
+recorded in ``runs/signoff.csv`` (``runs/release_1_0.rst``) measures a
+drop of 0.57% (3.97 mV) on ``VDD``, the worse rail, and 0.54% on
+``VSS``, at 72.0 mW.
 
 Register ring
 -------------
@@ -432,17 +432,13 @@ What has been run
 Every view and the abstract check were first run by ``make views`` on a
 copy of the routed A0 database. The check fails, as it must, on the raw
 ``write_abstract_lef`` output of that database, which obstructs the notch
-on every layer and has no ``OVERLAP`` shape. On A0's final database that
-``runs/signoff.csv`` records, the abstract, netlist, SPEF, both SDC
-copies and the Liberty views at slow, typical and fast were written by
-``views.tcl`` one session each (the commands of the views rules, run by
-hand at four threads), and ``check_abstract.py`` passes on that abstract
-(552 pins, the L as three ``OVERLAP`` pieces, nothing over the notch).
-B0's views were written the same way from the B0 database of the
-whole-block route (``runs/b0_respin.rst``), and ``check_abstract.py
---reference`` finds B0's pins, size and obstructions equal to A0's. That
-database fails B0's frozen M1 check, so these B0 views are not for
-hand-off. The SDC copies in B0's views are A0's two files; B0's sign-off
-also reads ``constraints/cieza_ce_b0_crossing.sdc`` (the flag's
-crossing), which the views do not yet copy.
+on every layer and has no ``OVERLAP`` shape. For release 1.0 both sets
+were built from an empty build folder (``runs/release_1_0.rst``): ``make
+views THREADS=4`` on A0's final database, whose sign-off run
+``runs/signoff.csv`` records, and ``make views_b0 THREADS=4`` on the B0
+database of the commit that the README names. ``check_abstract.py``
+passes on A0's abstract (552 pins, the L as three ``OVERLAP`` pieces,
+nothing over the notch), and ``check_abstract.py --reference`` finds
+B0's pins, size and obstructions equal to A0's. Both SDC copies of B0
+hold the flag's crossing after each mode's own constraints.
 The README says whether the block is signed off.

@@ -5,8 +5,11 @@ B0 respin on A0's final database
 database. The first attempts below ran on the database of the third A0
 sign-off run (commit 039997b); the ones from "Route of the whole block"
 on run on the database of the fourth, signed-off run (flow of commit
-77ed264, recorded at commit 10acfd9). B0's RTL is A0's with ``eco/b0/rtl.patch``, synthesized
-by ``make synth_b0`` (55,895 cells).
+77ed264, recorded at commit 10acfd9); the last section on the A0
+database rebuilt for release 1.0 (record of commit 1ef3186). B0's RTL is
+A0's with ``eco/b0/rtl.patch``, synthesized by ``make synth_b0``
+(55,895 cells in the first runs, 55,878 for release 1.0: the sign-off
+command's count).
 
 The changes from spares
 -----------------------
@@ -27,7 +30,7 @@ are from the spare to the centre of the logic that it joins.
    eco_b0: change 2  spare_126_flop2    SDFHx1_ASAP7_75t_L       6.7 um  synchronizer first stage
    eco_b0: change 2  spare_126_flop1    SDFHx1_ASAP7_75t_L       7.1 um  synchronizer second stage
    eco_b0: change 2 uses 25 gates and 3 flops
-   eco_b0: 107 nets touched
+   eco_b0: 108 nets touched
 
 Each change stays under the 30 gates that the specification allows. The
 farthest spare is 34.6 um from its logic. The flag and synchronizer flops
@@ -86,7 +89,7 @@ markers) and stopped in a later one:
 
 .. code-block:: text
 
-   eco_b0: 107 nets touched
+   eco_b0: 108 nets touched
    eco_b0: 2051 nets around the used spares unrouted
    [INFO DRT-0199]   Number of violations = 2897.
    [ERROR DRT-1231] Pin u_spatial.gen_column\[2\].u_column.product_q\[2\]\[11\]$_DFF_P_/SI does not have access point
@@ -273,3 +276,110 @@ failed two checks, which the script now handles:
   synchronizer's D pin ``-to ring_clk`` finds no path, while ``-from clk
   -to`` that pin finds the flag's path (a probe on the B0 database). The
   exceptions now end at the pin (``-to``), which times the same path.
+
+The B0 database of the clean rebuild
+------------------------------------
+
+The build folder of the session before was lost with its machine, so
+every result was built again from the committed files: ``make final`` and
+``make views`` for A0 (1 h 7 min to the GDS at 8 threads), then ``make
+eco_b0`` with its blockage files empty. The rebuilt A0 database is not
+the one of the earlier record (cell area 9,149.9 against 9,118.3 um2,
+setup +9.0 against +11.6 ps at SS); its own record run passes and is in
+``runs/signoff.csv``. On it the route of the touched nets took three
+runs of the stage:
+
+* First run (flow of commit 6f2fd5c). Attempts 1 and 2 each left new
+  VIA12s whose M1 part left their pins (2, then 1), attempt 3 passed
+  that check and the splice found 27 rule breaks on touched nets, then
+  16 and 11. It was stopped in attempt 6, since two breaks came back in
+  every attempt and the router's own markers grew (1, 5, 13). The two
+  were end-of-line breaks between kept A0 vias of two nets,
+  ``u_tp_requant.u_lane3.clamped[1]`` and ``[2]`` on ``spare_10_nor1``,
+  and ``clamped[3]`` and ``[4]`` on ``spare_88_nor0``: in A0 the
+  spare's two inputs were tied by one M2 wire, and the pieces cut from
+  it faced each other 26 nm apart, against 31 nm end to end. No
+  blockage can move a kept piece. The markers were shorts into the
+  blockages themselves: a break's place grown by 36 nm each way closed
+  the next tracks as well, the only way into pins of ``spare_67_mux``.
+* Second run: a kept piece facing another net's piece closer than 31 nm
+  now ends at its via's pad on that side and takes its minimum length on
+  the other (``eco_b0.tcl``), and an end-of-line or spacing break is
+  blocked along its layer's direction only (``eco_b0_splice.tcl``). The
+  two piece breaks went; 19 breaks, then 3, but the router shorted
+  ``u_tp_requant.u_lane2.zero_6_5`` and ``negative_4_1`` into each
+  other or into blockages at ``spare_67_mux`` in every attempt. That
+  AO22's B1 and B2 stand 54 nm apart, so two nets on them need via pads
+  on separate M2 tracks; of B2's three tracks the rebuilt A0 had the M2
+  wire of a scan connection (``_38121_``) over one and a kept via's M2
+  on another, and B1's only free track was the third. A probe run that
+  also rerouted every net with M2 over a used spare's pin (36 more nets,
+  167 more kept vias) stayed at 5 router markers at other pins for 35
+  iterations and was stopped.
+* Third run: the forced bit 0 takes both B pins of its AO22 and the two
+  terms its A pins, as the flag's AO22 already did, so one net needs one
+  access there; a corner-spacing break is blocked both ways again, since
+  the wire moved one track over met the same held corner.
+
+The third run, on which B0 is signed off:
+
+.. code-block:: text
+
+   eco_b0: change 1 uses 24 gates and 0 flops
+   eco_b0: change 2 uses 25 gates and 3 flops
+   eco_b0: 108 nets touched
+   eco_b0: kept piece of u_tp_requant.u_lane3.clamped\[1\] at 88785 153009 cut back to its via facing u_tp_requant.u_lane3.clamped\[2\]
+   eco_b0: kept piece of u_tp_requant.u_lane3.clamped\[3\] at 97641 127791 cut back to its via facing u_tp_requant.u_lane3.clamped\[4\]
+   eco_b0: 93 of 360 VIA12 on the touched nets' pins reach past their pin and stay
+   attempt 1: eco_b0_route: 2 new VIA12 with M1 outside their pin
+   attempt 2: eco_b0_route: 1 new VIA12 with M1 outside their pin
+   attempt 3: eco_b0_splice: 0 router markers
+              eco_b0_splice: 21 rule breaks on touched nets
+   attempt 4: eco_b0_route: 0 new VIA12 with M1 outside their pin
+              eco_b0_splice: 93 A0 vias kept on 58 nets
+              eco_b0_splice: wires of 108 touched nets spliced
+              eco_b0_splice: 0 router markers
+              eco_b0_splice: 0 rule breaks on touched nets
+              eco_b0_splice: 0 nets with wire on M1 , routed 1
+
+(The rule check's box also holds 270 breaks on other nets only, the same
+in every attempt: the box's edge cuts held nets' shapes, and A0's own
+routing check passes.) The whole stage took about 21 minutes from the A0
+database. On that database ``make check_masks_b0`` passes (0
+differences on the 20 layer and datatype pairs through M1; 164
+placements only in A0 and 304 only in B0, each checked against the other
+stream's geometry), ``make scan_sim_b0`` shifts all nine chains
+(8,650 flops, 201 bits each, 0 wrong), and ``make views_b0`` writes the
+views, whose abstract ``check_abstract.py --reference`` finds equal to
+A0's. ``scripts/frozen_except_b0`` lists 106 nets for the frozen check's
+except list; against the list of the session before, two nets left it
+and two joined.
+
+B0 sign-off
+-----------
+
+``signoff run signoff/cieza_ce_b0.toml --record -j 8`` on that database:
+SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults and
+record not applicable), figures in ``runs/signoff.csv`` under
+``cieza_ce_b0``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+           note: layer/M1: frozen.except allows 106 changes
+   PASS  slack        36 of 36 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 125 of the die's 621 windows; --seed draws others
+   SIGNOFF PASS cieza_ce_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +10.6 ps at SS (the A0 path in ``u_tp_requant.u_lane3``), hold
++3.4 ps at FF, shift setup +671.7 ps at SS on the flag's crossing
+(``spare_10_flop0`` to ``spare_126_flop2``), IR drop 0.57%, 72.0 mW.
+The release runs are in ``runs/release_1_0.rst``.

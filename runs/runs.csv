@@ -13,3 +13,5 @@ signoff3,78191a2,signoff,6,-0.0183,-0.1079,-0.0074,0,1,67753,9211,closure_signof
 signoff4,039997b,signoff,6,0.0041,0,0.0010,0,0,65878,9075,closure_signoff.rst
 signoff5,77ed264,signoff,6,0.0116,0,0.0030,0,0,66467,9118,closure_signoff.rst
 b0_signoff1,e2015db,signoff_b0,6,-0.5933,-0.5933,-0.0001,0,0,66597,9118,b0_respin.rst
+signoff6,6f2fd5c,signoff,6,0.0090,0,0.0034,0,0,66913,9150,release_1_0.rst
+b0_signoff2,b366e9c,signoff_b0,6,0.0106,0,0.0034,0,0,66913,9150,b0_respin.rst

@@ -13,79 +13,92 @@ spatial columns, spare cells for a metal-only B0 respin, and full scan.
 
 <img src="doc/layout_routed.png" width="300" alt="Routed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
 
-The picture shows A0's final database (`make picture`), built by the flow
-of commit 77ed264, the database that the recorded A0 sign-off run judged
-(commit 10acfd9). The purple area is the notch held by the pooling unit.
+The picture shows A0's final database (`make picture`), rebuilt from an
+empty build folder by the flow of commit 6f2fd5c (unchanged for A0 since
+commit 77ed264), the database that A0's recorded sign-off run and its
+release run judged. The purple area is the notch held by the pooling
+unit.
 
 ## Targets and results
 
-A0 figures come from the whole sign-off run of A0's final database
-(`signoff run signoff/cieza_ce.toml --record`, recorded at commit
-10acfd9 for the flow of commit 77ed264, report lines in
-`runs/closure_signoff.rst`, fourth run). B0 figures come from B0's own
-run, named in its column.
+Release 1.0 is the commit at which both configurations give SIGNOFF
+PASS with `signoff run --release`, on databases built from an empty build
+folder; `runs/release_1_0.rst` names it and gives each run. A0 figures come from A0's
+recorded run (`signoff run signoff/cieza_ce.toml --record`, commit
+1ef3186, flow of commit 6f2fd5c); B0 figures from B0's recorded run
+(`signoff run signoff/cieza_ce_b0.toml --record` on the ECO of commit
+b366e9c, recorded in the release commit). Both are in `runs/signoff.csv`.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF FAIL: 26 pass; frozen M1, hold at FF and one removed cell open (first B0 run) |
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +11.6 ps at SS, +187 ps at TT, +236 ps at FF | -593 ps at SS on the flag's crossing, which had no exception; met at every corner with the B0 crossing constraints (`--only` rerun) |
-| hold | met at every corner | +8.0 ps at SS, +9.1 ps at TT, +3.0 ps at FF | +8.2 ps at SS, +7.6 ps at TT, -0.14 ps at FF (open) |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +728 ps at SS | met; shift setup +728 ps at SS |
-| clock slew at TT | at most 60 ps | 53.9 ps, no pin over | 55.1 ps, no pin over |
-| port skew | at most 46.9 ps at every corner | 30.1 ps at SS, 27.5 at TT, 25.8 at FF | 30.7 ps at SS |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.297 ns at SS | none over |
-| clamp stage slack (B0 design-in) | at least 150 ps at SS | 506.5 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | see the B0 record |
+| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) |
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +9.0 ps at SS, +161.6 ps at TT, +203.8 ps at FF | +10.6 ps at SS, +160.9 ps at TT, +203.1 ps at FF, clamp and flag paths included |
+| hold | met at every corner | +11.7 ps at SS, +9.6 ps at TT, +3.4 ps at FF | +12.2 ps at SS, +11.3 ps at TT, +3.4 ps at FF |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +727.8 ps at SS | met; shift setup +671.7 ps at SS (the flag into its synchronizer) |
+| clock slew at TT | at most 60 ps | 53.0 ps, no pin over | 53.0 ps, no pin over |
+| port skew | at most 46.9 ps at every corner | 42.0 ps at SS, 34.8 at TT, 29.6 at FF | 42.2 ps at SS, 34.9 at TT, 29.7 at FF |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.278 ns at SS | none over; worst 0.278 ns at SS |
+| clamp stage slack (B0 design-in) | at least 150 ps at SS | 396.5 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | the clamp paths are timed with the rest (setup above) |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path |
-| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,467 in the final database | 55,895 at synthesis; no cell added, removed, moved or resized by the ECO |
+| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,913 in the final database (`check_vt`) | 55,878 cells at synthesis of the B0 RTL; no cell added, removed, moved or resized by the ECO (frozen placement: 0 changes) |
 | spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 34.6 um from their logic |
-| SLVT share | at most 32% of cells | 0.6% (407 of 66,467; 429 RVT) (`check_vt`) | the same cells |
-| utilization | 54% over the L at the start | 54.1% at floorplan, 56.7% on the final database (`check_floorplan`) | the same cells |
+| SLVT share | at most 32% of cells | 0.7% (489 of 66,913; 258 RVT) (`check_vt`) | the same cells |
+| utilization | 54% over the L at the start | 54.1% at floorplan, 56.8% on the final database (`check_floorplan`) | the same cells |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
 | static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | 0.57% (3.97 mV) on VDD |
-| power | | 71.8 mW on the workload at TT | 71.8 mW on the workload at TT |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; but 19,118 new VIA12 cuts land on M1 (frozen M1 fails, open) |
+| power | | 72.0 mW on the workload at TT | 72.0 mW on the workload at TT |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,355 um in all, 1,971 um more than A0) |
+| masks through M1 | B0 changes metal only | | 0 differences on the 20 layer and datatype pairs through M1 (`make check_masks_b0`); frozen V0 and M1: 0 changes |
 | macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open |
 | DRC, LVS | clean | pass | pass |
-| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass |
+| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs, 3 of them B0's own), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass; scan shift of all nine chains (`make scan_sim_b0`) |
 
 ## Status
 
-A0 is signed off and its release run passes (commit 10acfd9). B0 is not signed off.
+A0 and B0 are signed off. Both give SIGNOFF PASS with an empty
+`signoff/pending`, recorded in `runs/signoff.csv`, and both pass
+`signoff run --release` at release 1.0. Nothing is open.
 
-A0 is signed off: the whole sign-off run on A0's final database gives
-SIGNOFF PASS with an empty `signoff/pending`, recorded in
-`runs/signoff.csv` at commit 10acfd9 (flow of commit 77ed264). The own
-checks pass on the same database: floorplan, spares, Vt share, scan
-shift of all nine chains (8,650 flops), clamp stage slack and the
-abstract of the views.
+A0: the own checks pass on the same database: floorplan, spares, Vt
+share, scan shift of all nine chains (8,650 flops), clamp stage slack and
+the abstract of the views. What closed each class, with the tool's
+lines, is in `runs/closure_*.rst`: port skew by moving chain ends and
+bounding tree moves by the wire they add, and clock slew by moving a lone
+clock buffer to its sinks (`closure_clock_tree.rst`); hold and pin slew
+by the threshold swap stage, which changes no wire, with a larger hold
+target on paths from input ports set from a measured gap to sign-off
+(`closure_eco.rst`); the overlap and the M4 marker by the floorplan
+(`closure_memory_tracks.rst`); the estimate against extraction
+(`closure_estimate.rst`); the sign-off runs (`closure_signoff.rst`). The
+post-route repair stage with rerouting (`make eco`) stays outside the
+chain to `final`. The database rebuilt for release 1.0 is not bit for
+bit the one of the first record (setup +9.0 against +11.6 ps, cell area
+0.3% larger): the flow repeats its stages at a fixed thread count, but
+its result moved between the two machines; `runs/release_1_0.rst` gives
+both.
 
-What closed each class, with the tool's lines, is in `runs/closure_*.rst`:
-port skew by moving chain ends and bounding tree moves by the wire they
-add, and clock slew by moving a lone clock buffer to its sinks
-(`closure_clock_tree.rst`); hold and pin slew by the threshold swap
-stage, which changes no wire, with a larger hold target on paths from
-input ports set from a measured gap to sign-off (`closure_eco.rst`); the
-overlap and the M4 marker by the floorplan (`closure_memory_tracks.rst`);
-the estimate against extraction (`closure_estimate.rst`); the sign-off
-runs (`closure_signoff.rst`). The post-route repair stage with rerouting
-(`make eco`) stays outside the chain to `final`.
+B0: `make eco_b0` builds both changes from spares on A0's final database
+(24 gates; 25 gates and 3 flops), with no cell added, moved, resized or
+removed. The rewired nets are routed alone in a scratch session with
+every other wire held as special wiring, and their wires are spliced
+back, so every other net keeps A0's wires shape for shape. A0's VIA12
+cuts whose M1 part leaves their pin stay on their pin's B0 net, new cuts
+lie inside their pins, and each rule break that the splice's check finds
+on a rewired net becomes a blockage for another route attempt (four
+attempts on release 1.0's database). `make check_masks_b0` finds B0's GDS
+equal to A0's on every layer through M1, the scan shift of the B0
+database passes on all nine chains, and B0's views are written with the
+abstract equal to A0's. The route of the whole block, the first way
+tried, put 19,118 new VIA12 cuts on M1 pins; `runs/b0_respin.rst` tells
+how each later failure was traced and what the script does about it.
 
-B0: `make eco_b0` builds both changes from spares on A0's signed-off
-final database (24 gates; 25 gates and 3 flops). Routing only the touched
-nets stopped five times on DRT-1231 at pins of nets that the ECO had not
-touched, so the script now routes the whole block again from A0's guides
-(commit e2015db), which finished with no marker. The scan shift of the B0
-database passes, and B0's views are written with the abstract equal to
-A0's. The first B0 sign-off run (figures in `runs/signoff.csv` under
-`cieza_ce_b0`, record in `runs/b0_respin.rst`) fails: the whole-block
-route put 19,118 new VIA12 cuts on M1 pins, so this database is no
-metal-only change through M1 and is not an acceptable B0; hold at FF
-misses by 0.14 ps on one memory input after the reroute; one cell is
-counted removed, not yet traced; and the flag's crossing had no
-exception (now `constraints/cieza_ce_b0_crossing.sdc`, after which setup
-passes). These stand in `signoff/pending`. Next: route the touched nets
-alone with every other net held as special wiring, as the B0 record
-describes.
+Known weaknesses, each written down where it is measured: the memories'
+timing rests on typical-only views with a 10% derate (sign-off's note);
+the route loop of `make eco_b0` reaches a clean route by blocking places
+of earlier breaks, so a different A0 database may need other attempts
+than the four recorded; mutant survivor `u_sp_requant.hold_last_q`
+inverted changes no port (`runs/mutants.rst`); CI took 1,521 s on commit
+7ce9efe, against an aim of 20 minutes.
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
