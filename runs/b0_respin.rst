@@ -316,6 +316,13 @@ runs of the stage:
   also rerouted every net with M2 over a used spare's pin (36 more nets,
   167 more kept vias) stayed at 5 router markers at other pins for 35
   iterations and was stopped.
+  The guard after the cut-back, which stops the stage if two kept pieces
+  of two nets still face each other closer than 31 nm, was seen to fail
+  on a bad input: a probe copy of ``eco_b0.tcl`` with the cut-back
+  switched off, run outside the build folder on the rebuilt A0 database,
+  stopped with ``eco_b0: kept pieces of u_tp_requant.u_lane3.clamped\[2\]
+  and u_tp_requant.u_lane3.clamped\[1\] still face each other 26 nm
+  apart``.
 * Third run: the forced bit 0 takes both B pins of its AO22 and the two
   terms its A pins, as the flag's AO22 already did, so one net needs one
   access there; a corner-spacing break is blocked both ways again, since

@@ -1,6 +1,13 @@
 Release 1.0: A0 and B0 from an empty build folder
 =================================================
 
+Release 1.0 is commit 64766b9 (tag ``release-1.0``): at that commit
+``signoff run signoff/cieza_ce.toml --release`` and ``signoff run
+signoff/cieza_ce_b0.toml --release`` both end in SIGNOFF PASS. While
+the two runs went, the work tree's README and ``runs/b0_respin.rst``
+were edited (text only, which no check reads); the commit after it
+carries those edits and this record.
+
 The build folder of the session before was lost with its machine, so
 every result of the release was built again from committed files, each
 stage at 8 threads unless named:
@@ -93,6 +100,41 @@ From each run's ``report.json``:
    drc                    pass; deck on 125 of 621       pass; deck on 125 of 621 windows
                           windows (the tool's sample)
 
-Not run here: the DRC deck on the die's other 496 windows (the sign-off
-command samples 125 and names ``--seed`` for others), and an LVS with
-devices, since the kit has no LVS deck (the command's note).
+Release run lines:
+
+.. code-block:: text
+
+   signoff run signoff/cieza_ce.toml --release -j 6 --out build/signoff_release_a0_r1
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cieza_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/cieza_ce_b0.toml --release -j 6 --out build/signoff_release_b0_r1
+   PASS  frozen       9 of 9 items passed
+   PASS  goals        8 of 8 items passed (cells added, removed, resized, moved: 0)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cieza_ce_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run here: the DRC deck on the die's other windows (each run samples
+125 of 621, a fifth, by its seed; the extra draws below add others), and
+an LVS with devices, since the kit has no LVS deck (the command's note).
+
+Extra DRC draws on B0 (``signoff run signoff/cieza_ce_b0.toml --only
+drc --seed N``, each SIGNOFF PARTIAL since only drc runs):
+
+.. code-block:: text
+
+   seed 2: PASS  drc  3 of 3 items passed (125 of 621 windows)
+   seed 3: PASS  drc  3 of 3 items passed (125 of 621 windows)
+   seed 4: PASS  drc  3 of 3 items passed (125 of 621 windows)
+
+Which windows each draw took was not listed, so the share of the die
+that the four draws covered together is not known; each is a fifth.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on the checkout of the release, with
+the build folder of these runs in place (placement already built, so the
+flow step reran nothing): 10 passed, 0 failed, 3 min 37 s. A run from an
+empty build folder also builds synthesis and placement; CI's own runs
+give its time.

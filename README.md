@@ -21,13 +21,13 @@ unit.
 
 ## Targets and results
 
-Release 1.0 is the commit at which both configurations give SIGNOFF
-PASS with `signoff run --release`, on databases built from an empty build
-folder; `runs/release_1_0.rst` names it and gives each run. A0 figures come from A0's
+Release 1.0 is commit 64766b9 (tag `release-1.0`): both configurations
+give SIGNOFF PASS with `signoff run --release` there, on databases built
+from an empty build folder (`runs/release_1_0.rst` gives each run). A0 figures come from A0's
 recorded run (`signoff run signoff/cieza_ce.toml --record`, commit
 1ef3186, flow of commit 6f2fd5c); B0 figures from B0's recorded run
 (`signoff run signoff/cieza_ce_b0.toml --record` on the ECO of commit
-b366e9c, recorded in the release commit). Both are in `runs/signoff.csv`.
+b366e9c, recorded at commit 64766b9). Both are in `runs/signoff.csv`.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
@@ -57,7 +57,8 @@ b366e9c, recorded in the release commit). Both are in `runs/signoff.csv`.
 
 A0 and B0 are signed off. Both give SIGNOFF PASS with an empty
 `signoff/pending`, recorded in `runs/signoff.csv`, and both pass
-`signoff run --release` at release 1.0. Nothing is open.
+`signoff run --release` at release 1.0 (commit 64766b9). Nothing is
+open.
 
 A0: the own checks pass on the same database: floorplan, spares, Vt
 share, scan shift of all nine chains (8,650 flops), clamp stage slack and
@@ -94,6 +95,9 @@ how each later failure was traced and what the script does about it.
 
 Known weaknesses, each written down where it is measured: the memories'
 timing rests on typical-only views with a 10% derate (sign-off's note);
+the sign-off DRC deck ran on 125 of the die's 621 windows, a sample that
+the command draws, and the other windows were not run; port skew at SS
+has 4.9 ps of margin on the rebuilt A0, against 16.8 ps on the first;
 the route loop of `make eco_b0` reaches a clean route by blocking places
 of earlier breaks, so a different A0 database may need other attempts
 than the four recorded; mutant survivor `u_sp_requant.hold_last_q`
