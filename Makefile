@@ -12,6 +12,8 @@ OPENROAD ?= openroad
 
 # Other column counts build beside the planned one
 BUILD_DIR := build/$(TOP)$(if $(filter-out 6,$(SPATIAL_COLUMNS)),_columns$(SPATIAL_COLUMNS))
+# The B0 respin's folder: its RTL, synthesis, ECO and views
+B0_DIR := build/$(TOP)_b0
 export SPATIAL_COLUMNS THREADS BUILD_DIR
 
 SETUP := flow/common/platform.tcl flow/cieza_ce/setup.tcl
@@ -23,7 +25,7 @@ export DESIGN_JSON
 RTL := $(DESIGN_JSON) $(sort $(wildcard $(RTL_DIR)/*.sv))
 NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
-.PHONY: all synth synth_timing ci signoff clean FORCE
+.PHONY: all synth synth_timing ci signoff signoff_a0 clean FORCE
 
 all: place
 
@@ -85,14 +87,38 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout
-# The command judges the final database and GDS; the project's own scripts
-# then check the routed layout, the spares, the Vt share, X after reset and
-# the scan chains.
-signoff: final views
-	signoff run signoff/$(TOP).toml
-	PLACE_DB=$(BUILD_DIR)/final/$(TOP).odb $(MAKE) check_floorplan check_spares check_vt
-	$(MAKE) four_state scan_sim
+# Whole sign-off from a clean checkout, A0 and then B0
+# A0: the flow to the GDS and the hand-off views, the command's run on the
+# final database, then the project's own checks (routed layout against the
+# floorplan, spares, Vt share, clamp stage slack, X after reset, scan
+# shift). B0: the ECO on that final database, its views, the command's run
+# and B0's own checks (masks through M1 against A0's, scan shift). Every
+# part runs even when one before it failed, so that one run reports all;
+# the target fails when any part failed. B0 needs A0's final database and
+# is counted as failed without it. SIGNOFF_FLAGS passes --record or
+# --release to both runs of the command.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
+export SIGNOFF_FLAGS SIGNOFF_JOBS
+
+signoff:
+	@failed=; \
+	$(MAKE) signoff_a0 || failed="$$failed A0"; \
+	if [ -f $(BUILD_DIR)/final/$(TOP).odb ]; then \
+	  $(MAKE) signoff_b0 || failed="$$failed B0"; \
+	else \
+	  echo "signoff: B0 not built, since A0 has no final database"; failed="$$failed B0"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: A0 and B0 pass, the command's runs and the own checks"
+
+signoff_a0: final views
+	@failed=; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed sign-off"; \
+	PLACE_DB=$(BUILD_DIR)/final/$(TOP).odb $(MAKE) -k check_floorplan check_spares check_vt || failed="$$failed layout-checks"; \
+	$(MAKE) -k clamp_slack four_state scan_sim || failed="$$failed slack-and-simulation"; \
+	if [ -n "$$failed" ]; then echo "signoff_a0: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff_a0: PASS"
 
 clean:
 	rm -rf $(BUILD_DIR)

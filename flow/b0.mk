@@ -1,6 +1,5 @@
 # Cieza-CE B0 respin
 
-B0_DIR := build/cieza_ce_b0
 B0_PATCH := eco/b0/rtl.patch
 B0_RTL := $(B0_DIR)/rtl
 B0_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7

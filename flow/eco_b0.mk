@@ -1,6 +1,5 @@
 # Cieza-CE B0 metal-only respin
 
-B0_DIR ?= build/$(TOP)_b0
 A0_FINAL := $(BUILD_DIR)/final/$(TOP).odb
 B0_ECO := $(B0_DIR)/eco_b0/$(TOP).odb
 B0_FINAL := $(B0_DIR)/final/$(TOP).odb
@@ -72,9 +71,12 @@ scan_sim_b0: $(B0_FINAL)
 synth_b0: rtl_b0
 	$(MAKE) synth BUILD_DIR=$(B0_DIR) DESIGN_JSON=design_b0.json RTL_DIR=$(B0_RTL)
 
-# Whole B0 sign-off from a clean checkout: the A0 chain to its final
-# database, the ECO, the views, the sign-off run, then the scan shift
-# simulation of the B0 database
+# B0 sign-off: the A0 chain to its final database, the ECO, the views, the
+# command's run, then the masks through M1 against A0's and the scan shift
+# simulation of the B0 database ('make signoff' runs it after A0's)
 signoff_b0: synth_b0 eco_b0 views_b0
-	signoff run signoff/$(TOP)_b0.toml
-	$(MAKE) check_masks_b0 scan_sim_b0
+	@failed=; \
+	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b0 || failed="$$failed sign-off"; \
+	$(MAKE) -k check_masks_b0 scan_sim_b0 || failed="$$failed masks-and-scan"; \
+	if [ -n "$$failed" ]; then echo "signoff_b0: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff_b0: PASS"

@@ -7,7 +7,7 @@ ROUTE_STAGES := cts grt route eco vt_swap final
 $(foreach stage,$(ROUTE_STAGES),$(BUILD_DIR)/$(stage)/$(TOP).odb): THREADS := 8
 
 # Clock tree, global route, detailed route, repair, fill and GDS
-$(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(TOP).odb,flow/cieza_ce/cts.tcl))
+$(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(TOP).odb,flow/cieza_ce/cts.tcl flow/cieza_ce/scan_order.tcl))
 $(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(TOP).odb,flow/cieza_ce/grt.tcl))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(TOP).odb,flow/cieza_ce/route.tcl))
 # Extract the routed design and swap thresholds on its setup misses
@@ -52,7 +52,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_timing,$(stage))))
 # Each Liberty view is written in a session of its own, because with
 # several corners loaded a view takes the slow corner's clock-to-output.
 VIEW_CORNERS := slow typical fast
-B0_VIEWS_FROM := build/$(TOP)_b0
+B0_VIEWS_FROM := $(B0_DIR)
 
 # Outline the abstract must show
 # These are the specification's box and notch, fixed at RTL freeze, so that

@@ -257,7 +257,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach clock {clk ring_clk} {
     set total 0.0
     set count 0
-    array unset offsets
+    # The pins are kept in the order of the registers, in a dict: an
+    # array keyed by the pins' handles, which hold memory addresses, gave
+    # another order in every run, and so another tree
+    set offsets [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
       set cell [get_cells -of_objects $pin]
       set time [get_property $pin arrival_max_rise]
@@ -271,7 +274,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         } else {
           set memory_pin [[driver [$clock_pin getNet]] findITerm A]
         }
-        lappend offsets($memory_pin) [expr {$time + $memory_lead}]
+        dict lappend offsets $memory_pin [expr {$time + $memory_lead}]
         dict set memory_pins $memory_pin 1
         continue
       }
@@ -280,17 +283,16 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
       # Group by the gate above, or alone for an ungated port register
       if {$gate ne {} && [string match ICG* [[$gate getMaster] getName]]} {
-        lappend offsets([$gate findITerm CLK]) $time
+        dict lappend offsets [$gate findITerm CLK] $time
       } elseif {[get_full_name $cell] in $port_names} {
-        lappend offsets($clock_pin) $time
+        dict lappend offsets $clock_pin $time
       }
     }
     set mean [expr {$total / $count}]
     puts [format "cts: pass %d, %s mean arrival %.1f ps over %d registers" $pass $clock $mean $count]
 
     # Move each clock pin whose registers sit off the mean
-    foreach clock_pin [array names offsets] {
-      set values $offsets($clock_pin)
+    dict for {clock_pin values} $offsets {
       set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
       if {abs($offset) <= $align_limit} {
         continue

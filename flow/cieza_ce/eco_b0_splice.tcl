@@ -31,9 +31,17 @@ proc find_or_fail {kind object name} {
 # Replay the wires
 # Junction ids are those of the scratch wire, mapped to the ids that the
 # encoder gives the same points here.
+#
+# A via that a net already has at the same point is left out: two equal
+# cuts of one net read as a cut short in the rule check (a V1 short on
+# one net with a whole cut as its box), and no blockage moves them, since
+# the router put both on the one access point of the pin. The path must
+# end at such a via; a later point on it stops the splice.
 set encoder [odb::dbWireEncoder]
 set spliced {}
 set net NULL
+set dropped_vias {}
+set new_vias [dict create]
 set lines [open $eco_dir/routed_wires.txt]
 while {[gets $lines line] >= 0} {
   set step [lindex $line 0]
@@ -46,41 +54,73 @@ while {[gets $lines line] >= 0} {
       }
       $encoder begin [odb::dbWire_create $net]
       array unset junction
+      array unset point_of
+      array unset via_at
+      set skipped {}
       lappend spliced $name
     }
     PATH {
       lassign $line - layer type
       $encoder newPath [find_or_fail layer [$tech findLayer $layer] $layer] $type
+      set skipped {}
     }
     JUNCTION {
       lassign $line - id layer type
       $encoder newPath $junction($id) $type
+      set at $point_of($id)
+      set skipped {}
     }
     SHORT {
       lassign $line - id layer type
       $encoder newPathShort $junction($id) [find_or_fail layer [$tech findLayer $layer] $layer] $type
+      set at $point_of($id)
+      set skipped {}
     }
     VWIRE {
       lassign $line - id layer type
       $encoder newPathVirtualWire $junction($id) [find_or_fail layer [$tech findLayer $layer] $layer] $type
+      set at $point_of($id)
+      set skipped {}
     }
-    POINT {
-      lassign $line - id x y
-      set junction($id) [$encoder addPoint $x $y]
-    }
-    POINT_EXT {
+    POINT - POINT_EXT {
+      if {$skipped ne {}} {
+        error "eco_b0_splice: net $name goes on past its second $skipped, which cannot be left out"
+      }
       lassign $line - id x y ext
-      set junction($id) [$encoder addPoint $x $y $ext]
+      set at [list $x $y]
+      set point_of($id) $at
+      if {$step eq "POINT"} {
+        set junction($id) [$encoder addPoint $x $y]
+      } else {
+        set junction($id) [$encoder addPoint $x $y $ext]
+      }
     }
-    VIA {
+    VIA - TECH_VIA {
+      if {$skipped ne {}} {
+        error "eco_b0_splice: net $name goes on past its second $skipped, which cannot be left out"
+      }
       lassign $line - id via
-      set junction($id) [$encoder addVia [find_or_fail via [$block findVia $via] $via]]
-    }
-    TECH_VIA {
-      lassign $line - id via
-      set junction($id) [$encoder addTechVia [find_or_fail via [$tech findVia $via] $via]]
+      set point_of($id) $at
+      set key [list $via {*}$at]
+      if {[info exists via_at($key)]} {
+        # The same via at the same point: take the first one's junction
+        set junction($id) $via_at($key)
+        set skipped "$via at $at"
+        lappend dropped_vias "$name $via $at"
+        continue
+      }
+      if {$step eq "VIA"} {
+        set junction($id) [$encoder addVia [find_or_fail via [$block findVia $via] $via]]
+      } else {
+        set junction($id) [$encoder addTechVia [find_or_fail via [$tech findVia $via] $via]]
+      }
+      set via_at($key) $junction($id)
+      dict lappend new_vias $name $key
     }
     RECT {
+      if {$skipped ne {}} {
+        error "eco_b0_splice: net $name goes on past its second $skipped, which cannot be left out"
+      }
       lassign $line - x0 y0 x1 y1
       $encoder addRect $x0 $y0 $x1 $y1
     }
@@ -106,6 +146,7 @@ close $lines
 if {$net ne "NULL"} {
   error "eco_b0_splice: the wires of [$net getName] end early"
 }
+puts "eco_b0_splice: [llength $dropped_vias] second vias at one point of one net left out: $dropped_vias"
 
 # Put back A0's vias whose M1 part leaves their pin, on their pin's net
 set via12 [find_or_fail via [$tech findVia VIA12] VIA12]
@@ -114,6 +155,7 @@ set kept_file [open $eco_dir/kept_vias.txt]
 set kept [split [string trim [read $kept_file]] \n]
 close $kept_file
 set kept_by_net [dict create]
+set kept_covered 0
 foreach entry $kept {
   dict lappend kept_by_net [lindex $entry 0] [concat [lrange $entry 1 2] [lrange $entry 5 8]]
 }
@@ -127,6 +169,12 @@ dict for {name points} $kept_by_net {
   }
   foreach point $points {
     lassign $point x y px0 py0 px1 py1
+    # A new VIA12 at the same point gives the same cut and M1 part
+    if {[dict exists $new_vias $name] && [list VIA12 $x $y] in [dict get $new_vias $name]} {
+      puts "eco_b0_splice: kept A0 via of $name at $x $y left out, the route has the same via there"
+      incr kept_covered
+      continue
+    }
     $encoder newPath $m1 ROUTED
     $encoder addPoint $x $y
     $encoder addTechVia $via12
@@ -135,7 +183,7 @@ dict for {name points} $kept_by_net {
   }
   $encoder end
 }
-puts "eco_b0_splice: [llength $kept] A0 vias kept on [dict size $kept_by_net] nets"
+puts "eco_b0_splice: [expr {[llength $kept] - $kept_covered}] A0 vias kept on [dict size $kept_by_net] nets, $kept_covered equal to a new via"
 
 # Every touched net with two or more pins must now have wires
 set names [open $eco_dir/touched.txt]
@@ -237,6 +285,7 @@ close $report
 # Only breaks on a touched net are the ECO's: A0 passed the rule check,
 # and a box's edge cuts other nets' shapes into false breaks.
 set others 0
+set found {}
 foreach {match kind sources x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline \
     {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
   set own 0
@@ -268,16 +317,123 @@ foreach {match kind sources x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline
   lappend breaks [list $layer_name \
     [expr {[$block micronsToDbu $x_lo] - $grow_x}] [expr {[$block micronsToDbu $y_lo] - $grow_y}] \
     [expr {[$block micronsToDbu $x_hi] + $grow_x}] [expr {[$block micronsToDbu $y_hi] + $grow_y}]]
+  lappend found [list $kind $layer_name $x_lo $y_lo $x_hi $y_hi $sources]
 }
 set counted [regexp -all {violation type:} $text]
 if {$counted != [llength $breaks] + $others} {
   error "eco_b0_splice: $counted rule breaks in the report, [llength $breaks] read"
 }
 puts "eco_b0_splice: $counted rule breaks in the box around the touched nets, $others on other nets only"
-puts "eco_b0_splice: [llength $breaks] rule breaks on touched nets: [lrange [regexp -all -inline {violation type: [^\n]*\n[^\n]*} $text] 0 5]"
+puts "eco_b0_splice: [llength $breaks] rule breaks on touched nets"
+foreach entry $found {
+  lassign $entry kind layer_name x_lo y_lo x_hi y_hi sources
+  puts "eco_b0_splice:   $kind on $layer_name ($x_lo, $y_lo) - ($x_hi, $y_hi): $sources"
+}
+
+# The pin of a touched net nearest a point, and that net's shapes and
+# those of the other sources on one layer near a box
+proc nearest_pin {net x y} {
+  set best {}
+  set best_gap {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$best_gap eq {} || $gap < $best_gap} {
+      set best "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set best_gap $gap
+    }
+  }
+  return [list $best $best_gap]
+}
+proc shapes_near {name layer_name box} {
+  global block touched kept
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    return {}
+  }
+  lassign $box x0 y0 x1 y1
+  set shapes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        set layers [lmap via_box [$via getBoxes] {[$via_box getTechLayer] getName}]
+        if {$layer_name ni $layers} {
+          continue
+        }
+        set what "via [$via getName] at $x $y"
+        if {$name ni $touched} {
+          set origin "held A0"
+        } elseif {[lsearch -exact $kept [list $name $x $y]] >= 0} {
+          set origin "kept A0"
+        } else {
+          set origin "new"
+        }
+      } else {
+        if {[[$shape getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        set what "$layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        set origin [expr {$name in $touched ? "new" : "held A0"}]
+      }
+      lappend shapes "$origin $what of $name"
+    }
+  }
+  return $shapes
+}
+
+# A place blocked in an earlier attempt and broken again cannot converge
+set earlier {}
+if {[file exists $eco_dir/drc_blocks.txt]} {
+  set blocks_file [open $eco_dir/drc_blocks.txt]
+  set earlier [split [string trim [read $blocks_file]] \n]
+  close $blocks_file
+}
+set kept [lmap entry $kept {lrange $entry 0 2}]
+set repeated {}
+foreach entry $breaks details $found {
+  if {$entry ni $earlier} {
+    continue
+  }
+  lassign $details kind layer_name x_lo y_lo x_hi y_hi sources
+  set box [lmap value [list $x_lo $y_lo $x_hi $y_hi] {$block micronsToDbu $value}]
+  set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+  set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  set near [list [expr {[lindex $box 0] - 40}] [expr {[lindex $box 1] - 40}] [expr {[lindex $box 2] + 40}] [expr {[lindex $box 3] + 40}]]
+  foreach source [split $sources " "] {
+    if {![string match net:* $source]} {
+      continue
+    }
+    set name [string range $source 4 end]
+    if {$name in $touched} {
+      lassign [nearest_pin [$block findNet $name] $x $y] pin gap
+      lappend repeated "$kind on $layer_name ($x_lo, $y_lo) - ($x_hi, $y_hi) of net $name, pin $pin ($gap nm away),\
+        shapes: [join [concat {*}[lmap other [split $sources " "] {shapes_near [string range $other 4 end] $layer_name $near}]] {; }]"
+      break
+    }
+  }
+}
+if {[llength $repeated] > 0} {
+  foreach line $repeated {
+    puts "eco_b0_splice: blocked before and broken again: $line"
+  }
+  error "eco_b0_splice: [llength $repeated] rule breaks on touched nets at places that an earlier attempt blocked; blocking them again cannot converge: [lindex $repeated 0]"
+}
 if {[llength $breaks] > 0} {
   set blocks_file [open $eco_dir/drc_blocks.txt a]
-  foreach entry $breaks {
+  foreach entry [lsort -unique $breaks] {
     puts $blocks_file $entry
   }
   close $blocks_file

@@ -256,8 +256,17 @@ proc restitch {index order port_net out_load} {
     }
     set previous $inst
   }
+  # Each dead net once, in the order of the chain: sorted, the handles'
+  # memory addresses set the order, and with it the ids that later cells
+  # and nets take
+  set once {}
+  foreach net $dead {
+    if {$net ni $once} {
+      lappend once $net
+    }
+  }
   set removed 0
-  foreach net [lsort -unique $dead] {
+  foreach net $once {
     if {$net ne "NULL" && $net ne $port_net} {
       incr removed [remove_unloaded $net]
     }
