@@ -383,7 +383,7 @@ its own share of the chip's total. The drop is computed at the power of
 the workload run, to which the sign-off adds 4.0 mW for the 256x256
 memory (``u_sp_wgt``) and 2.5 mW for each of the nine 256x128 memories,
 26.5 mW in all, as the specification sets. The whole A0 sign-off run
-recorded in ``runs/signoff.csv`` (``runs/release_1_0.rst``) measures a
+recorded in ``runs/signoff.csv`` (``runs/release_1_0_1.rst``) measures a
 drop of 0.57% (3.97 mV) on ``VDD``, the worse rail, and 0.54% on
 ``VSS``, at 72.0 mW.
 
@@ -424,7 +424,13 @@ To build B0 from a checkout:
    with the flag's crossing (``constraints/cieza_ce_b0_crossing.sdc``)
    added to both SDC copies.
 
-``make signoff_b0`` runs all of these in turn from a checkout.
+``make signoff_b0`` runs all of these in turn from a checkout, and
+``make signoff`` runs A0's whole sign-off first and B0's after it, and
+fails when either does. The ECO writes the frozen check's except list
+(the nets that it rewired, by their A0 and B0 names) for the A0 database
+it ran on, into ``build/cieza_ce_b0/eco_b0/frozen_except.toml``, which
+``signoff/cieza_ce_b0.toml`` includes; the B0 configuration can therefore
+be read only once ``make eco_b0`` has run.
 
 What has been run
 -----------------
@@ -432,8 +438,10 @@ What has been run
 Every view and the abstract check were first run by ``make views`` on a
 copy of the routed A0 database. The check fails, as it must, on the raw
 ``write_abstract_lef`` output of that database, which obstructs the notch
-on every layer and has no ``OVERLAP`` shape. For release 1.0 both sets
-were built from an empty build folder (``runs/release_1_0.rst``): ``make
+on every layer and has no ``OVERLAP`` shape. For release 1.0.1 both sets
+were built again by ``make signoff`` (``runs/release_1_0_1.rst``) on the
+databases that the README's figures come from; for release 1.0 they were
+built from an empty build folder (``runs/release_1_0.rst``): ``make
 views THREADS=4`` on A0's final database, whose sign-off run
 ``runs/signoff.csv`` records, and ``make views_b0 THREADS=4`` on the B0
 database of the commit that the README names. ``check_abstract.py``

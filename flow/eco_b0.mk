@@ -42,6 +42,16 @@ $(B0_ECO): $(B0_DIR)/eco_b0/route.sha256
 	done
 	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
 
+# The frozen check's except list: the nets whose VIA12 cuts differ between
+# A0 and B0, each of which must be one that the ECO rewired
+# (scripts/frozen_except_b0). signoff/cieza_ce_b0.toml includes it.
+.PHONY: frozen_except_b0
+frozen_except_b0: $(B0_DIR)/eco_b0/frozen_except.toml
+
+$(B0_DIR)/eco_b0/frozen_except.toml: $(B0_FINAL) $(A0_FINAL) scripts/frozen_except_b0 scripts/via12_list.tcl
+	scripts/frozen_except_b0 $(A0_FINAL) $(B0_FINAL) $(B0_DIR)/eco_b0/touched_names.txt > $@.new
+	mv $@.new $@
+
 # Fill and stream the GDS with the A0 stage's script
 $(B0_DIR)/final/inputs.sha256: $(B0_ECO) FORCE
 	$(call write_hash,$(B0_ECO) flow/cieza_ce/final.tcl $(LOAD) $(SDC),)
@@ -74,7 +84,7 @@ synth_b0: rtl_b0
 # B0 sign-off: the A0 chain to its final database, the ECO, the views, the
 # command's run, then the masks through M1 against A0's and the scan shift
 # simulation of the B0 database ('make signoff' runs it after A0's)
-signoff_b0: synth_b0 eco_b0 views_b0
+signoff_b0: synth_b0 eco_b0 frozen_except_b0 views_b0
 	@failed=; \
 	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b0 || failed="$$failed sign-off"; \
 	$(MAKE) -k check_masks_b0 scan_sim_b0 || failed="$$failed masks-and-scan"; \

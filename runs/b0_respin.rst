@@ -390,3 +390,148 @@ Setup +10.6 ps at SS (the A0 path in ``u_tp_requant.u_lane3``), hold
 +3.4 ps at FF, shift setup +671.7 ps at SS on the flag's crossing
 (``spare_10_flop0`` to ``spare_126_flop2``), IR drop 0.57%, 72.0 mW.
 The release runs are in ``runs/release_1_0.rst``.
+
+Release 1.0.1: two equal cuts, a stop for repeated blocks, two databases
+------------------------------------------------------------------------
+
+The release review built commit 880a0be from a clean checkout on another
+machine. There ``make eco_b0`` stopped after its eight attempts: from
+attempt 4 on, the splice's check found one break on a touched net, always
+``Cut Short`` on V1 of ``spare_62_low`` at (65.052, 42.570) um, and each
+attempt wrote the same blockage (``V1 65043 42534 65061 42624``) again.
+That database was not at hand here, so the break was read from what the
+review reports and from probes on this machine's databases:
+
+* The box of that break, once the 36 nm that the splice adds along y is
+  taken off, is 18 x 18 nm, a whole V1 cut, and it names one net. A probe
+  on the B0 database of release 1.0 added a second VIA12 to
+  ``spare_62_low``: the rule check (``drt::check_drc``) reported a
+  ``Cut Short`` naming that net alone, with the overlap of the two cuts
+  as its box; 9 nm apart the box was 18 x 9 nm, at the same place the
+  whole cut. So the review's break is two equal cuts of one net at one
+  point, on ``spare_62_mux/B1`` of its database (the pin under that
+  point on this machine's databases, where the spare stands in the same
+  place).
+* Two equal cuts of one net come either from the route, when two
+  branches of the net end at the same access point of a pin, or from the
+  kept A0 vias, when A0's wire holds one via twice. A blockage moves
+  neither: the router's access point on a small pin and a kept via are
+  fixed, so the loop wrote the same blockage until it ran out of
+  attempts. (A new via cannot stand on a kept via's place: it would leave
+  its pin as the kept one does, which the route stage catches before the
+  splice.)
+
+What the ECO does since commit e109219:
+
+* ``eco_b0_splice.tcl`` lays each via of a net once: a second via of the
+  same kind at the same point of the same net is left out, with its
+  junction mapped onto the first, and a kept A0 via that a new VIA12 of
+  its net covers exactly is left out, since the new one gives the same
+  cut and M1 part. A path that goes on past a left-out via stops the
+  splice.
+* ``eco_b0.tcl`` keeps each A0 via once (net and point).
+* The splice prints each break on a touched net with its rule, layer,
+  box and nets, in place of the report's first six markers.
+* A router marker against an obstruction, which in the scratch session
+  is one of the stage's own blockages, is counted apart from markers
+  between nets; the rule check on the spliced block, where kept vias are
+  real wires and blockages are gone, judges those places.
+* A break whose blockage an earlier attempt wrote already stops the
+  stage with an error that names the net, its pin nearest the break, and
+  every shape of the break's nets on that layer near it, each as new,
+  kept A0 or held A0, since blocking the place again cannot converge.
+
+Probes of the splice alone, on copies of release 1.0's B0 files outside
+the build folder:
+
+* The routed wires with a second ``VIA12`` of ``spare_62_low`` at the
+  point of its first on ``spare_62_mux/B2`` (64989, 42543), and a kept
+  via at the same point: ``1 second vias at one point of one net left
+  out: {spare_62_low VIA12 64989 42543}`` and ``kept A0 via of
+  spare_62_low at 64989 42543 left out, the route has the same via
+  there``; the rule check then found 0 breaks on touched nets and the
+  database was written. (With the splice of release 1.0, both equal
+  pairs would stay: the probe above shows such a pair as a cut short.)
+* A kept via 9 nm from that new via (a partial overlap, which no
+  left-out rule covers): the first pass found 6 breaks on
+  ``spare_62_low`` (``Cut Short`` on V1 and five on M2) and blocked
+  them; the second pass with the same wires stopped with ``6 rule breaks
+  on touched nets at places that an earlier attempt blocked; blocking
+  them again cannot converge: ... of net spare_62_low, pin
+  spare_62_mux/B2 (0 nm away), shapes: ...; kept A0 via VIA12 at 64989
+  42552 of spare_62_low; held A0 M2 61920 42570 65718 42588 of
+  clknet_3_3__leaf_u_window.u_window_gate.gated_clk``. This is the
+  stop's check seen to fail.
+
+``make eco_b0`` on the A0 database of release 1.0.1 (flow e109219), with
+the ECO of commit e109219, did not converge either, for another cause:
+
+.. code-block:: text
+
+   attempt 1: eco_b0_route: 1 new VIA12 with M1 outside their pin
+   attempt 2: eco_b0_splice: 0 router markers, 20 rule breaks on touched nets (corner spacing on M3)
+   attempt 3: detailed route ends with 2 violations
+              eco_b0_splice: 2 router markers, 1 rule breaks on touched nets
+                Short on M2 (65.0290, 128.4300) - (65.0750, 128.4480): net:net6232 net:u_tp_requant.u_lane2.zero_6_5
+   attempt 4: detailed route at 1 violation through its stubborn-tile iterations:
+                Short on M3 (65.1240, 128.3470) - (65.1420, 128.3870): net:_38120_ net:u_tp_requant.u_lane2.zero_6_5
+              (stopped there)
+
+Both shorts lie on ``spare_67_mux``, the AO22 that the forced bit 0 of
+lane 2 took as the nearest free one, as it did on release 1.0's
+database, where the route of that cell needed the B-pin change of the
+third run above. Its four input pins stand 36 to 54 nm apart and take
+three nets, so each needs an M2 track of its own and a way out on M2 or
+M3. On this database ``net6232`` runs an M2 wire across all four pins,
+``_38121_`` another over the top of A1 and ``_38120_`` an M3 wire over
+A2: six other nets have M2 or M3 over the box of its input pins. The
+blockages of the corner breaks closed the rest.
+
+The ECO now reads, once, which other nets' M2 and M3 wires cross the box
+of the input pins of every free AO22, and the forced bit 0 of each lane
+takes, among the free AO22 at most 15 um farther than the nearest one,
+the one with the fewest such nets (the nearest on a tie). The clamp
+stage keeps over 390 ps of slack at SS on both databases, so 15 um more
+wire costs it nothing that matters. Each choice is printed:
+
+.. code-block:: text
+
+   eco_b0: lane 2 bit 0 forced takes spare_88_mux (31.3 um, 3 other nets over its inputs: _04082_ slot_word0\[114\] u_slots.u_slot0.bank_b_write); the nearest, spare_67_mux, has 6 (_37452_ _38120_ _38121_ net6232 net4937 clknet_4_1__leaf__50197_)
+   eco_b0: lane 3 bit 0 forced takes spare_98_mux (36.2 um, 3 other nets over its inputs: _25869_ net3981 clknet_leaf_2__05342_); the nearest, spare_67_mux, has 6 (...)
+
+The gates of the flag's path still take the nearest spares, since that
+path is the tight one, and no failure was seen there.
+
+``make eco_b0`` with that ECO (the release's) on two A0 databases, each from
+an empty ECO folder at 8 threads:
+
+.. code-block:: text
+
+   A0 database                          attempts   what each attempt found
+   release 1.0.1's (flow e109219,       3          1: 2 new VIA12 with M1 outside their pin
+   this machine at 8 threads; the                  2: 18 rule breaks on touched nets (corner
+   record in runs/signoff.csv)                        spacing on M3), blocked
+                                                   3: clean; 92 A0 vias kept on 54 nets
+   release 1.0's (flow 6f2fd5c, built   5          1: 2 new VIA12 with M1 outside their pin
+   from an empty build folder here,                2: 1 such via
+   commit 1ef3186's record)                        3: 26 rule breaks on touched nets (14 corner
+                                                      spacing, 11 end-of-line, 1 metal spacing)
+                                                   4: 2 corner spacing breaks; 1 router marker,
+                                                      spare_10_low against the blockage of an
+                                                      attempt-3 break
+                                                   5: clean on the spliced block; the same 1 marker
+                                                      against a scratch blockage only; 93 A0 vias
+                                                      kept on 58 nets
+
+On release 1.0.1's database the stage took 15 minutes, and 43 on release
+1.0's beside other runs. On release 1.0's the AO22 choice took
+``spare_88_mux`` (31.3 um, 1 other net over its inputs) for lane 2 and
+``spare_82_mux`` (26.7 um, 3) for lane 3, where ``spare_67_mux`` had 5.
+Its splice in attempt 4 first counted the marker against its own
+blockage as a router marker, which would have failed the stage with a
+clean block; it is now counted apart (above). On both databases
+``scripts/check_b0_masks.py`` finds the two GDS equal through M1 (0
+differences on 20 layer and datatype pairs), and ``make
+frozen_except_b0`` finds every net with changed VIA12 cuts among the
+rewired ones (108 and 107 nets). The review's own database was not run
+here, since it was not at hand.

@@ -1,5 +1,5 @@
-Release 1.0: A0 and B0 from an empty build folder
-=================================================
+Release 1.0: A0 and B0 from an empty build folder on one machine
+================================================================
 
 Release 1.0 is commit 64766b9 (tag ``release-1.0``): at that commit
 ``signoff run signoff/cieza_ce.toml --release`` and ``signoff run
@@ -7,6 +7,15 @@ signoff/cieza_ce_b0.toml --release`` both end in SIGNOFF PASS. While
 the two runs went, the work tree's README and ``runs/b0_respin.rst``
 were edited (text only, which no check reads); the commit after it
 carries those edits and this record.
+
+Correction (release 1.0.1): the A0 and B0 databases of these runs were
+built from an empty build folder on one machine, and that is all that
+this record shows. A clean checkout of commit 880a0be built on another
+machine of the same kind gave another A0 database, which signed off, and
+on it ``make eco_b0`` did not converge, so B0 did not build there. The
+A0 flow of this release did not repeat its clock tree stage from run to
+run (``runs/rebuild_spread.rst``). Release 1.0.1 (``runs/release_1_0_1.rst``)
+mends both.
 
 The build folder of the session before was lost with its machine, so
 every result of the release was built again from committed files, each
@@ -51,7 +60,9 @@ stage at 8 threads unless named:
      - ``signoff run signoff/cieza_ce.toml --release -j 6`` and
        ``signoff run signoff/cieza_ce_b0.toml --release -j 6``, side by
        side at the release commit
-     - RELEASE_RESULT
+     - ``SIGNOFF PASS cieza_ce: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS cieza_ce_b0:
+       30 passed; not applicable: antenna, rebuilt, levels, faults``
 
 The rebuilt A0 database against the one of the first record
 ------------------------------------------------------------

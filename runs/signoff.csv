@@ -2,34 +2,34 @@ name,figure,value
 cieza_ce,bench_cycles,148710
 cieza_ce,bench_pass_cycles,18432
 cieza_ce,bench_spatial_columns,6
-cieza_ce,cell_area_um2,9149.94
+cieza_ce,cell_area_um2,9135.46
 cieza_ce,core_area_um2,57849.7
 cieza_ce,die_area_um2,58372.7
 cieza_ce,excepted_endpoints,320
 cieza_ce,exceptions,26
-cieza_ce,hold_slack_ns,0.003356
+cieza_ce,hold_slack_ns,0.00302
 cieza_ce,max_delays_ns,3.938
 cieza_ce,pass_cycles_at_eight_columns,13824
 cieza_ce,period_ns,0.938
-cieza_ce,power_mw,71.9614
-cieza_ce,setup_slack_ns,0.009048
+cieza_ce,power_mw,71.9975
+cieza_ce,setup_slack_ns,0.00747
 cieza_ce,synth_cells,55947
 cieza_ce,timed_endpoints,37468
-cieza_ce,wire_length_um,444384
+cieza_ce,wire_length_um,444036
 cieza_ce_b0,bench_cycles,148710
 cieza_ce_b0,bench_pass_cycles,18432
 cieza_ce_b0,bench_spatial_columns,6
-cieza_ce_b0,cell_area_um2,9149.94
+cieza_ce_b0,cell_area_um2,9135.46
 cieza_ce_b0,core_area_um2,57849.7
 cieza_ce_b0,die_area_um2,58372.7
 cieza_ce_b0,excepted_endpoints,324
 cieza_ce_b0,exceptions,28
-cieza_ce_b0,hold_slack_ns,0.003354
+cieza_ce_b0,hold_slack_ns,0.003043
 cieza_ce_b0,max_delays_ns,3.938
 cieza_ce_b0,pass_cycles_at_eight_columns,13824
 cieza_ce_b0,period_ns,0.938
-cieza_ce_b0,power_mw,71.9645
-cieza_ce_b0,setup_slack_ns,0.0106
+cieza_ce_b0,power_mw,72.0003
+cieza_ce_b0,setup_slack_ns,0.007522
 cieza_ce_b0,synth_cells,55878
 cieza_ce_b0,timed_endpoints,37474
-cieza_ce_b0,wire_length_um,446355
+cieza_ce_b0,wire_length_um,446053

@@ -6,7 +6,9 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
-threads="${THREADS:-8}"
+# Placement, the longest step, gives the same database at any thread
+# count (runs/rebuild_spread.rst), so it takes every core of the machine
+threads="${THREADS:-$(nproc)}"
 
 # Run one step and count it
 step() {

@@ -1,6 +1,6 @@
 # Cieza-CE B0 sign-off
 
-# The second file is written by the ECO (flow/cieza_ce/eco_b0.tcl): the
+# The second file is written after the ECO (make frozen_except_b0): the
 # [frozen] check's except list for the A0 database that the ECO ran on
 include = ["signoff/cieza_ce.limits.toml", "build/cieza_ce_b0/eco_b0/frozen_except.toml"]
 design = "design_b0.json"
@@ -92,9 +92,11 @@ layers = ["V0", "M1"]
 # is A0's: make check_masks_b0 compares the two GDS on every layer through
 # M1 (scripts/check_b0_masks.py). Which nets those are follows from the A0
 # database (the nearest free spares, the nearest copy of the core reset),
-# so the ECO writes the except list, every net that it rewired by its A0
-# and B0 names, to the included build/cieza_ce_b0/eco_b0/frozen_except.toml.
-reason = "these are the nets that the B0 ECO rewires, as the ECO lists them; their new VIA12 cuts stand on M1 pins with the M1 part inside the pin, V1 being the first changed mask, and check_masks_b0 compares the M1 mask of both GDS"
+# so scripts/frozen_except_b0 writes the except list for each ECO into the
+# included build/cieza_ce_b0/eco_b0/frozen_except.toml: the nets whose
+# VIA12 cuts differ between the two final databases, and it stops if one
+# of them is not a net that the ECO rewired.
+reason = "these are the nets whose VIA12 cuts B0 changes, each one that the B0 ECO rewires; their new VIA12 cuts stand on M1 pins with the M1 part inside the pin, V1 being the first changed mask, and check_masks_b0 compares the M1 mask of both GDS"
 
 # No cell is added, removed, resized or moved
 [[goal]]

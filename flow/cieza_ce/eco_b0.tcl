@@ -108,7 +108,7 @@ proc clock_port {iterm} {
 
 # Touched nets lose their wires before routing
 # The names that each touched net had when first touched are kept too,
-# since the frozen check names a via that B0 drops by its A0 net.
+# since the frozen check names a cut that B0 drops by its A0 net.
 set touched [dict create]
 set touched_names [dict create]
 proc touch {net} {
@@ -182,14 +182,104 @@ proc reaches_port {net} {
   return 0
 }
 
+# Count the other nets' wires over the input pins of each free AO22
+# An AO22 that takes three nets on four pins 36 to 54 nm apart needs a
+# separate M2 track into each, and the router then also has to leave the
+# pins on M2 and M3 past the held wires. Where other nets' M2 and M3 cross
+# the pins, it did not: on one rebuilt A0 the route of the touched nets
+# shorted into spare_67_mux's neighbours in every attempt (B0 respin
+# record). Each free AO22 gets the number of other nets with an M2 or M3
+# wire over the box of its input pins, read once from A0's wires.
+set bin [expr {2 * $dbu}]
+set crowd [dict create]
+set pin_boxes [dict create]
+set ao22_bins [dict create]
+foreach inst $free {
+  if {![string match AO22x* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box {}
+  foreach pin {A1 A2 B1 B2} {
+    foreach geometry [[$inst findITerm $pin] getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] ne "M1"} {
+        continue
+      }
+      if {$box eq {}} {
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+          [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+      }
+    }
+  }
+  dict set pin_boxes $inst $box
+  dict set crowd $inst {}
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend ao22_bins "$bx $by" $inst
+    }
+  }
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M2 M3}} {
+        continue
+      }
+      set sx0 [$shape xMin]
+      set sy0 [$shape yMin]
+      set sx1 [$shape xMax]
+      set sy1 [$shape yMax]
+      for {set bx [expr {$sx0 / $bin}]} {$bx <= $sx1 / $bin} {incr bx} {
+        for {set by [expr {$sy0 / $bin}]} {$by <= $sy1 / $bin} {incr by} {
+          if {![dict exists $ao22_bins "$bx $by"]} {
+            continue
+          }
+          foreach inst [dict get $ao22_bins "$bx $by"] {
+            lassign [dict get $pin_boxes $inst] x0 y0 x1 y1
+            if {$sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $y0 || $sy0 >= $y1} {
+              continue
+            }
+            set own 0
+            foreach iterm [$net getITerms] {
+              if {[$iterm getInst] eq $inst} {
+                set own 1
+              }
+            }
+            if {!$own && [$net getName] ni [dict get $crowd $inst]} {
+              dict lappend crowd $inst [$net getName]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco_b0: other nets' M2 and M3 wires counted over the input pins of [dict size $crowd] free AO22 spares"
+
 # Take the nearest free spare of a kind
 # A flop must also sit on the named clock. A synchronizer's first stage
 # must not end a scan chain, because its output may reach only the second
 # stage: its output may not reach a port, even through buffers.
+# With a reach in um, an AO22 is taken with the fewest other nets over its
+# input pins among those at most that much farther than the nearest one.
 set used {}
-proc take_spare {change kind point role {clock {}} {first_stage 0}} {
+proc take_spare {change kind point role {clock {}} {first_stage 0} {reach 0}} {
   set best NULL
   set best_distance {}
+  set candidates {}
   foreach inst $::free {
     if {![string match ${kind}* [[$inst getMaster] getName]]} {
       continue
@@ -201,6 +291,7 @@ proc take_spare {change kind point role {clock {}} {first_stage 0}} {
       continue
     }
     set gap [distance $inst $point]
+    lappend candidates [list $inst $gap]
     if {$best_distance eq {} || $gap < $best_distance} {
       set best $inst
       set best_distance $gap
@@ -208,6 +299,23 @@ proc take_spare {change kind point role {clock {}} {first_stage 0}} {
   }
   if {$best eq "NULL"} {
     error "eco_b0: no free $kind spare left for $role"
+  }
+  if {$reach > 0} {
+    set nearest $best
+    set nearest_gap $best_distance
+    set best_crowd [llength [dict get $::crowd $best]]
+    foreach entry $candidates {
+      lassign $entry inst gap
+      set count [llength [dict get $::crowd $inst]]
+      if {$gap <= $nearest_gap + $reach && ($count < $best_crowd || ($count == $best_crowd && $gap < $best_distance))} {
+        set best $inst
+        set best_distance $gap
+        set best_crowd $count
+      }
+    }
+    puts [format "eco_b0: %s takes %s (%.1f um, %d other nets over its inputs: %s); the nearest, %s, has %d (%s)" \
+      $role [$best getName] $best_distance $best_crowd [join [dict get $::crowd $best] " "] \
+      [$nearest getName] [llength [dict get $::crowd $nearest]] [join [dict get $::crowd $nearest] " "]]
   }
   set index [lsearch -exact $::free $best]
   set ::free [lreplace $::free $index $index]
@@ -219,8 +327,8 @@ proc take_spare {change kind point role {clock {}} {first_stage 0}} {
 # Build a gate from the nearest spare and give its output a net
 # An existing net of that name is reused when nothing drives it, so a gate
 # can be wired to the output of one that is built later.
-proc gate {change kind point inputs output role} {
-  set inst [take_spare $change $kind $point $role]
+proc gate {change kind point inputs output role {reach 0}} {
+  set inst [take_spare $change $kind $point $role {} 0 $reach]
   set pins [dict get {NOR2x {A B} NAND2x {A B} XOR2x {A B} AO22x {A1 A2 B1 B2} INVx {A}} $kind]
   foreach pin $pins net $inputs {
     attach [$inst findITerm $pin] $net
@@ -295,7 +403,10 @@ attach [$flag_register findITerm D] $next
 
 # Change 1: force bit 0
 # This path keeps more slack than the flag's, so it takes the spares left
-# near each lane.
+# near each lane. Its AO22 may lie up to forced_reach um farther than the
+# nearest free one, to find one with fewer other nets over its inputs:
+# the clamp stage keeps over 390 ps of slack at SS (make clamp_slack).
+set forced_reach 15.0
 foreach lane $lanes {
   set prefix u_tp_requant.u_lane$lane
   set negative_4_1 [gate 1 NOR2x $anchor($lane) [list $negative_n($lane) $any_4_1($lane)] $prefix.negative_4_1 "lane $lane bit 7, bits 4 to 1 clear"]
@@ -306,7 +417,8 @@ foreach lane $lanes {
   # found no way into spare_67_mux/B1 and B2 once a clean rebuild of A0
   # had put another net's M2 over B2 (B0 respin record).
   set symmetric($lane) [gate 1 AO22x $anchor($lane) \
-    [list $zero_6_5($lane) $negative_4_1 $clamped($lane,0) $clamped($lane,0)] $prefix.symmetric_0 "lane $lane bit 0 forced"]
+    [list $zero_6_5($lane) $negative_4_1 $clamped($lane,0) $clamped($lane,0)] $prefix.symmetric_0 "lane $lane bit 0 forced" \
+    $forced_reach]
 
   # Move the lane result register's bit 0 onto the new bit
   foreach iterm $result_loads($lane) {
@@ -620,25 +732,17 @@ foreach net [lsort [lmap net [dict values $touched] {$net getName}]] {
   puts $names $net
 }
 close $names
-# The frozen check's except list for this database: the touched nets by
-# their A0 and B0 names
+# Every name that a touched net had, its A0 and its B0 name, for
+# scripts/frozen_except_b0, which lists the nets whose cuts changed and
+# stops on one that is not here
 foreach net [dict values $touched] {
   dict set touched_names [string map {\\ {}} [$net getName]] 1
 }
-set except [open $eco_dir/frozen_except.toml w]
-puts $except "# Generated by flow/cieza_ce/eco_b0.tcl: the nets that the B0 ECO rewires on this"
-puts $except "# A0 database, by their A0 and B0 names, for the \[frozen\] check of"
-puts $except "# signoff/cieza_ce_b0.toml, which includes this file."
-puts $except "\[frozen\]"
-puts $except "except = \["
+set names [open $eco_dir/touched_names.txt w]
 foreach name [lsort [dict keys $touched_names]] {
-  if {[string first \" $name] >= 0} {
-    error "eco_b0: net name $name cannot be written to the except list"
-  }
-  puts $except "  \"$name\","
+  puts $names $name
 }
-puts $except "\]"
-close $except
+close $names
 set spares [open $eco_dir/spares.txt w]
 foreach entry $used {
   puts $spares [lindex $entry 2]

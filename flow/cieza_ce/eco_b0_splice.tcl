@@ -204,14 +204,26 @@ if {[llength $missing] > 0} {
 # Check the routing
 # The router's report lists every marker in the scratch session, where only
 # the touched nets were routed.
+# A marker against an obstruction meets only the scratch session's own
+# blockages (kept vias' pads, the M1 rings, the places of earlier breaks):
+# none of them is in the block, where the kept vias are real wires that
+# the rule check below sees. Such markers are counted apart, and the rule
+# check on the spliced block judges those places.
 set markers 0
+set on_blockages 0
 set report [open $eco_dir/drc.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
+set text [read $report]
+close $report
+foreach {match kind sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+  if {[string first "obstruction" $sources] >= 0} {
+    incr on_blockages
+  } else {
     incr markers
   }
 }
-close $report
+if {$markers + $on_blockages != [regexp -all {violation type:} $text]} {
+  error "eco_b0_splice: [regexp -all {violation type:} $text] router markers in the report, [expr {$markers + $on_blockages}] read"
+}
 
 # Count signal wires on M1 anywhere
 set on_m1 {}
@@ -235,7 +247,7 @@ foreach net [$block getNets] {
 }
 set on_m1 [lsort -unique $on_m1]
 set routed [design_is_routed -verbose]
-puts "eco_b0_splice: $markers router markers"
+puts "eco_b0_splice: $markers router markers between nets, $on_blockages against the scratch session's blockages only"
 
 # Check the rules around the touched nets with every wire a regular one
 # In the scratch session the held wires were special, and the router

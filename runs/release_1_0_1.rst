@@ -1,0 +1,94 @@
+Release 1.0.1: A0 and B0 from one make signoff
+===============================================
+
+Release 1.0.1 is the commit that carries this record first; the commit
+after it names it and adds the release run's result. It mends what the review of release
+1.0 found when it built commit 880a0be from a clean checkout on another
+machine: A0 signed off there, but ``make eco_b0`` did not converge, so B0
+did not build. The RTL, constraints and limits did not change.
+
+What changed
+------------
+
+* The clock tree stage repeats itself (``runs/rebuild_spread.rst``): its
+  alignment pass took clock pins in an order set by memory addresses,
+  so no two builds of A0 gave the same tree, on one machine or two.
+* The B0 ECO (``runs/b0_respin.rst``): two equal cuts of one net, the
+  review's break, are laid once; a break at a place that an earlier
+  attempt blocked stops the stage with the net, its pin and the shapes
+  named; the breaks on touched nets are printed; router markers against
+  the scratch session's own blockages are counted apart, since the rule
+  check on the spliced block judges those places; the forced bit 0 of a
+  lane takes the free AO22 with the fewest other nets over its input
+  pins within 15 um of the nearest.
+* The frozen check's except list is written for each ECO by
+  ``scripts/frozen_except_b0``, from the two final databases, and stops on
+  a changed net that the ECO did not rewire. It was a list committed for
+  one A0 database, which another database's ECO would have broken.
+* ``make signoff`` builds and signs off A0, then B0, and fails when any
+  part fails; ``SIGNOFF_FLAGS=--record`` or ``--release`` goes to both
+  runs of the command.
+* CI gives placement every core (``runs/ci_time.rst``).
+
+Runs
+----
+
+Each stage at 8 threads. Synthesis, floorplan and placement of A0 were
+not built again for this release: their inputs did not change, and four
+fresh builds of them on this machine gave the same bytes
+(``runs/rebuild_spread.rst``). Every later stage was built from the
+changed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - result
+   * - A0 from the clock tree on
+     - ``make final`` (flow of commit e109219)
+     - detailed route 32 min, 0 violations; the first attempt was killed
+       by the kernel for memory, beside a B0 ECO on the same machine, and
+       the stage was started again
+   * - determinism
+     - the clock tree and global route stages again into another build
+       folder, from the same placement
+     - byte-equal databases (``runs/rebuild_spread.rst``)
+   * - A0 record and own checks
+     - ``make signoff SIGNOFF_FLAGS=--record`` (its A0 part)
+     - ``SIGNOFF PASS cieza_ce: 28 passed``; check_floorplan, check_spares,
+       check_vt, clamp_slack (513.0 ps), four_state, scan_sim and
+       check_abstract PASS; ``signoff_a0: PASS``
+   * - B0 ECO, first try
+     - the same ``make signoff``'s B0 part, ECO of commit e109219
+     - did not converge: shorts at ``spare_67_mux`` in attempts 3 and 4;
+       stopped (``runs/b0_respin.rst``)
+   * - B0 ECO
+     - ``make eco_b0`` with the AO22 choice by crowding
+     - clean at the third attempt, 15 min
+   * - B0 record, first try
+     - ``make signoff_b0 SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF FAIL``: frozen, ``listed: 3 frozen.except names that match
+       no change`` (the except list then held every rewired net, and the
+       check wants only the changed ones)
+   * - B0 record
+     - ``make frozen_except_b0``, then ``make signoff_b0
+       SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF PASS cieza_ce_b0: 29 passed`` (frozen 9 of 9, 108 nets
+       excepted); the masks through M1 (0 differences) and the scan shift
+       of the nine chains were then run by their scripts on the same
+       database, since make would have routed the ECO again for the
+       splice's changed marker count (below)
+   * - ECO on release 1.0's A0
+     - ``make eco_b0`` with the A0 database of release 1.0
+     - clean at the fifth attempt; masks through M1 equal; 107 changed
+       nets, all rewired ones
+   * - release
+     - ``make signoff SIGNOFF_FLAGS=--release`` at the release commit
+     - in the commit after this one
+
+After the B0 record, the splice learnt to count router markers against
+its own scratch blockages apart (``runs/b0_respin.rst``). That changes an
+input of the ECO's route stage, so the release run routes B0's nets
+again; the ECO's stages repeat their result for the same inputs, and the
+release run's B0 database is compared with the recorded one below.

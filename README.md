@@ -13,52 +13,84 @@ spatial columns, spare cells for a metal-only B0 respin, and full scan.
 
 <img src="doc/layout_routed.png" width="300" alt="Routed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
 
-The picture shows A0's final database (`make picture`), rebuilt from an
-empty build folder by the flow of commit 6f2fd5c (unchanged for A0 since
-commit 77ed264), the database that A0's recorded sign-off run and its
-release run judged. The purple area is the notch held by the pooling
-unit.
+The picture shows A0's final database (`make picture`), built by the
+flow of commit e109219, the database that A0's recorded sign-off run and
+its release run judged. The purple area is the notch held by the
+pooling unit.
 
 ## Targets and results
 
-Release 1.0 is commit 64766b9 (tag `release-1.0`): both configurations
-give SIGNOFF PASS with `signoff run --release` there, on databases built
-from an empty build folder (`runs/release_1_0.rst` gives each run). A0 figures come from A0's
-recorded run (`signoff run signoff/cieza_ce.toml --record`, commit
-1ef3186, flow of commit 6f2fd5c); B0 figures from B0's recorded run
-(`signoff run signoff/cieza_ce_b0.toml --record` on the ECO of commit
-b366e9c, recorded at commit 64766b9). Both are in `runs/signoff.csv`.
+Release 1.0.1 is the commit that `runs/release_1_0_1.rst` names, where
+`make signoff SIGNOFF_FLAGS=--release` builds A0 and B0 and runs both
+sign-offs with `--release` and every own check; the record gives each
+run and its result. A0 figures come from A0's recorded
+run on the flow of commit e109219, B0 figures from B0's recorded run on
+the ECO of this release; both runs wrote `runs/signoff.csv`
+(`SIGNOFF_FLAGS=--record`).
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
 | verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) |
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +9.0 ps at SS, +161.6 ps at TT, +203.8 ps at FF | +10.6 ps at SS, +160.9 ps at TT, +203.1 ps at FF, clamp and flag paths included |
-| hold | met at every corner | +11.7 ps at SS, +9.6 ps at TT, +3.4 ps at FF | +12.2 ps at SS, +11.3 ps at TT, +3.4 ps at FF |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +727.8 ps at SS | met; shift setup +671.7 ps at SS (the flag into its synchronizer) |
-| clock slew at TT | at most 60 ps | 53.0 ps, no pin over | 53.0 ps, no pin over |
-| port skew | at most 46.9 ps at every corner | 42.0 ps at SS, 34.8 at TT, 29.6 at FF | 42.2 ps at SS, 34.9 at TT, 29.7 at FF |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.278 ns at SS | none over; worst 0.278 ns at SS |
-| clamp stage slack (B0 design-in) | at least 150 ps at SS | 396.5 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | the clamp paths are timed with the rest (setup above) |
+| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +7.5 ps at SS, +165.2 ps at TT, +203.7 ps at FF | +7.5 ps at SS, +165.2 ps at TT, +203.9 ps at FF, clamp and flag paths included |
+| hold | met at every corner | +3.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +5.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +724.4 ps at SS | met; shift setup +679.1 ps at SS (the flag into its synchronizer) |
+| clock slew at TT | at most 60 ps | 52.5 ps, no pin over | 52.5 ps, no pin over |
+| port skew | at most 46.9 ps at every corner | 36.0 ps at SS, 30.1 at TT, 25.7 at FF | 36.2 ps at SS, 30.2 at TT, 25.8 at FF |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.286 ns at SS | none over; worst 0.286 ns at SS |
+| clamp stage slack (B0 design-in) | at least 150 ps at SS | 513.0 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | the clamp paths are timed with the rest (setup above) |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path |
-| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,913 in the final database (`check_vt`) | 55,878 cells at synthesis of the B0 RTL; no cell added, removed, moved or resized by the ECO (frozen placement: 0 changes) |
-| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 34.6 um from their logic |
-| SLVT share | at most 32% of cells | 0.7% (489 of 66,913; 258 RVT) (`check_vt`) | the same cells |
+| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,709 in the final database by `check_vt`'s count, 66,839 by the command's | 55,878 cells at synthesis of the B0 RTL; no cell added, removed, moved or resized by the ECO (frozen placement: 0 changes) |
+| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 36.2 um from their logic |
+| SLVT share | at most 32% of cells | 0.7% (500 of 66,709; 327 RVT) (`check_vt`) | the same cells |
 | utilization | 54% over the L at the start | 54.1% at floorplan, 56.8% on the final database (`check_floorplan`) | the same cells |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
 | static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | 0.57% (3.97 mV) on VDD |
 | power | | 72.0 mW on the workload at TT | 72.0 mW on the workload at TT |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,355 um in all, 1,971 um more than A0) |
-| masks through M1 | B0 changes metal only | | 0 differences on the 20 layer and datatype pairs through M1 (`make check_masks_b0`); frozen V0 and M1: 0 changes |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,053 um in all, 2,017 um more than A0) |
+| masks through M1 | B0 changes metal only | | 0 differences on the 20 layer and datatype pairs through M1 (`scripts/check_b0_masks.py`); frozen V0 and M1: 0 changes outside the 108 rewired nets whose VIA12 cuts changed |
 | macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open |
 | DRC, LVS | clean | pass | pass |
-| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (12 runs, 3 of them B0's own), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass; scan shift of all nine chains (`make scan_sim_b0`) |
+| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (16 items, B0's own runs among them), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass; scan shift of all nine chains (`scripts/sim_scan` on B0's database) |
 
 ## Status
 
-A0 and B0 are signed off. Both give SIGNOFF PASS with an empty
-`signoff/pending`, recorded in `runs/signoff.csv`, and both pass
-`signoff run --release` at release 1.0 (commit 64766b9). Nothing is
-open.
+A0 and B0 are signed off at release 1.0.1. `make signoff` builds A0 to
+its GDS and views, runs the command on it and the project's own checks,
+then builds the B0 ECO on that A0 database and does the same for B0,
+and fails when any part fails. Both give SIGNOFF PASS with an empty
+`signoff/pending`, recorded in `runs/signoff.csv`. Nothing is open.
+
+What release 1.0.1 closed (`runs/release_1_0_1.rst`): the review of
+release 1.0 built it from a clean checkout on another machine, where A0
+signed off with other figures and `make eco_b0` did not converge.
+
+- A rebuild of A0 now repeats itself: the clock tree stage took its
+  alignment moves in an order set by memory addresses, so every build
+  made another tree. With the order fixed, two builds on this machine
+  gave byte-equal databases through global routing
+  (`runs/rebuild_spread.rst`, which also says what was not repeated).
+- The review's break, two equal cuts of one net, is laid once; a break at
+  a place that an earlier attempt blocked now stops the ECO with the net,
+  pin and shapes named; the forced bit 0 takes an AO22 whose inputs few
+  other wires cross. `make eco_b0` converged on two different A0
+  databases: release 1.0.1's in 3 attempts and release 1.0's in
+  5 (`runs/b0_respin.rst`).
+- The frozen check's except list is written for each ECO from the two
+  databases, and no longer holds one database's nets.
+
+What a rebuild can move: the A0 builds made so far, each signed off,
+spread as below. The first three came from the flow that reordered its
+tree on every run, two of them on other machines; a rebuild of release
+1.0.1 on this machine gives its own row again, and one on another
+machine was not tried.
+
+| A0 build | setup, SS | hold, FF | port skew, SS | clock slew, TT | cell area |
+|---|---|---|---|---|---|
+| first record (commit 10acfd9) | +11.6 ps | +3.0 ps | 30.1 ps | 53.9 ps | 9,118.3 um2 |
+| release 1.0 (commit 1ef3186) | +9.0 ps | +3.4 ps | 42.0 ps | 53.0 ps | 9,149.9 um2 |
+| review of release 1.0, another machine | +14.3 ps | +3.3 ps | 35.8 ps | 51.3 ps | 9,140.6 um2 |
+| release 1.0.1 | +7.5 ps | +3.0 ps | 36.0 ps | 52.5 ps | 9,135.5 um2 |
+| limit | at least 0 | at least 0 | at most 46.9 ps | at most 60 ps | |
 
 A0: the own checks pass on the same database: floorplan, spares, Vt
 share, scan shift of all nine chains (8,650 flops), clamp stage slack and
@@ -72,11 +104,7 @@ target on paths from input ports set from a measured gap to sign-off
 (`closure_memory_tracks.rst`); the estimate against extraction
 (`closure_estimate.rst`); the sign-off runs (`closure_signoff.rst`). The
 post-route repair stage with rerouting (`make eco`) stays outside the
-chain to `final`. The database rebuilt for release 1.0 is not bit for
-bit the one of the first record (setup +9.0 against +11.6 ps, cell area
-0.3% larger): the flow repeats its stages at a fixed thread count, but
-its result moved between the two machines; `runs/release_1_0.rst` gives
-both.
+chain to `final`.
 
 B0: `make eco_b0` builds both changes from spares on A0's final database
 (24 gates; 25 gates and 3 flops), with no cell added, moved, resized or
@@ -85,24 +113,27 @@ every other wire held as special wiring, and their wires are spliced
 back, so every other net keeps A0's wires shape for shape. A0's VIA12
 cuts whose M1 part leaves their pin stay on their pin's B0 net, new cuts
 lie inside their pins, and each rule break that the splice's check finds
-on a rewired net becomes a blockage for another route attempt (four
-attempts on release 1.0's database). `make check_masks_b0` finds B0's GDS
-equal to A0's on every layer through M1, the scan shift of the B0
-database passes on all nine chains, and B0's views are written with the
-abstract equal to A0's. The route of the whole block, the first way
-tried, put 19,118 new VIA12 cuts on M1 pins; `runs/b0_respin.rst` tells
-how each later failure was traced and what the script does about it.
+on a rewired net becomes a blockage for another route attempt, unless
+its place was blocked before, which stops the stage. `make
+check_masks_b0` finds B0's GDS equal to A0's on every layer through M1,
+the scan shift of the B0 database passes on all nine chains, and B0's
+views are written with the abstract equal to A0's. `runs/b0_respin.rst`
+tells how each failure of the ECO was traced and what the script does
+about it.
 
 Known weaknesses, each written down where it is measured: the memories'
 timing rests on typical-only views with a 10% derate (sign-off's note);
 the sign-off DRC deck ran on 125 of the die's 621 windows, a sample that
-the command draws, and the other windows were not run; port skew at SS
-has 4.9 ps of margin on the rebuilt A0, against 16.8 ps on the first;
-the route loop of `make eco_b0` reaches a clean route by blocking places
-of earlier breaks, so a different A0 database may need other attempts
-than the four recorded; mutant survivor `u_sp_requant.hold_last_q`
-inverted changes no port (`runs/mutants.rst`); CI took 1,521 s on commit
-7ce9efe, against an aim of 20 minutes.
+the command draws, and the other windows were not run; setup at SS has
+7.5 ps of margin on release 1.0.1's A0, and the builds above spread by
+7 ps; the route loop of `make eco_b0` still reaches a clean route by
+blocking the places of rule breaks, so another A0 database may need
+more attempts, or stop with the named break, where these two did not;
+the review's own A0 database was not at hand and was not run; whether
+two machines build the same A0 with the fixed flow was not tried; the
+detailed route stage was not built twice, so that it repeats itself is
+not shown; mutant survivor
+`u_sp_requant.hold_last_q` inverted changes no port (`runs/mutants.rst`).
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
@@ -119,14 +150,16 @@ is copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, the self-test of the B0 mask check, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation. With the steps side by side where they can run so, CI passed on commit 7ce9efe in 1,521 s (about 25 minutes, against an aim of 20) |
+| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, the self-test of the B0 mask check, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation, side by side where they can run so. CI passed in 567 s on commit 880a0be; placement is most of it (`runs/ci_time.rst`) |
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
 | `make final`, `make views`, `make picture` | clock tree, routing, extraction, threshold swap (setup, pin slew and hold, no wire changed), fill and GDS; then LEF (with the L as its OVERLAP outline), Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/`, checked by `scripts/check_abstract.py`; then `doc/layout_routed.png` (generated, committed with this target) |
 | `make eco` | the post-route repair stage, outside the chain to `final` |
 | `make correlate`, `make clamp_slack` | the estimate against extraction on the worst paths; the clamp stage's slack for B0 |
 | `make rtl_b0`, `make synth_b0`, `make eco_b0`, `make check_masks_b0`, `make scan_sim_b0`, `make views_b0` | the B0 RTL and its synthesis, the B0 ECO on A0's final database (changes from spares, then the rewired nets routed alone with every other wire held), B0's GDS against A0's on every layer through M1, the scan shift of B0's database, and B0's views |
-| `make signoff`, `make signoff_b0` | the whole A0 sign-off run and the project's own checks on the routed design; the same for B0 after its ECO (hours each) |
+| `make signoff` | A0 to its GDS and views, A0's sign-off run and own checks, then the B0 ECO, its views, B0's sign-off run and own checks; fails when any part fails. `SIGNOFF_FLAGS=--record` or `--release` goes to both runs (hours) |
+| `make signoff_a0`, `make signoff_b0` | one level of it |
+| `make frozen_except_b0` | the frozen check's except list for the ECO just built (`scripts/frozen_except_b0`), which `signoff/cieza_ce_b0.toml` includes |
 | `make check_place` | the floorplan, spare and Vt checks of the placed design |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 
