@@ -97,11 +97,16 @@ gave byte-equal databases after the clock tree and after global routing:
    route       not built twice
 
 The detailed route stage (32 minutes and 26 GB here) was not built a
-second time, so that it repeats itself is not shown; it runs the router
+second time: a repeat was started beside the release run and stopped to
+leave memory for the B0 ECO, so that it repeats itself is not shown; it runs the router
 at a pinned 8 threads from an equal global route. No other place of the
 flow iterates over handles: the only other Tcl
 array (``scan.tcl``) is keyed by port names and read by key, and every
 ``lsort`` of the flow sorts names, numbers or coordinates.
+
+The B0 ECO's own route, by contrast, was seen to repeat itself: the
+release run routed B0's nets again from the same inputs and wrote a
+byte-equal database (``runs/release_1_0_1.rst``).
 
 What that leaves
 ----------------

@@ -1,8 +1,7 @@
 Release 1.0.1: A0 and B0 from one make signoff
 ===============================================
 
-Release 1.0.1 is the commit that carries this record first; the commit
-after it names it and adds the release run's result. It mends what the review of release
+Release 1.0.1 is commit 98fef26 (tag ``release-1.0.1``). It mends what the review of release
 1.0 found when it built commit 880a0be from a clean checkout on another
 machine: A0 signed off there, but ``make eco_b0`` did not converge, so B0
 did not build. The RTL, constraints and limits did not change.
@@ -84,11 +83,31 @@ changed flow.
      - clean at the fifth attempt; masks through M1 equal; 107 changed
        nets, all rewired ones
    * - release
-     - ``make signoff SIGNOFF_FLAGS=--release`` at the release commit
-     - in the commit after this one
+     - ``make signoff SIGNOFF_FLAGS=--release`` at commit 98fef26, one
+       command, 16:48 to 17:51
+     - ``SIGNOFF PASS cieza_ce: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults`` and ``signoff_a0: PASS``;
+       ``SIGNOFF PASS cieza_ce_b0: 30 passed; not applicable: antenna,
+       rebuilt, levels, faults`` (frozen 9 of 9, record 19 of 19),
+       ``check_b0_masks: PASS``, ``scan_sim: PASS`` and ``signoff_b0:
+       PASS``; ``signoff: A0 and B0 pass``
 
 After the B0 record, the splice learnt to count router markers against
 its own scratch blockages apart (``runs/b0_respin.rst``). That changes an
 input of the ECO's route stage, so the release run routes B0's nets
-again; the ECO's stages repeat their result for the same inputs, and the
-release run's B0 database is compared with the recorded one below.
+again. It did so in the same three attempts (1: 2 new VIA12 with M1
+outside their pin, 2: 18 breaks, 3: clean), and the routed ECO database
+came out byte for byte the one of the record: the fill and GDS stage,
+whose input hash covers it, did not run again, and B0's final database
+and GDS have the MD5 sums of the recorded ones (6b4b84b0... and
+005fa4cc...). So the release run judged the recorded B0 database.
+
+In the release run make found the A0 stages, the A0 views and A0's clamp
+slack report up to date (their inputs are those of the record), so it
+ran the command and the own checks on them without building them again.
+A whole run from an empty build folder was not made for 1.0.1: the
+stages that it would add are synthesis, floorplan and placement, whose
+fresh builds gave the same bytes four times, and the clock tree and
+global route, which two builds gave equal; the detailed route was not
+built twice. A repeat of the detailed route was started beside the
+release run and stopped, to leave memory for the B0 ECO.

@@ -16,3 +16,4 @@ b0_signoff1,e2015db,signoff_b0,6,-0.5933,-0.5933,-0.0001,0,0,66597,9118,b0_respi
 signoff6,6f2fd5c,signoff,6,0.0090,0,0.0034,0,0,66913,9150,release_1_0.rst
 b0_signoff2,b366e9c,signoff_b0,6,0.0106,0,0.0034,0,0,66913,9150,b0_respin.rst
 signoff7,e109219,signoff,6,0.0075,0,0.0030,0,0,66839,9135,release_1_0_1.rst
+b0_signoff3,98fef26,signoff_b0,6,0.0075,0,0.0030,0,0,66839,9135,b0_respin.rst

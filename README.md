@@ -20,12 +20,12 @@ pooling unit.
 
 ## Targets and results
 
-Release 1.0.1 is the commit that `runs/release_1_0_1.rst` names, where
-`make signoff SIGNOFF_FLAGS=--release` builds A0 and B0 and runs both
-sign-offs with `--release` and every own check; the record gives each
-run and its result. A0 figures come from A0's recorded
-run on the flow of commit e109219, B0 figures from B0's recorded run on
-the ECO of this release; both runs wrote `runs/signoff.csv`
+Release 1.0.1 is commit 98fef26 (tag `release-1.0.1`): at that commit
+`make signoff SIGNOFF_FLAGS=--release`, one command, gave SIGNOFF PASS
+with `--release` for A0 (29 checks) and B0 (30 checks) with every own
+check passing (`runs/release_1_0_1.rst` gives each run). A0 figures
+come from A0's recorded run on the flow of commit e109219, B0 figures from B0's recorded run on
+the ECO of release 1.0.1; both runs wrote `runs/signoff.csv`
 (`SIGNOFF_FLAGS=--record`).
 
 | target | specification | A0 measured | B0 measured |
@@ -64,9 +64,9 @@ What release 1.0.1 closed (`runs/release_1_0_1.rst`): the review of
 release 1.0 built it from a clean checkout on another machine, where A0
 signed off with other figures and `make eco_b0` did not converge.
 
-- A rebuild of A0 now repeats itself: the clock tree stage took its
-  alignment moves in an order set by memory addresses, so every build
-  made another tree. With the order fixed, two builds on this machine
+- The clock tree stage now repeats itself: it took its alignment moves
+  in an order set by memory addresses, so every build made another
+  tree. With the order fixed, two builds on this machine
   gave byte-equal databases through global routing
   (`runs/rebuild_spread.rst`, which also says what was not repeated).
 - The review's break, two equal cuts of one net, is laid once; a break at
@@ -80,8 +80,9 @@ signed off with other figures and `make eco_b0` did not converge.
 
 What a rebuild can move: the A0 builds made so far, each signed off,
 spread as below. The first three came from the flow that reordered its
-tree on every run, two of them on other machines; a rebuild of release
-1.0.1 on this machine gives its own row again, and one on another
+tree on every run, two of them on other machines. A rebuild of release
+1.0.1 on this machine repeats it byte for byte through global routing;
+the detailed route was not built twice, and a rebuild on another
 machine was not tried.
 
 | A0 build | setup, SS | hold, FF | port skew, SS | clock slew, TT | cell area |
