@@ -12,7 +12,10 @@ Runs on record
    CI of commit 7ce9efe                      one after another          1,521 s
    CI of commit 880a0be (release 1.0)        side by side (scripts/ci.sh)  567 s
    here, clone of commit e109219, empty      side by side, placement    755 s
-   build folder and empty HOME               at 8 threads
+   build folder and empty HOME               at 8 threads, beside a
+                                             detailed route
+   here, clone of commit 98fef26, the same   the same, nothing else     715 s
+                                             running
 
 CI keeps its log only for a run that fails, so the two CI runs give their
 totals alone; the README's figure of 1,521 s was the first of them, older
@@ -40,12 +43,24 @@ passes), the spare cells and scan 6 s, port buffering and repair 34 s
 and legalization 6 s. None of it can leave CI, since the early sign-off,
 the floorplan checks and the scan simulation judge that database.
 
+The run of commit 98fef26, alone on the machine, gave: synthesis about
+60 s, floorplan 20 s, placement 528 s (``place`` step 627 s), then the
+floorplan checks 14 s, ``--early`` 37 s and the scan simulation 32 s side
+by side; 715 s in all, with the function run beside placement. Its
+placement was byte-equal to the build folder's. Alone, placement took
+528 s against 573 s beside the route, so it gains little from free
+cores at 8 threads.
+
 What changed
 ------------
 
 Placement gives the same database byte for byte at 4, 6 and 8 threads
-(``runs/rebuild_spread.rst``), so ``scripts/ci.sh`` now gives it every
-core of the machine (``nproc``) instead of 8; the function run, which
-ends long before placement, shares them at the start. No step was
-dropped. The time after this change is CI's own on the landing of
-release 1.0.1; no cold run of it was made here.
+(``runs/rebuild_spread.rst``), so ``scripts/ci.sh`` gives it every core
+of the machine (``nproc``). The first version of that change, in commit
+98fef26, read ``THREADS``, which the Makefile exports with its own
+default of 8, so it still placed at 8 threads (the run above); it now
+reads ``CI_THREADS`` and otherwise ``nproc``. No step was dropped. The
+time with every core was not measured here: CI's own run on the landing
+gives it. With placement scaling as weakly as the two runs above show,
+the gain is likely small; CI is under the 20-minute aim either way
+(567 s on release 1.0, 715 s here).

@@ -7,8 +7,9 @@ passed=0
 failed=0
 failures=()
 # Placement, the longest step, gives the same database at any thread
-# count (runs/rebuild_spread.rst), so it takes every core of the machine
-threads="${THREADS:-$(nproc)}"
+# count (runs/rebuild_spread.rst), so it takes every core of the machine.
+# (THREADS is not read here: the Makefile exports its own default of 8.)
+threads="${CI_THREADS:-$(nproc)}"
 
 # Run one step and count it
 step() {
