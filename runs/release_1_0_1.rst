@@ -27,7 +27,9 @@ What changed
 * ``make signoff`` builds and signs off A0, then B0, and fails when any
   part fails; ``SIGNOFF_FLAGS=--record`` or ``--release`` goes to both
   runs of the command.
-* CI gives placement every core (``runs/ci_time.rst``).
+* CI was to give placement every core; at the release commit it still
+  read the Makefile's 8 threads, which the commit after it mends
+  (``runs/ci_time.rst``). No check of the release depends on it.
 
 Runs
 ----
