@@ -16,9 +16,20 @@ BUILD_DIR := build/$(TOP)$(if $(filter-out 6,$(SPATIAL_COLUMNS)),_columns$(SPATI
 B0_DIR := build/$(TOP)_b0
 export SPATIAL_COLUMNS THREADS BUILD_DIR
 
-SETUP := flow/common/platform.tcl flow/cieza_ce/setup.tcl
-LOAD := $(SETUP) flow/common/design.tcl
-SDC := constraints/cieza_ce_func.sdc constraints/cieza_ce_shift.sdc
+# Stepping and speed grade
+# A0 and B0 build at the 1.066 GHz grade; C0 builds at 1.2 GHz into its
+# own folder (flow/c0.mk). The grade's constraint file sets the period,
+# and a stepping's settings and hooks (none for A0) join the inputs of
+# every stage, so that A0's stages do not depend on C0's files.
+GRADE ?= 1066
+STEPPING ?= a0
+export GRADE STEPPING
+GRADE_SDC := constraints/cieza_ce_grade_$(GRADE).sdc
+STEPPING_TCL := $(sort $(wildcard flow/cieza_ce/stepping_$(STEPPING).tcl flow/cieza_ce/$(STEPPING)_*.tcl))
+
+SETUP := flow/common/platform.tcl flow/cieza_ce/setup.tcl $(GRADE_SDC)
+LOAD := $(SETUP) $(STEPPING_TCL) flow/common/design.tcl
+SDC := $(GRADE_SDC) constraints/cieza_ce_func.sdc constraints/cieza_ce_shift.sdc $(wildcard constraints/cieza_ce_$(STEPPING)_*.sdc)
 DESIGN_JSON ?= design.json
 RTL_DIR ?= rtl
 export DESIGN_JSON
@@ -42,7 +53,7 @@ endef
 synth: $(NETLIST)
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
-	$(call write_hash,flow/cieza_ce/synth.tcl $(SETUP) $(RTL),SPATIAL_COLUMNS=$(SPATIAL_COLUMNS))
+	$(call write_hash,flow/cieza_ce/synth.tcl $(SETUP) $(RTL),SPATIAL_COLUMNS=$(SPATIAL_COLUMNS) STEPPING=$(STEPPING))
 
 $(NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	TMPDIR=/tmp $(YOSYS) -q -l $(BUILD_DIR)/synth/synth.log -c flow/cieza_ce/synth.tcl
@@ -64,7 +75,7 @@ define openroad_stage
 $(1): $$(BUILD_DIR)/$(1)/$$(TOP).odb
 
 $$(BUILD_DIR)/$(1)/inputs.sha256: $(2) FORCE
-	$$(call write_hash,$(2) $(3) $$(LOAD) $$(SDC),)
+	$$(call write_hash,$(2) $(3) $$(LOAD) $$(SDC),GRADE=$$(GRADE) STEPPING=$$(STEPPING))
 
 $$(BUILD_DIR)/$(1)/$$(TOP).odb: $$(BUILD_DIR)/$(1)/inputs.sha256
 	@rm -f $$@
@@ -82,12 +93,14 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 -include flow/verify.mk
 -include flow/b0.mk
 -include flow/eco_b0.mk
+-include flow/c0.mk
+-include flow/reports.mk
 
 # Checks that run on every landing
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout, A0 and then B0
+# Whole sign-off from a clean checkout, A0, B0 and then C0
 # A0: the flow to the GDS and the hand-off views, the command's run on the
 # final database, then the project's own checks (routed layout against the
 # floorplan, spares, Vt share, clamp stage slack, X after reset, scan
@@ -95,8 +108,9 @@ ci:
 # and B0's own checks (masks through M1 against A0's, scan shift). Every
 # part runs even when one before it failed, so that one run reports all;
 # the target fails when any part failed. B0 needs A0's final database and
-# is counted as failed without it. SIGNOFF_FLAGS passes --record or
-# --release to both runs of the command.
+# is counted as failed without it. C0 is built in its own folder and
+# signed off at both grades (flow/c0.mk). SIGNOFF_FLAGS passes --record
+# or --release to every run of the command.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 export SIGNOFF_FLAGS SIGNOFF_JOBS
@@ -109,8 +123,9 @@ signoff:
 	else \
 	  echo "signoff: B0 not built, since A0 has no final database"; failed="$$failed B0"; \
 	fi; \
+	$(MAKE) signoff_c0 || failed="$$failed C0"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: A0 and B0 pass, the command's runs and the own checks"
+	echo "signoff: A0, B0 and C0 at both grades pass, the command's runs and the own checks"
 
 signoff_a0: final views
 	@failed=; \

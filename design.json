@@ -46,7 +46,7 @@
   "model": "model/cieza_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/cieza_ce/setup.tcl", "sdc": ["constraints/cieza_ce_func.sdc"]},
+  "flow": {"config": "flow/cieza_ce/setup.tcl", "sdc": ["constraints/cieza_ce_grade_1066.sdc", "constraints/cieza_ce_func.sdc"]},
   "goal": {"figure": "pass_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,7 +1,12 @@
 # Cieza-CE functional mode
 
+# The grade's constraints, read first, set the core period
+if {![info exists core_period]} {
+    error "read a grade's constraints (cieza_ce_grade_1066.sdc or cieza_ce_grade_1200.sdc) before [info script]"
+}
+
 # Core clock
-create_clock -name clk -period 938 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -76,20 +81,20 @@ set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[8]]
 # is held to one core period, counted from the clock edge of a zero input
 # delay, because OpenSTA bounds no path from a port without one.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 938 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # rst_n changes at any time, so a hold check on it means nothing.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous and enters a two-flop synchronizer on
 # ring_clk. Its wire is held to one core period like rst_n.
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 938 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports ring_rst_n]
 # ring_rst_n changes at any time, so a hold check on it means nothing.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Settings request, ring to core
 # The request is a level that enters a two-flop synchronizer on clk. One
 # core period bounds its wire.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks ring_clk] -to [get_cells u_settings.u_request_sync.first_stage*]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_cells u_settings.u_request_sync.first_stage*]
 # The request level crosses to an unrelated clock, so it has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_settings.u_request_sync.first_stage*]
 
@@ -97,20 +102,20 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_settings.u_req
 # The held settings are launched with the request and copied only after the
 # request has passed the two synchronizer flops, so one core period is
 # enough to settle them.
-set_max_delay -ignore_clock_latency 938 -from [get_cells u_ring.held_settings*] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells u_ring.held_settings*] -to [get_clocks clk]
 # The held settings stay unchanged while the core copies them.
 set_false_path -hold -from [get_cells u_ring.held_settings*] -to [get_clocks clk]
 
 # Settings acknowledge, core to ring
 # The acknowledge is a level that enters a two-flop synchronizer on
 # ring_clk. One core period bounds its wire.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to [get_cells u_ring.u_ack_sync.first_stage*]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_cells u_ring.u_ack_sync.first_stage*]
 # The acknowledge level crosses to an unrelated clock, so it has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_ring.u_ack_sync.first_stage*]
 
 # Status, core to ring
 # Each status level enters its own two-flop synchronizer on ring_clk. One
 # core period bounds its wire.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to [get_cells {u_ring.u_pending_full_sync.first_stage* u_ring.u_layer_running_sync.first_stage* u_ring.u_framing_error_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_cells {u_ring.u_pending_full_sync.first_stage* u_ring.u_layer_running_sync.first_stage* u_ring.u_framing_error_sync.first_stage*}]
 # The status levels cross to an unrelated clock, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring.u_pending_full_sync.first_stage* u_ring.u_layer_running_sync.first_stage* u_ring.u_framing_error_sync.first_stage*}]

@@ -1,5 +1,10 @@
 # Cieza-CE scan shift mode
 
+# The grade's constraints, read first, set the core period
+if {![info exists core_period]} {
+    error "read a grade's constraints (cieza_ce_grade_1066.sdc or cieza_ce_grade_1200.sdc) before [info script]"
+}
+
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
@@ -72,26 +77,26 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The request is a level that enters a two-flop synchronizer on clk. The
 # two clocks are unrelated in this mode too, so the wire gets the same
 # bound as in functional mode.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks ring_clk] -to [get_cells u_settings.u_request_sync.first_stage*]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_cells u_settings.u_request_sync.first_stage*]
 # The request level crosses to an unrelated clock, so it has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_settings.u_request_sync.first_stage*]
 
 # Held settings, ring to core
 # The held settings are launched with the request and copied only after the
 # request has passed the two synchronizer flops.
-set_max_delay -ignore_clock_latency 938 -from [get_cells u_ring.held_settings*] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_cells u_ring.held_settings*] -to [get_clocks clk]
 # The held settings stay unchanged while the core copies them.
 set_false_path -hold -from [get_cells u_ring.held_settings*] -to [get_clocks clk]
 
 # Settings acknowledge, core to ring
 # The acknowledge is a level that enters a two-flop synchronizer on
 # ring_clk.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to [get_cells u_ring.u_ack_sync.first_stage*]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_cells u_ring.u_ack_sync.first_stage*]
 # The acknowledge level crosses to an unrelated clock, so it has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_ring.u_ack_sync.first_stage*]
 
 # Status, core to ring
 # Each status level enters its own two-flop synchronizer on ring_clk.
-set_max_delay -ignore_clock_latency 938 -from [get_clocks clk] -to [get_cells {u_ring.u_pending_full_sync.first_stage* u_ring.u_layer_running_sync.first_stage* u_ring.u_framing_error_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_cells {u_ring.u_pending_full_sync.first_stage* u_ring.u_layer_running_sync.first_stage* u_ring.u_framing_error_sync.first_stage*}]
 # The status levels cross to an unrelated clock, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring.u_pending_full_sync.first_stage* u_ring.u_layer_running_sync.first_stage* u_ring.u_framing_error_sync.first_stage*}]

@@ -249,3 +249,124 @@ and scan shift.
        a time.
      - Cieza-CE specification, Window
      - done
+
+Release 1.1 plan reviews
+------------------------
+
+Two plans for release 1.1 were each read once against the requirements
+and the design as built, in the same way. The first, a power recovery to
+60 mW, was withdrawn on its review. The second, stepping C0 for a 1.2 GHz
+speed grade, was rewritten on its review into the C0 plan of Cieza-CE
+specification. Rows that read "open" wait for C0's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - row
+     - failing case
+     - severity
+     - outcome
+     - covered by
+     - status
+   * - R11
+     - The power figure adds the kit memory model's clock energy
+       (1.345 pJ an edge, with no ``ce_in`` condition) to each memory's
+       specified power. A clock gate in front of a slot bank, whose
+       ``ce_in`` is already low in 140 of 144 cycles, saves about 13 uW in
+       silicon but takes about 2.5 mW off the figure, so the planned
+       saving was mostly in the figure.
+     - serious
+     - Power plan withdrawn. Power has no goal, and every power figure
+       gives the design's own part (``power_mw`` less
+       ``macro_power_mw``) beside the total.
+     - decision: no goal on ``power_mw``; ``scripts/power_split.py`` on
+       each sign-off run
+     - decided; 21.06 of 72.0 mW at release 1.0.1
+       (``runs/release_1_0_1.rst``)
+   * - R12
+     - Removing the nested synthesis gates under ``u_requant_gate`` for
+       one gating level, and adding a temporal idle gate, would put about
+       1,400 flops on hold muxes that clock every cycle, about 1 mW and
+       190 um2 more at the inner corner.
+     - serious
+     - Power plan withdrawn. The nested gates stay in C0, and no
+       temporal idle gate is added.
+     - decision: nested gates stay
+     - decided
+   * - R13
+     - With the 235 ps delay chain taken out and nothing in its place,
+       the two-gate requantizer branch lands about 112 ps after the
+       ungated registers. The memories then see launches 60 to 80 ps
+       early, and ungated input registers lose as much of their budget.
+     - serious
+     - C0 hangs the gated branches higher in the tree, so that their
+       leaves arrive with the ungated ones, and sets the memories' lead
+       again from the new tree.
+     - C0's report of each clock branch's insertion delay and skew,
+       before and after
+     - open
+   * - R14
+     - The B0 ECO finds nets of A0's database by name
+       (``slot_word0[98]`` among them), and on a rebuilt A0 its wire over
+       an AO22 pin shorted in every attempt. With new cells at the inner
+       corner, B0 on a changed A0 would be a new closure.
+     - serious
+     - A0 and B0 get no new content and stay as released.
+     - decision: A0 and B0 stay as released
+     - decided
+   * - R15
+     - With one more requantizer stage, ``stage_valid_q[3]`` loads one
+       edge before the value it guards. A layer whose only saturation is
+       in the last round of its last pixel, followed by a core reset,
+       misses the flag and sets it later with no saturation.
+     - serious
+     - C0 synthesizes B0's RTL, and any added stage moves every tag that
+       travels beside its data (valid, first, round end, last and the
+       flag's byte-load enable).
+     - the B0 bench's flag runs (the last-pixel case followed by a core
+       reset) on C0 at 0.833 ns, at RTL and on the final netlist
+     - open
+   * - R16
+     - B0's gates and spare wires used about 290 ps (bit 0) and 380 ps
+       (flag) of the clamp stage. At 0.833 ns a 150 ps design-in leaves
+       about -140 and -230 ps, and a frozen base cannot be repaired.
+     - serious
+     - C0 is not a metal ECO. Its clamp and flag are in its RTL and are
+       synthesized, placed and timed with the rest.
+     - C0's flag and clamp paths in its sign-off at 0.833 ns
+     - open
+   * - R17
+     - Port budgets scaled with the period take the 105 ps from the
+       neighbours. The pooling unit still needs its 330 ps at 1.2 GHz, so
+       a block closed to 293 ps leaves it 37 ps short, and the activation
+       and weight sides 53 and 47 ps.
+     - serious
+     - The outside delays stay 470, 420 and 330 ps at 1.2 GHz, and C0
+       registers the activation and weight valids before they reach any
+       clock gate enable.
+     - C0's port paths at SS against 470, 420 and 330 ps
+     - open
+   * - R18
+     - Extra flops, a new placement and threshold swaps change every
+       layer through M1, so masks cut from the new base fit no wafer of
+       the released A0.
+     - serious
+     - The new base is its own stepping, C0, signed off at both grades.
+       A0 and B0 stay as released.
+     - ``make signoff`` rebuilding A0 and B0 with release 1.0.1's
+       figures, then C0
+     - open
+   * - R19
+     - Four smaller points. The IR drop at 1.2 GHz needs the memories'
+       power scaled by 1.2 / 1.066 (4.5 and 2.82 mW). The memories' lead
+       and the stall's gating check into the memory gates need setting at
+       0.833 ns. Periods typed into the SDC need one variable per grade.
+       The command's port-skew bar at 0.833 ns is 41.7 ps, and A0's
+       builds have spread from 30.1 to 42.0 ps.
+     - minor
+     - The 1.2 GHz limits carry the scaled memory power. C0 sets the
+       memories' lead at 0.833 ns from the new tree, and each grade's
+       period comes from one place.
+     - C0's IR drop at 1.2 GHz and its port skew within 41.7 ps
+     - open

@@ -432,6 +432,82 @@ it ran on, into ``build/cieza_ce_b0/eco_b0/frozen_except.toml``, which
 ``signoff/cieza_ce_b0.toml`` includes; the B0 configuration can therefore
 be read only once ``make eco_b0`` has run.
 
+Stepping C0
+-----------
+
+C0 is a new all-layer stepping for the NPU that runs its DMA fabric at
+1.2 GHz (0.833 ns), the LPDDR5X-9600 command clock. One C0 database is
+signed off at two speed grades: 1.066 GHz to A0's limits and 1.2 GHz to
+the 1.2 GHz limits. Its function is B0's, with the symmetric clamp and
+the sticky saturation flag built into its RTL rather than from spares,
+and Cieza-CE interface says where anything seen at its ports differs
+from B0. A0 and B0 stay as released for the 1.066 GHz product. C0
+changes every layer, so its masks are a new set and not a metal change
+of A0.
+
+C0's ports, pin positions, outline and notch are A0's, so it takes A0's
+place in your floorplan and abuts the pooling unit in the same way, and
+everything in Outline and notch and in Pins holds for it. Its power
+straps are A0's. Its scan chains are its own, on the same scan ports.
+
+C0's views
+~~~~~~~~~~
+
+``make views_c0`` writes C0's views from its final database and GDS into
+``build/cieza_ce_c0/views/``: the GDS, the LEF abstract with the L
+outline, a Liberty model for each corner (SS, TT and FF), the netlist,
+the SPEF and the SDC of each mode for each grade. You take the SDC of
+the grade that your product runs at. The memory arcs in the Liberty
+views rest on the same typical-only SRAM models as A0's, so they are
+estimates. ``make signoff_c0`` builds C0 and signs it off at both grades,
+and the README gives the figures of the run that signed it off.
+
+Clocks at 1.2 GHz
+~~~~~~~~~~~~~~~~~
+
+At the 1.2 GHz grade ``clk`` runs at 0.833 ns in ``func``, with the same
+28 ps setup and 8 ps hold uncertainty as at 1.066 GHz. ``ring_clk`` stays
+at 5.0 ns, and scan shift at 10 ns on both clocks. The reset rules of
+Clocks and resets hold, counted in periods of the grade's ``clk``.
+
+The sign-off command holds the spread of the clock's arrival at the port
+registers to 5% of the period, 41.7 ps at 0.833 ns. One database serves
+both grades, so C0's port skew must meet that tighter bar whichever grade
+you use.
+
+Outside delays at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0 keeps the outside delays of Port timing at 1.2 GHz: 470 ps on
+``act_*``, 420 ps on ``wgt_*`` and 330 ps on ``out_*``, with the same
+drivers and loads, and 2.0 ns on the ring ports. They are the delays of
+the neighbours' own cells and wires beyond the pins, which a faster
+clock does not shorten, so the whole 105 ps that the shorter period
+takes away comes out of the block's side. The time that this leaves
+inside the block is in Cieza-CE specification.
+
+These delays are C0's assumption, and you must confirm them at
+0.833 ns with the owners of the DMA fabric (``act_*`` and ``wgt_*``) and
+of the pooling unit (``out_*``) before you use the 1.2 GHz grade. If a
+neighbour needs more than its outside delay at 1.2 GHz, the block's
+budget at that port changes and C0 must be timed again.
+
+IR drop at 1.2 GHz
+~~~~~~~~~~~~~~~~~~
+
+At 1.2 GHz the IR drop is computed at the power of the workload run at
+0.833 ns, to which the sign-off adds the memories' specified power scaled
+with the clock: 4.5 mW for ``u_sp_wgt`` and 2.82 mW for each of the nine
+256x128 memories. The limit of 2.5% a rail is the block's own share, as
+in Power.
+
+What has been run for C0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+C0 is being built. None of its views has been written or checked yet, and
+its outside delays have not been confirmed by the owners of the DMA
+fabric and the pooling unit.
+
 What has been run
 -----------------
 

@@ -2,7 +2,9 @@ What a rebuild of A0 can move
 =============================
 
 Three builds of A0 from the same flow, each from an empty build folder at
-8 threads, gave three different databases before release 1.0.1:
+8 threads, gave three different databases before release 1.0.1. Release
+1.0.1's flow, built on this machine and on a second one, gave the same
+figures twice:
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +39,17 @@ Three builds of A0 from the same flow, each from an empty build folder at
      - 36.0 ps
      - 52.5 ps
      - 9,135.5 um2
+   * - release 1.0.1 from a clean clone of commit a0ae236, a second
+       machine of the same kind
+     - +7.5 ps
+     - +3.0 ps
+     - 36.0 ps
+     - not reported
+     - 9,135.5 um2
 
-Synthesis gave 55,947 cells in every one. The figures of the first three
-rows are each run's own; the review's are the ones its issue reports.
+Synthesis gave 55,947 cells in every one. The figures of the release
+review and of the second machine are the ones that those runs reported,
+since neither ran on this machine; every other row is the run's own.
 
 Where two builds part
 ---------------------
@@ -108,20 +118,60 @@ The B0 ECO's own route, by contrast, was seen to repeat itself: the
 release run routed B0's nets again from the same inputs and wrote a
 byte-equal database (``runs/release_1_0_1.rst``).
 
+On a second machine
+-------------------
+
+A build on a second machine of the same kind, from a clean clone of
+commit a0ae236 (release 1.0.1's flow, RTL and constraints; the commits
+after 98fef26 change only CI and the records) and an empty build folder,
+with ``make signoff SIGNOFF_FLAGS=--release`` at 8 threads, gave, as that
+run reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+   * - A0 (``cieza_ce``)
+     - SIGNOFF PASS, 29 passed (not applicable: frozen, antenna, rebuilt,
+       levels, faults), every own check passing (floorplan, spares 2.19%
+       and 21.4 um, Vt 500 SLVT of 66,709, clamp slack, four-state, scan
+       shift); all 17 figures that
+       ``runs/signoff.csv`` records equal to the record (setup +7.47 ps at
+       func SS, hold +3.02 ps at FF, cell area 9,135.5 um2, wire
+       444,036 um, power 71.998 mW), port skew 36.0 ps; 44 minutes
+       through detailed route
+   * - B0 (``cieza_ce_b0``)
+     - ``make eco_b0`` clean at the third route attempt, as
+       ``runs/b0_respin.rst`` records for this A0; the frozen except list
+       found 108 changed nets, all among the 111 touched names; SIGNOFF
+       PASS, 30 passed (not applicable: antenna, rebuilt, levels,
+       faults); ``check_b0_masks`` 0 differences through M1, scan shift
+       passing; all 17 recorded figures equal to the record (setup
+       +7.52 ps, hold +3.04 ps at FF, port skew 36.2 ps)
+   * - whole run
+     - 111 minutes, ending with ``signoff: A0 and B0 pass, the command's
+       runs and the own checks``
+
+So the fixed flow built the same A0 and B0 on two machines, as far as the
+recorded figures show. The detailed route ran there from an empty folder
+and gave the same wire length (444,036 um), so it repeated itself at
+least in every figure that the record holds. The databases of the two
+machines were not compared byte for byte, because that run's files are
+not on this machine.
+
 What that leaves
 ----------------
 
 The spread of the first three rows came, at least in part, from the clock
 tree stage's order: that stage reorders on every run, on one machine as
-well, so the three builds need not have parted anywhere else. Whether two
-machines of this kind give equal databases with the fixed flow was not
-tried, since only one machine was at hand; the placement's independence
-from the thread count makes a dependence on the machine's core count
-unlikely, but floating point code that a library picks by processor
-(this one: AMD EPYC, family 25 model 1, AVX2 and FMA, no AVX-512) was
-not ruled out. A rebuild of the hand-off on another machine should be
-compared with the figures of release 1.0.1 above; the spread of the
-earlier builds is what it has been seen to move: setup at SS within
-+9.0 to +14.3 ps, hold at FF within +3.0 to +3.4 ps, port skew at SS
-within 30.1 to 42.0 ps (limit 46.9), clock slew at TT within 51.3 to
-53.9 ps (limit 60) and cell area within 9,118 to 9,150 um2.
+well, so the three builds need not have parted anywhere else. With the
+fixed flow, two machines of the same kind gave equal figures (this one:
+AMD EPYC, family 25 model 1, AVX2 and FMA, no AVX-512). A rebuild of the hand-off
+on a machine of another kind should be compared with the figures of
+release 1.0.1 above, since floating point code that a library picks by
+processor was not ruled out. Every row of the table lies within this
+spread: setup at SS within +7.5 to +14.3 ps, hold at FF within +3.0 to
++3.4 ps, port skew at SS within 30.1 to 42.0 ps (limit 46.9), clock slew
+at TT within 51.3 to 53.9 ps (limit 60) and cell area within 9,118 to
+9,150 um2.

@@ -113,3 +113,84 @@ fresh builds gave the same bytes four times, and the clock tree and
 global route, which two builds gave equal; the detailed route was not
 built twice. A repeat of the detailed route was started beside the
 release run and stopped, to leave memory for the B0 ECO.
+
+Power
+-----
+
+In the release run the power check's item ``total`` reads ``72 mW on
+the run test=workload, mode func, corner TT`` in ``report.json`` for A0
+(``power_mw`` 71.998) and for B0 (72.000), equal to the recorded
+figures. That total counts
+every memory twice. Its ``macro_power_mw`` adds the specification's power
+of each memory (4.0 mW for ``u_sp_wgt``, 2.5 mW for each of the nine
+others, 26.5 mW) to the power that the kit's memory model states for
+itself, whose clock pin takes 1.345 pJ on every edge with no ``ce_in``
+condition, 2.87 mW for each of the seven memories whose clock is not
+gated. The design's own part is the total less ``macro_power_mw``.
+
+``scripts/power_split.py`` splits the figure from a sign-off run's
+``report.json`` and ``power/instances.tsv``. On A0's part of the release
+run (``build/signoff/cieza_ce``) it printed, after its progress lines:
+
+.. code-block:: text
+
+   power_split: total (power_mw)                       71.998 mW
+   power_split: memories (macro_power_mw)              50.936 mW
+   power_split:   specified per memory                 26.500 mW
+   power_split:   kit models, 10 memories              24.436 mW
+   power_split:     of which internal                  22.964 mW
+   power_split: design's own                           21.061 mW
+   power_split:   combinational                         9.812 mW
+   power_split:   flops (sequential)                    6.338 mW
+   power_split:     1497 flops under u_spatial          3.644 mW
+   power_split:   clock network                         4.912 mW
+   power_split:     58 delay buffers (delaybuf_*)       0.491 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, workload at TT
+     - A0
+     - B0
+   * - total (``power_mw``)
+     - 72.00 mW
+     - 72.00 mW
+   * - memories (``macro_power_mw``)
+     - 50.94 mW
+     - 50.94 mW
+   * - specified per memory
+     - 26.50 mW
+     - 26.50 mW
+   * - the kit memory models' own
+     - 24.44 mW
+     - 24.44 mW
+   * - the design's own
+     - 21.06 mW
+     - 21.06 mW
+   * - combinational
+     - 9.81 mW
+     - 9.81 mW
+   * - flops
+     - 6.34 mW
+     - 6.34 mW
+   * - the 1,497 flops of ``u_spatial``
+     - 3.64 mW
+     - 3.64 mW
+   * - clock network
+     - 4.91 mW
+     - 4.91 mW
+   * - the 58 delay buffers
+     - 0.49 mW
+     - 0.49 mW
+
+Combinational, flops and clock network are the command's own groups in
+``report.json``. The clock network holds every cell on a clock net: the
+tree's buffers, the delay buffers that the tree builder adds to balance
+its branches (56 on ``clk``, 2 on ``ring_clk``), the buffers on long
+clock wires, the clock gates and the tree's dummy loads. The flops are
+the 8,650 scan flops, and every other standard cell is combinational.
+From ``power/instances.tsv`` the script sums the memories (the cells
+outside the kit's standard-cell library), the flops whose instance name
+starts with ``u_spatial.``, and the cells named ``delaybuf_*``. Most of
+the models' 24.44 mW is their clock energy (22.96 mW internal power); the
+rest is their leakage and pin switching.

@@ -53,6 +53,9 @@ finish() {
     return $status
 }
 
+# Patch the C0 RTL for the C0 steps below
+step rtl_c0 make rtl_c0
+
 # Run the bench, coverage, mutants and the four-state simulation beside
 # the build through placement. They use other cores than the placer's
 # threads, and together they take less time than the build.
@@ -61,9 +64,30 @@ verdict build/ci/function.log run signoff/cieza_ce.toml \
 function_pid=$!
 make four_state >build/ci/four_state.log 2>&1 &
 four_state_pid=$!
+
+# Synthesize C0 and run its bench at both grades and its four-state
+# simulation, also beside the placement
+# Each bench run gets four cores, so that the two leave most of the
+# machine to the placer and to A0's runs.
+make synth_c0 >build/ci/synth_c0.log 2>&1 &
+synth_c0_pid=$!
+verdict build/ci/function_c0.log run signoff/cieza_ce_c0.toml \
+    --only design,bench -j 4 --out build/ci/function_c0 >/dev/null 2>&1 &
+function_c0_pid=$!
+verdict build/ci/function_c0_1200.log run signoff/cieza_ce_c0_1200.toml \
+    --only design,bench -j 4 --out build/ci/function_c0_1200 >/dev/null 2>&1 &
+function_c0_1200_pid=$!
+DESIGN_JSON=design_c0.json scripts/sim_four_state --out build/cieza_ce_c0/verify/four_state \
+    >build/ci/four_state_c0.log 2>&1 &
+four_state_c0_pid=$!
+
 step place make place THREADS="$threads"
 step function finish "$function_pid" build/ci/function.log
 step four_state finish "$four_state_pid" build/ci/four_state.log
+step synth_c0 finish "$synth_c0_pid" build/ci/synth_c0.log
+step function_c0 finish "$function_c0_pid" build/ci/function_c0.log
+step function_c0_1200 finish "$function_c0_1200_pid" build/ci/function_c0_1200.log
+step four_state_c0 finish "$four_state_c0_pid" build/ci/four_state_c0.log
 
 # Hold the placed design to its constraints and floorplan, and shift the
 # chains, side by side

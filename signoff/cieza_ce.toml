@@ -17,11 +17,11 @@ gds = "$build/final/cieza_ce.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cieza_ce_func.sdc"]
+sdc = ["constraints/cieza_ce_grade_1066.sdc", "constraints/cieza_ce_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cieza_ce_shift.sdc"]
+sdc = ["constraints/cieza_ce_grade_1066.sdc", "constraints/cieza_ce_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

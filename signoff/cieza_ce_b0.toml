@@ -13,11 +13,11 @@ gds = "build/cieza_ce_b0/final/cieza_ce.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cieza_ce_func.sdc", "constraints/cieza_ce_b0_crossing.sdc"]
+sdc = ["constraints/cieza_ce_grade_1066.sdc", "constraints/cieza_ce_func.sdc", "constraints/cieza_ce_b0_crossing.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cieza_ce_shift.sdc", "constraints/cieza_ce_b0_crossing.sdc"]
+sdc = ["constraints/cieza_ce_grade_1066.sdc", "constraints/cieza_ce_shift.sdc", "constraints/cieza_ce_b0_crossing.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

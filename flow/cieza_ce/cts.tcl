@@ -58,13 +58,15 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}[stepping_setting cts_args {}]
 
 # Buffer clock wires longer than 60 um
 # Leaves of the gated column trees spanned up to 90 um and passed 90 ps of
 # slew at the slow corner even with a BUFx16f driver.
 set clock_wire_limit 60
 repair_clock_nets -max_wire_length $clock_wire_limit
+stepping_hook cts_tree
 
 # Collect the nets of a clock tree down to its gates
 proc tree_nets {net} {
@@ -221,8 +223,8 @@ proc branch_root {net} {
 # sinks and a slew of 90 ps. The wire that a move adds is bounded by the
 # distance to the net's nearest pin, not by the net's whole span, because
 # the upper nets that give the earliest arrivals span the die already.
-set move_fanout 22
-set move_reach [expr {round(20.0 * $dbu)}]
+set move_fanout [stepping_setting move_fanout 22]
+set move_reach [expr {round([stepping_setting move_reach 20.0] * $dbu)}]
 proc fits_load {net x y reach} {
   set pins [$net getITerms]
   if {[llength $pins] >= $::move_fanout} {
@@ -248,12 +250,12 @@ proc fits_load {net x y reach} {
 # inputs need 50 ps of hold at every corner, which took over 9,000 hold
 # buffers with the memories at the mean, while their setup had 38 ps or
 # more to spare and their read paths over 200 ps.
-set align_limit 10.0
-set memory_lead 35.0
-set search_radius [expr {round(60.0 * $dbu)}]
+set align_limit [stepping_setting align_limit 10.0]
+set memory_lead [stepping_setting memory_lead 35.0]
+set search_radius [expr {round([stepping_setting align_radius 60.0] * $dbu)}]
 set port_names [lmap cell $port_registers {get_full_name $cell}]
 set memory_pins [dict create]
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= [stepping_setting align_passes 3]} {incr pass} {
   foreach clock {clk ring_clk} {
     set total 0.0
     set count 0
@@ -337,6 +339,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+stepping_hook cts_aligned
+
 # Buffer the long clock wires that the moves left
 repair_clock_nets -max_wire_length $clock_wire_limit
 detailed_placement
@@ -414,7 +418,7 @@ puts "cts: $buffers_moved lone clock buffers moved to the middle of their sinks"
 # Sign-off allows 60 ps at the typical corner. The slow corner's target
 # leaves room for the routed wires: a target of 70 ps gave 61 ps at the
 # typical corner on 9 routed clock pins.
-set clock_slew_target 64.0
+set clock_slew_target [stepping_setting clock_slew_target 64.0]
 # The buffers that the wire repair inserts come in all sizes. A driver
 # that has no larger size has its own driver upsized instead, since a
 # slow input edge was the cause behind the largest buffer.
@@ -494,7 +498,9 @@ proc report_clock_slew {} {
 # The port budgets now count from the mean arrival at the registers, which
 # at_mean_arrival finds only once clocks are propagated.
 set ::clock_tree_built 1
-read_sdc [dict get $sdc_files func]
+foreach file [dict get $sdc_files func] {
+  read_sdc $file
+}
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
@@ -509,10 +515,11 @@ report_worst_slack -min -digits 1
 
 # Repair setup at the slow corner and hold at both
 # The hold margin covers the step from estimated to extracted parasitics.
-set setup_margin 10
-set hold_margin 10
+set setup_margin [stepping_setting cts_setup_margin 10]
+set hold_margin [stepping_setting cts_hold_margin 10]
+stepping_hook cts_repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}[stepping_setting cts_setup_args {}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
@@ -525,4 +532,5 @@ report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
+stepping_hook cts_done
 save_design cts

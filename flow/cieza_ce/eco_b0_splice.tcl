@@ -16,7 +16,9 @@ suppress_message STA 1111
 suppress_message STA 1212
 read_libraries
 read_db $eco_dir/patched.odb
-read_sdc [dict get $sdc_files func]
+foreach file [dict get $sdc_files func] {
+  read_sdc $file
+}
 source $platform_rc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

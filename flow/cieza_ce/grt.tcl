@@ -33,9 +33,10 @@ estimate_parasitics -global_routing
 # Repair setup and hold on the routed wires
 # Setup needs no margin here, because detailed routing has gained slack
 # over global routing on this kit.
-set hold_margin 10
+set hold_margin [stepping_setting grt_hold_margin 10]
+stepping_hook grt_repair
 puts "grt: repair timing"
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[stepping_setting grt_setup_args {}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
@@ -51,6 +52,7 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+stepping_hook grt_done
 report_design_area
 write_guides $build_dir/grt/$top.guide
 save_design grt

@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Spread the cells
-global_placement -density 0.55 -timing_driven -routability_driven
+global_placement -density [stepping_setting place_density 0.55] -timing_driven -routability_driven {*}[stepping_setting place_args {}]
 
 # Add spares and stitch the chains on the placed cells
 source flow/cieza_ce/spares.tcl
@@ -27,6 +27,7 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Legalize
 detailed_placement
+stepping_hook place_done
 check_placement -verbose
 report_design_area
 save_design place

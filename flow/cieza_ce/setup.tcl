@@ -7,10 +7,49 @@ set top cieza_ce
 set spatial_columns [expr {[info exists ::env(SPATIAL_COLUMNS)] ? $::env(SPATIAL_COLUMNS) : 6}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$top"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
-set clock_period 938
 
-# Constraints by mode
-set sdc_files {func constraints/cieza_ce_func.sdc shift constraints/cieza_ce_shift.sdc}
+# Stepping and speed grade
+# A0 (and its metal respin B0) is built at the 1.066 GHz grade. C0 is
+# built at the 1.2 GHz grade and signed off at both; its own settings and
+# stage hooks are in flow/cieza_ce/stepping_c0.tcl. The grade's constraint
+# file is the one place that sets the core period.
+set stepping [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "a0"}]
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1066}]
+set grade_sdc constraints/cieza_ce_grade_$grade.sdc
+if {![file exists $grade_sdc]} {
+    error "setup: no constraints for grade $grade ($grade_sdc)"
+}
+source $grade_sdc
+set clock_period $core_period
+
+# Constraints by mode, each a list read in order
+set sdc_files [dict create \
+    func [list $grade_sdc constraints/cieza_ce_func.sdc] \
+    shift [list $grade_sdc constraints/cieza_ce_shift.sdc]]
+
+# Settings and hooks of a stepping
+# A stage asks for a setting with its A0 value as the default, and runs
+# the stepping's hook at named points; A0 has neither, so its stages do
+# what they did before steppings had settings.
+set stepping_settings [dict create]
+set stepping_hooks [dict create]
+if {[file exists flow/cieza_ce/stepping_$stepping.tcl]} {
+    source flow/cieza_ce/stepping_$stepping.tcl
+} elseif {$stepping ni {a0 b0}} {
+    error "setup: unknown stepping $stepping"
+}
+proc stepping_setting {name default} {
+    if {[dict exists $::stepping_settings $name]} {
+        return [dict get $::stepping_settings $name]
+    }
+    return $default
+}
+proc stepping_hook {name} {
+    if {[dict exists $::stepping_hooks $name]} {
+        puts "hook: $::stepping $name ([dict get $::stepping_hooks $name])"
+        uplevel #0 [list source [dict get $::stepping_hooks $name]]
+    }
+}
 
 # Threshold voltages
 # LVT is the main flavour and SLVT is kept for repair, at most 32% of the
@@ -28,7 +67,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQNx1_* *_ASAP7_75t_R}
 # Synthesis
 # Synthesis maps onto LVT alone and leaves SLVT to the repair steps, which
 # count it. Every flop becomes DFFHQNx1, whose scan twin is SDFHx1.
-set json [open design.json]
+set json [open [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]]
 regexp {"files"\s*:\s*\[([^\]]*)\]} [read $json] -> file_list
 close $json
 set rtl_files [regexp -all -inline {[^\s",]+} $file_list]

@@ -178,9 +178,9 @@ if {$view eq "abstract"} {
   # Copy the constraints of both modes
   # The copies are written anew, so that make sees them newer than the inputs.
   # A respin's own constraints (VIEW_EXTRA_SDC) follow each mode's.
-  dict for {mode file} $sdc_files {
+  dict for {mode files} $sdc_files {
     set copy [open $views_dir/${top}_$mode.sdc w]
-    foreach part [concat [list $file] $extra_sdc] {
+    foreach part [concat $files $extra_sdc] {
       set source [open $part]
       puts -nonewline $copy [read $source]
       close $source
@@ -217,9 +217,12 @@ if {$view eq "abstract"} {
   # Read the functional constraints without port drivers
   # The timing model would otherwise count the clock port's driving cell
   # into every arc, and the top level adds its own driver.
-  set source [open [dict get $sdc_files func]]
-  set constraints [regsub -all -line {^set_driving_cell .*$} [read $source] {}]
-  close $source
+  set constraints {}
+  foreach part [dict get $sdc_files func] {
+    set source [open $part]
+    append constraints [regsub -all -line {^set_driving_cell .*$} [read $source] {}]
+    close $source
+  }
   set undriven_sdc $views_dir/${top}_func_undriven_$corner.sdc
   set undriven [open $undriven_sdc w]
   puts $undriven $constraints

@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 # Swap the LVT cells of each failing setup path to SLVT
 # The target leaves a margin for sign-off's own extraction. Flops keep
 # their flavour, so the clock pins' loads stay as the tree was built.
-set setup_target 3.0
+set setup_target [stepping_setting swap_setup_target 3.0]
 set hold_floor 0.0
 set slvt_suffix [dict get $vt_suffix $fast_vt]
 set lvt_suffix [dict get $vt_suffix $main_vt]
@@ -141,13 +141,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # 10 ps less hold there than the global route's estimate. A cell is slowed
 # only where its pins keep setup_guard of setup slack, and at most two a
 # path in each pass, so that setup is timed again between passes.
-set hold_target 3.0
-set setup_guard 40.0
+set hold_target [stepping_setting swap_hold_target 3.0]
+set setup_guard [stepping_setting swap_setup_guard 40.0]
 # Paths from input ports get more: their budget is the mean clock arrival
 # at the port registers, which sign-off measures on its own extraction,
 # and its fast-corner hold on wgt_data into the weight skid buffer read
 # 4.1 to 5.3 ps below the flow's (-3.1 ps against at least +2.2).
-set port_hold_target 9.0
+set port_hold_target [stepping_setting swap_port_hold_target 9.0]
 set rvt_suffix [dict get $vt_suffix RVT]
 proc hold_path_pins {paths} {
   set path_pins {}
@@ -225,4 +225,5 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+stepping_hook vt_swap_done
 save_design vt_swap

@@ -43,7 +43,9 @@ proc load_design {stage {mode func}} {
     } else {
         read_db $build_dir/$stage/$top.odb
     }
-    read_sdc [dict get $sdc_files $mode]
+    foreach file [dict get $sdc_files $mode] {
+        read_sdc $file
+    }
     source $platform_rc
     puts "load_design: $top after $stage, $mode constraints"
 }

@@ -45,12 +45,31 @@ the ECO of release 1.0.1; both runs wrote `runs/signoff.csv`
 | utilization | 54% over the L at the start | 54.1% at floorplan, 56.8% on the final database (`check_floorplan`) | the same cells |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
 | static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | 0.57% (3.97 mV) on VDD |
-| power | | 72.0 mW on the workload at TT | 72.0 mW on the workload at TT |
+| power | reported, no limit | 72.0 mW on the workload at TT, of which the design's own 21.1 mW (split below) | 72.0 mW on the workload at TT, of which the design's own 21.1 mW |
 | signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,053 um in all, 2,017 um more than A0) |
 | masks through M1 | B0 changes metal only | | 0 differences on the 20 layer and datatype pairs through M1 (`scripts/check_b0_masks.py`); frozen V0 and M1: 0 changes outside the 108 rewired nets whose VIA12 cuts changed |
 | macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open |
 | DRC, LVS | clean | pass | pass |
 | function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (16 items, B0's own runs among them), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass; scan shift of all nine chains (`scripts/sim_scan` on B0's database) |
+
+The power figure counts every memory twice: its `macro_power_mw` adds the
+specified power of each memory (26.5 mW in all) to the kit memory
+model's own power, whose clock pin takes 1.345 pJ on every edge
+whatever `ce_in` does (2.87 mW for each memory whose clock is not
+gated). The design's own part is the total less `macro_power_mw`.
+`scripts/power_split.py` splits it from a sign-off run's files; the
+figures below are from the release run of release 1.0.1, whose totals
+equal the recorded ones, and `runs/release_1_0_1.rst` says how the parts
+are grouped.
+
+| power on the workload at TT | A0 | B0 |
+|---|---|---|
+| total (`power_mw`) | 72.0 mW | 72.0 mW |
+| memories (`macro_power_mw`): specified, plus the kit models' own | 50.94 mW: 26.50 + 24.44 | 50.94 mW: 26.50 + 24.44 |
+| the design's own | 21.06 mW | 21.06 mW |
+| combinational | 9.81 mW | 9.81 mW |
+| flops (the 1,497 of the spatial array among them) | 6.34 mW (3.64 mW) | 6.34 mW (3.64 mW) |
+| clock network (the 58 delay buffers among them) | 4.91 mW (0.49 mW) | 4.91 mW (0.49 mW) |
 
 ## Status
 
@@ -81,9 +100,10 @@ signed off with other figures and `make eco_b0` did not converge.
 What a rebuild can move: the A0 builds made so far, each signed off,
 spread as below. The first three came from the flow that reordered its
 tree on every run, two of them on other machines. A rebuild of release
-1.0.1 on this machine repeats it byte for byte through global routing;
-the detailed route was not built twice, and a rebuild on another
-machine was not tried.
+1.0.1 on this machine repeats it byte for byte through global routing,
+and a build from a clean clone on a second machine of the same kind
+gave every recorded figure of A0 and B0 equal to the record, detailed
+route included, as that run reported (`runs/rebuild_spread.rst`).
 
 | A0 build | setup, SS | hold, FF | port skew, SS | clock slew, TT | cell area |
 |---|---|---|---|---|---|
@@ -91,6 +111,7 @@ machine was not tried.
 | release 1.0 (commit 1ef3186) | +9.0 ps | +3.4 ps | 42.0 ps | 53.0 ps | 9,149.9 um2 |
 | review of release 1.0, another machine | +14.3 ps | +3.3 ps | 35.8 ps | 51.3 ps | 9,140.6 um2 |
 | release 1.0.1 | +7.5 ps | +3.0 ps | 36.0 ps | 52.5 ps | 9,135.5 um2 |
+| release 1.0.1, a second machine, as that run reported | +7.5 ps | +3.0 ps | 36.0 ps | not reported | 9,135.5 um2 |
 | limit | at least 0 | at least 0 | at most 46.9 ps | at most 60 ps | |
 
 A0: the own checks pass on the same database: floorplan, spares, Vt
@@ -130,10 +151,10 @@ the command draws, and the other windows were not run; setup at SS has
 7 ps; the route loop of `make eco_b0` still reaches a clean route by
 blocking the places of rule breaks, so another A0 database may need
 more attempts, or stop with the named break, where these two did not;
-the review's own A0 database was not at hand and was not run; whether
-two machines build the same A0 with the fixed flow was not tried; the
-detailed route stage was not built twice, so that it repeats itself is
-not shown; mutant survivor
+the review's own A0 database was not at hand and was not run; the
+build on the second machine is known from its reported figures, and its
+databases were not compared with this machine's byte for byte; a machine
+of another kind was not tried; mutant survivor
 `u_sp_requant.hold_last_q` inverted changes no port (`runs/mutants.rst`).
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
