@@ -19,13 +19,17 @@ export SPATIAL_COLUMNS THREADS BUILD_DIR
 # Stepping and speed grade
 # A0 and B0 build at the 1.066 GHz grade; C0 builds at 1.2 GHz into its
 # own folder (flow/c0.mk). The grade's constraint file sets the period,
-# and a stepping's settings and hooks (none for A0) join the inputs of
-# every stage, so that A0's stages do not depend on C0's files.
+# and a stepping's settings (none for A0) join the inputs of every stage,
+# so that A0's stages do not depend on C0's files.
 GRADE ?= 1066
 STEPPING ?= a0
 export GRADE STEPPING
 GRADE_SDC := constraints/cieza_ce_grade_$(GRADE).sdc
-STEPPING_TCL := $(sort $(wildcard flow/cieza_ce/stepping_$(STEPPING).tcl flow/cieza_ce/$(STEPPING)_*.tcl))
+STEPPING_TCL := $(wildcard flow/cieza_ce/stepping_$(STEPPING).tcl)
+# A stepping's hook scripts count for the stage that their name gives
+# (c0_cts_gates.tcl for cts), so that a change to one reruns that stage
+# and those after it, not the stages before.
+stage_hooks = $(sort $(wildcard flow/cieza_ce/$(STEPPING)_$(1)_*.tcl))
 
 SETUP := flow/common/platform.tcl flow/cieza_ce/setup.tcl $(GRADE_SDC)
 LOAD := $(SETUP) $(STEPPING_TCL) flow/common/design.tcl
@@ -75,7 +79,7 @@ define openroad_stage
 $(1): $$(BUILD_DIR)/$(1)/$$(TOP).odb
 
 $$(BUILD_DIR)/$(1)/inputs.sha256: $(2) FORCE
-	$$(call write_hash,$(2) $(3) $$(LOAD) $$(SDC),GRADE=$$(GRADE) STEPPING=$$(STEPPING))
+	$$(call write_hash,$(2) $(3) $$(LOAD) $$(SDC) $$(call stage_hooks,$(1)),GRADE=$$(GRADE) STEPPING=$$(STEPPING))
 
 $$(BUILD_DIR)/$(1)/$$(TOP).odb: $$(BUILD_DIR)/$(1)/inputs.sha256
 	@rm -f $$@

@@ -1046,6 +1046,101 @@ cases with a result of 0x80 read as 0x81 and bit 77 read as the flag.
 The B0 RTL also passes the Verilator lint and elaborates with
 ``read_slang`` (``make lint_b0``).
 
+C0 stepping
+-----------
+
+C0 is an all-layer stepping of the block for a 1.2 GHz speed grade, the
+command clock of LPDDR5X-9600 to which the DMA fabric stays synchronous.
+One C0 database signs off at both grades. A0 and B0 stay as released for
+the 1.066 GHz product and rebuild from this repository to the same
+databases.
+
+C0 carries B0's function in RTL: the symmetric clamp and the sticky
+saturation flag are synthesized, placed and timed like the rest of the
+logic, so C0 has no metal ECO. Its outline, floorplan, macro and pin
+placement, power grid, scan chains, clock gating and spare cells follow
+A0's. The spares (2 to 3% of cell area, a spare flop within 25 um of every
+logic cell) serve C0's own later metal changes.
+
+Grades
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - limit
+     - 1.066 GHz (``cieza_ce_c0``)
+     - 1.2 GHz (``cieza_ce_c0_1200``)
+   * - ``clk`` period
+     - 0.938 ns
+     - 0.833 ns
+   * - ``clk`` uncertainty, setup and hold
+     - 28 ps, 8 ps
+     - 28 ps, 8 ps
+   * - outside delay, activations, weights, output
+     - 470, 420, 330 ps
+     - 470, 420, 330 ps
+   * - time left inside the block, same order
+     - 468, 518, 608 ps
+     - 363, 413, 503 ps
+   * - port skew bar (5% of the period)
+     - 46.9 ps
+     - 41.7 ps
+   * - memory power for the IR drop, 256x256 and 256x128
+     - 4.0 and 2.5 mW
+     - 4.5 and 2.82 mW
+   * - ``ring_clk``, scan shift
+     - 5.0 ns, 10 ns
+     - 5.0 ns, 10 ns
+
+The outside delays are the neighbours' cells and wires, which a faster
+clock does not shorten, so the 105 ps that the faster grade takes away all
+come out of the block's own share. Cells, IR drop, top layer, outline and
+throughput limits are A0's, and at most 32% of the cells may be SLVT.
+
+The core period is set once per grade, in ``constraints/cieza_ce_grade_1066.sdc``
+or ``constraints/cieza_ce_grade_1200.sdc``, which every reader of the mode
+constraints loads first (``GRADE`` in the flow). C0 is built at 1.2 GHz
+(``make signoff_c0``, ``flow/c0.mk``) into ``build/cieza_ce_c0``.
+
+Changes from B0
+~~~~~~~~~~~~~~~
+
+C0's RTL is B0's with the changes of ``eco/c0/rtl.patch``. Settings and
+stage hooks of the flow that apply to C0 alone are in
+``flow/cieza_ce/stepping_c0.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - change
+     - reason
+   * - input skids load on the registered ready
+     - ``act_valid`` and ``wgt_valid`` fed the enables of the skid's data
+       registers, which synthesis puts behind clock gates, so the port
+       paths ended at a gate enable and also lost the insertion delay
+       below the gate. The data registers of ``u_act_skid`` and
+       ``u_wgt_skid`` now load on ``in_ready_q`` (parameter
+       ``LOAD_ON_READY``). A registered ready implies an empty spare
+       register, and a load without a beat leaves its valid low, so the
+       port behaviour and every cycle count stay as they were, and each
+       valid reaches flop inputs only.
+   * - no latency balancing in the clock tree
+     - the tree builder balanced the gated branches by a chain of ten
+       BUFx12 (about 235 ps at SS) in front of the ungated registers, and
+       the worst A0 paths launched late through it
+   * - gated branches hung higher
+     - each clock gate on the ungated tree moves up the chain of nets
+       above it until the registers below it, nested gates included,
+       arrive with the ungated registers (``flow/cieza_ce/c0_cts_gates.tcl``)
+
+The nested gates that synthesis adds inside ``u_sp_requant.u_requant_gate``
+stay, because they stop about 700 requantizer flops for most of a pixel.
+No pipeline stage was added, so the 7-cycle rule, the same-cycle stall and
+the pass cycle count are B0's.
+
 Verification
 ------------
 

@@ -13,3 +13,11 @@ STAGE ?= cts
 clock_branches:
 	STAGE=$(STAGE) REPORT=$(BUILD_DIR)/$(STAGE)/clock_branches.rpt $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
 	  -exit scripts/clock_branches.tcl 2>&1 | tee $(BUILD_DIR)/$(STAGE)/clock_branches.log
+
+# Memory input setup and hold, and the gating check of each memory's gate
+# The stage (cts or grt) is timed on its estimated wires, as the flow
+# judges it when it sets the memories' lead.
+.PHONY: memory_timing
+memory_timing:
+	STAGE=$(STAGE) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/memory_timing.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/$(STAGE)/memory_timing.log

@@ -22,6 +22,7 @@ proc c0_driver {net} {
 }
 
 # Collect the register clock pins below a net, through buffers and gates
+# Memories are left out, since they keep their own lead.
 proc c0_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -34,8 +35,10 @@ proc c0_sinks {net} {
       set next [[$inst findITerm Y] getNet]
     } elseif {[string match ICG* $master]} {
       set next [[$inst findITerm GCLK] getNet]
-    } else {
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
       lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    } else {
       continue
     }
     if {$next ne "NULL"} {

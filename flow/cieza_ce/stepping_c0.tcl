@@ -9,6 +9,7 @@
 # launched 123 ps late. C0 builds no such chain (design review R13) and
 # hangs its gated branches higher in the tree instead.
 dict set stepping_settings cts_args {-no_insertion_delay}
+dict set stepping_hooks cts_tree flow/cieza_ce/c0_cts_gates.tcl
 
 # The saturation flag's crossing, which C0 carries from B0 in its RTL
 foreach mode {func shift} {

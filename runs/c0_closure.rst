@@ -1,0 +1,123 @@
+C0 closure at 1.2 GHz
+=====================
+
+C0 is built at 0.833 ns from its first run (``make signoff_c0``, flow of
+``flow/c0.mk`` with ``STEPPING=c0 GRADE=1200``). Its RTL is B0's plus
+``eco/c0/rtl.patch``. The trials below ran the clock tree stage
+(``flow/cieza_ce/cts.tcl``, 4 threads) by hand on C0's placed database,
+each with its settings in a trial file (``C0_TRIAL``), and the chosen
+settings then went into ``flow/cieza_ce/stepping_c0.tcl`` and ran through
+make. Slacks are the flow's, at SS on estimated wires, before and after
+the stage's own repair. Each clock-branch table comes from
+``scripts/clock_branches.tcl``.
+
+Synthesis and placement
+-----------------------
+
+C0's synthesis (commit b3a76ba) has 55,895 cells and 7,372.8 um2, B0's
+count. The two input skids load on the registered ready, so the port
+valids end at flop inputs. Placement at 0.833 ns legalized every cell at
+42% of the core.
+
+A0 rebuilt after the shared scripts took the grade variable and the
+stepping hooks gives release 1.0.1's synthesized netlist byte for byte
+(``build/cieza_ce/synth/cieza_ce.v``, md5 ``e6d3a2c9``), and the same
+floorplan and placement databases byte for byte. From the clock tree on,
+the database files differ from release 1.0.1's in 67 bytes of an internal
+table, while the DEF written from each is identical, wires and vias
+included, for the clock tree and for the final database.
+
+Clock tree
+----------
+
+Release 1.0.1's A0 tree (before) has the tree builder's latency
+balancing: a chain of eleven buffers in series ahead of the ungated
+registers, 270 ps at SS at the clock tree stage.
+
+.. code-block:: text
+
+   clk summary (A0, release 1.0.1, after cts)   slow late   fast early
+   register mean (ps)                               496.5        250.2
+   ungated register mean (ps)                       504.4            -
+   worst gated branch offset (ps)                   -75.1            -  u_temporal.clock_gate_1
+   register skew, memories apart (ps)               190.0        101.5
+   longest buffer chain   11  in ungated (11 BUFx12), 270.1 ps late
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - trial
+     - before repair: setup, TNS, hold (ps)
+     - after repair: setup, hold (ps)
+     - skew, worst gated offset (ps)
+     - result
+   * - a: no latency balancing (``-no_insertion_delay``), A0's alignment
+     - -181.4, -14,205, -255.5
+     - -13.2, +9.7
+     - 371.7, +301.0
+     - gated registers up to 301 ps after the ungated ones, 24 clock pins over 60 ps
+   * - b: as a, alignment searching 120 um and reaching 60 um
+     - -207.8, -13,673, -348.1
+     - none
+     - none
+     - legalization failed after hold repair (DPL-0036)
+   * - c: as a, gated branches hung higher (``c0_cts_gates.tcl``)
+     - -153.0, -11,294, -184.4
+     - +10.1, +9.8
+     - 321.8, +210.3
+     - chosen
+   * - d: as c, and hung again after the alignment passes
+     - -192.0, -33,043, -165.1
+     - not read
+     - not read
+     - the requantizer's paths lost their skew, TNS three times c's
+
+Without the builder's chain, a clock gate sits on a leaf net and its own
+subtree comes on top, so in trial a the gated registers arrived 67 to
+301 ps after the ungated ones. In trial c every gate on the ungated tree
+moves up the chain of nets above it until the mean of all its registers,
+nested gates included, is nearest the ungated registers' mean. It made
+63 moves in three passes, and most single-gate branches now land within
+60 ps of the ungated registers.
+
+.. code-block:: text
+
+   clk summary (C0, after cts, make cts_c0)     slow late   fast early
+   register mean (ps)                               355.1        174.0
+   ungated register mean (ps)                       307.9            -
+   worst gated branch offset (ps)                  +210.3            -  u_sp_requant.clock_gate_0
+   register skew, memories apart (ps)               321.8        156.5
+   least memory lead (ps)                            -6.2        -12.8
+   most memory lead (ps)                             60.3         24.7
+   longest buffer chain    4  in u_tp_requant.clock_gate_6 (4 BUFx10), 78.0 ps late
+
+The branches under the nested gates of ``u_sp_requant.u_requant_gate``
+stay 100 to 210 ps late. Their outer gate hangs 190.8 ps below the port,
+and the alignment passes place it by its own 426 registers. Trial d hung
+it again by all of its 1,208 registers, which took that lateness from the
+paths into the requantizer, where it serves setup, and made setup before
+repair three times worse, so C0 keeps trial c. The mean insertion delay
+fell from 496.5 to 355.1 ps, while the skew across branches rose from
+190.0 to 321.8 ps.
+
+Memory lead
+-----------
+
+The memories keep A0's aim of 35 ps ahead of the registers' mean. At
+0.833 ns on C0's clock tree after repair (estimated wires,
+``scripts/memory_timing.tcl`` through ``make memory_timing`` on the C0
+folder), their input
+setup has 138.4 ps or more at SS and their input hold 10.0 ps or more at
+FF after the hold buffers. The gating check into the memories' clock
+gates, from ``u_sp_requant.load_next_q``, has 12.0 ps at SS at
+``u_reader.u_buffer0_gate`` and 39.7 ps at ``u_spatial.u_memory_gate``.
+Every picosecond of lead comes off that check, so the lead was not
+raised.
+
+Global route
+------------
+
+``make grt_c0`` gave setup +0.1 ps and hold +8.7 ps after its repair, at
+24,928 um2 of design area. A0's global route gave +0.5 ps and went to
+-3.7 ps after detailed routing, before its threshold swap.
