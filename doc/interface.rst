@@ -494,3 +494,19 @@ set when the result is registered inside the requantizer, at least one
 ``out_ready`` does not delay the flag. A result that would be registered
 at the first ``clk`` edge in reset is lost with the rest of the pipeline
 and does not set the flag.
+
+C0 stepping
+-----------
+
+The C0 stepping has B0's ports, settings, status bits, clamp and flag,
+with the same cycle counts, so everything in B0 stepping holds for it. It
+differs in its speed grades: besides the 1.066 GHz of A0 and B0, it can
+run ``clk`` at 0.833 ns (1.2 GHz) with the outside delays of Port timing
+unchanged. The reset lengths and the flag's rules, which count ``clk``
+periods, then count periods of 0.833 ns.
+
+Inside, each input skid loads its data registers whenever it offers room,
+with or without a beat, and keeps its valid low when no beat came. Nothing
+of this shows at the ports: ``act_ready`` and ``wgt_ready`` follow the
+same rules, and a beat is taken exactly when its valid and ready are high
+at a rising edge of ``clk``.
