@@ -60,7 +60,7 @@ reason = "slow status levels, each through its own two-flop synchronizer"
 # C0 synthesizes the flag from B0's RTL.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tp_requant.saturation_q*"]
+from = ["u_tp_requant.saturation*"]
 reason = "sticky flag on clk, a level that only rises until the core reset, into the two-flop synchronizer u_ring.u_saturation_sync on ring_clk ahead of status bit 77"
 
 # Held settings copied under the synchronized request

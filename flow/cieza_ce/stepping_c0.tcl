@@ -11,6 +11,13 @@
 dict set stepping_settings cts_args {-no_insertion_delay}
 dict set stepping_hooks cts_tree flow/cieza_ce/c0_cts_gates.tcl
 
+# Port hold
+# Sign-off read C0's port paths up to 17 ps below the flow's hold, so the
+# global route repairs them with more margin and the swap stage slows them
+# at both corners.
+dict set stepping_hooks grt_repair flow/cieza_ce/c0_grt_ports.tcl
+dict set stepping_hooks vt_swap_done flow/cieza_ce/c0_vt_swap_ports.tcl
+
 # The saturation flag's crossing, which C0 carries from B0 in its RTL
 foreach mode {func shift} {
     dict lappend sdc_files $mode constraints/cieza_ce_c0_crossing.sdc

@@ -1,0 +1,13 @@
+# Cieza-CE C0 port hold margin
+
+# Give paths from core ports more hold before the repair
+# Sign-off read the hold of C0's port paths up to 17 ps below the flow
+# (scan_in[6] into u_sp_requant.collect_q[36] at SS, wgt_data into the
+# weight skid at FF), since their budgets count from one register near the
+# mean clock arrival and C0's branches spread over 300 ps. For the flow's
+# repair only, the earliest arrival at these ports is moved 15 ps earlier.
+set c0_port_hold_margin 15
+set c0_core_ports [get_ports {act_valid act_data[*] act_last wgt_valid wgt_data[*] wgt_last wgt_dest out_ready
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_outside -min [expr {-$c0_port_hold_margin}] $c0_core_ports
+puts "c0 ports: [llength $c0_core_ports] core input ports get $c0_port_hold_margin ps more hold in the flow's repair"
