@@ -121,3 +121,47 @@ Global route
 ``make grt_c0`` gave setup +0.1 ps and hold +8.7 ps after its repair, at
 24,928 um2 of design area. A0's global route gave +0.5 ps and went to
 -3.7 ps after detailed routing, before its threshold swap.
+
+Detailed route and threshold swap
+---------------------------------
+
+``make views_c0`` routed C0 with no violation left after four
+optimization passes (12,935, 1,390, 722, 11, 0), as A0's route went.
+The swap stage read setup -0.3 ps and hold +1.8 ps on the routed
+extraction, swapped 14 cells to SLVT and slowed 2 to RVT, and left setup
++7.3 ps and hold +4.3 ps.
+
+First sign-off at 1.2 GHz
+-------------------------
+
+``signoff run signoff/cieza_ce_c0_1200.toml --record`` on that database
+(commit 2a5cd13) passed setup at every corner and failed two groups.
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 8 items passed
+         fail unlisted/func: 1 crossings with no [[crossing]] entry:
+              u_tp_requant.saturation (clk) to u_ring.u_saturation_sync.first_stage (ring_clk)
+   FAIL  slack        30 of 36 items passed
+         fail hold/func/SS: -0.012998 ns, scan_in[6] to u_sp_requant.collect_q[36]$_DFFE_PP_/SI
+         fail hold/func/TT: -0.004682 ns, the same path, 2 endpoints
+         fail hold/func/FF: -0.0039 ns, wgt_data[30] to u_loader.u_wgt_skid.spare_data_q[30]$_DFF_P_/D,
+              5 endpoints
+
+The flag register is ``u_tp_requant.saturation`` in C0's synthesis, where
+the configuration looked for B0's ``saturation_q``, so the entry now
+takes ``u_tp_requant.saturation*``.
+
+Every hold miss starts at an input port. The command counts a port's
+budget from one register clock pin near the mean arrival
+(``u_tp_requant.lane_bytes[85]`` at 275.2 ps at SS), and the capturing
+registers hang later: ``collect_q[36]``, the head of scan chain 6, is in
+the requantizer's nested branch at 348.0 ps. The flow had these paths at
++4 ps or more, so sign-off read them up to 17 ps lower, a gap that
+grows with the spread of C0's branches. The fix is in C0's hooks and
+changes no other stepping: the global route repairs the core input ports
+with 15 ps more hold than the constraints ask
+(``flow/cieza_ce/c0_grt_ports.tcl``), and the swap stage slows the cells
+of port paths to RVT at SS and at FF up to 20 ps
+(``flow/cieza_ce/c0_vt_swap_ports.tcl``). A new hook changes C0's
+settings file, so C0 was built again from its floorplan.

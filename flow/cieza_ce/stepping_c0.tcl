@@ -11,6 +11,11 @@
 dict set stepping_settings cts_args {-no_insertion_delay}
 dict set stepping_hooks cts_tree flow/cieza_ce/c0_cts_gates.tcl
 
+# Port registers within the port-skew bar
+# The first sign-off at 1.2 GHz read six port registers up to 47.5 ps from
+# the registers' mean at SS, against 41.7 ps.
+dict set stepping_hooks cts_repair flow/cieza_ce/c0_cts_ports.tcl
+
 # Port hold
 # Sign-off read C0's port paths up to 17 ps below the flow's hold, so the
 # global route repairs them with more margin and the swap stage slows them
