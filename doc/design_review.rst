@@ -342,9 +342,10 @@ specification. Rows that read "open" wait for C0's runs.
        a block closed to 293 ps leaves it 37 ps short, and the activation
        and weight sides 53 and 47 ps.
      - serious
-     - The outside delays stay 470, 420 and 330 ps at 1.2 GHz, and C0
-       registers the activation and weight valids before they reach any
-       clock gate enable.
+     - The outside delays stay 470, 420 and 330 ps at 1.2 GHz. In C0 the
+       activation and weight valids reach flop inputs only: the input
+       skids load their data registers on the registered ready, so no
+       clock gate enable depends on a valid.
      - C0's port paths at SS against 470, 420 and 330 ps
      - open
    * - R18
@@ -356,7 +357,13 @@ specification. Rows that read "open" wait for C0's runs.
        A0 and B0 stay as released.
      - ``make signoff`` rebuilding A0 and B0 with release 1.0.1's
        figures, then C0
-     - open
+     - A0 rebuilt after release 1.1's changes to shared scripts: its
+       synthesized netlist, floorplan and placement equal release
+       1.0.1's byte for byte, its final DEF is identical, and ``signoff
+       run --release`` gives SIGNOFF PASS with all 17 recorded figures
+       equal; B0's ECO on it converges at its third attempt and its
+       ``--release`` run passes with all 17 figures equal
+       (``runs/release_1_1.rst``)
    * - R19
      - Four smaller points. The IR drop at 1.2 GHz needs the memories'
        power scaled by 1.2 / 1.066 (4.5 and 2.82 mW). The memories' lead

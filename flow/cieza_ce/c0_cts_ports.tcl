@@ -6,10 +6,13 @@
 # it, against 41.7 ps at 1.2 GHz. The ungated registers sit on the register
 # tree's leaves, which the gated branches' hanging leaves about 47 ps early.
 # After the alignment, an ungated port register more than the limit early
-# gets a clock buffer of its own, and a gated one more than the limit late
-# moves to the top net below its gate. Moving gated registers by their
-# estimated offsets alone, the first version of this step, moved 639 clock
-# pins and left 398 pins over 60 ps of clock slew.
+# gets a clock buffer of its own, and a register more than the limit late
+# moves to the net of its branch nearby that brings it nearest the mean.
+# Two earlier forms failed at the clock tree stage: moving every port
+# register by its estimated offset moved 639 clock pins and left 398 pins
+# over 60 ps of clock slew, and hanging late registers on the top net
+# below their gate made them 110 to 148 ps early, with 238 ps of slew and
+# hold at -204 ps after repair.
 set c0_port_limit 30.0
 set c0_delay_buffer BUFx4_ASAP7_75t_L
 
@@ -64,15 +67,34 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       continue
     }
 
-    # Hang a late gated register on the top net below its gate
-    if {$gate ne {} && [string match ICG* [[$gate getMaster] getName]] && $offset > $c0_port_limit && $net ne $root} {
-      set gain [expr {[c0_net_arrival $net] - [c0_net_arrival $root]}]
-      if {$gain > 10.0} {
+    # Move a late register to the net of its branch nearest the mean
+    if {$offset > $c0_port_limit} {
+      lassign [$clock_pin getAvgXY] found x y
+      set here [c0_net_arrival $net]
+      set best {}
+      set best_error [expr {abs($offset)}]
+      foreach candidate [tree_nets $root] {
+        set source [driver $candidate]
+        if {$source eq {} || $candidate eq $net || [string match clknet_memory_* [$candidate getName]]
+            || [string match c0_port_clock_* [$candidate getName]]} {
+          continue
+        }
+        lassign [$source getLocation] source_x source_y
+        if {abs($source_x - $x) + abs($source_y - $y) > $search_radius || ![fits_load $candidate $x $y $move_reach]} {
+          continue
+        }
+        set error [expr {abs($offset - ($here - [c0_net_arrival $candidate]))}]
+        if {$error < $best_error - 5.0} {
+          set best $candidate
+          set best_error $error
+        }
+      }
+      if {$best ne {}} {
         $clock_pin disconnect
-        $clock_pin connect $root
+        $clock_pin connect $best
         incr c0_moves
         incr changed
-        puts [format "c0 ports: %s at %+.1f ps moved to %s, about %.1f ps earlier" $name $offset [$root getName] $gain]
+        puts [format "c0 ports: %s moved from %+.1f ps to %s (%+.1f ps expected)" $name $offset [$best getName] $best_error]
       } else {
         puts [format "c0 ports: %s stays %+.1f ps from the mean" $name $offset]
       }
