@@ -39,6 +39,7 @@ foreach cell $port_registers {
 
 set c0_buffers 0
 set c0_moves 0
+set c0_gained [dict create]
 for {set pass 1} {$pass <= 2} {incr pass} {
   set mean [c0_register_mean]
   set changed 0
@@ -92,6 +93,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       if {$best ne {}} {
         $clock_pin disconnect
         $clock_pin connect $best
+        dict set c0_gained $best 1
         incr c0_moves
         incr changed
         puts [format "c0 ports: %s moved from %+.1f ps to %s (%+.1f ps expected)" $name $offset [$best getName] $best_error]
@@ -108,3 +110,28 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
 }
 puts "c0 ports: $c0_moves clock pins moved, $c0_buffers clock buffers added"
+
+# Upsize the drivers of the nets that took a moved pin
+# A moved pin adds wire to a leaf, and the tree's slew pass has run
+# already: two moved registers reached 71.2 ps of clock slew at SS.
+dict for {net unused} $c0_gained {
+  for {set step 1} {$step <= 3} {incr step} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    set source [driver $net]
+    set next [larger_size $source]
+    if {$worst <= $clock_slew_target || $next eq {}} {
+      break
+    }
+    $source swapMaster [[ord::get_db] findMaster $next]
+    estimate_parasitics -placement
+    puts [format "c0 ports: %s upsized to %s for %.1f ps of clock slew on %s" [$source getName] $next $worst [$net getName]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
