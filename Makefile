@@ -40,7 +40,7 @@ export DESIGN_JSON
 RTL := $(DESIGN_JSON) $(sort $(wildcard $(RTL_DIR)/*.sv))
 NETLIST := $(BUILD_DIR)/synth/$(TOP).v
 
-.PHONY: all synth synth_timing ci signoff signoff_a0 clean FORCE
+.PHONY: all synth synth_timing ci signoff signoff_a0 checks_a0 clean FORCE
 
 all: place
 
@@ -104,38 +104,54 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout, A0, B0 and then C0
-# A0: the flow to the GDS and the hand-off views, the command's run on the
-# final database, then the project's own checks (routed layout against the
-# floorplan, spares, Vt share, clamp stage slack, X after reset, scan
-# shift). B0: the ECO on that final database, its views, the command's run
-# and B0's own checks (masks through M1 against A0's, scan shift). Every
-# part runs even when one before it failed, so that one run reports all;
-# the target fails when any part failed. B0 needs A0's final database and
-# is counted as failed without it. C0 is built in its own folder and
-# signed off at both grades (flow/c0.mk). SIGNOFF_FLAGS passes --record
-# or --release to every run of the command.
+# Whole sign-off from a clean checkout, A0, B0 and C0 at both grades
+# The builds come first, one after the other: A0's flow to its GDS and
+# views, B0's ECO on A0's final database with its views, and C0's flow.
+# The command then runs on A0 and B0 side by side, and on C0 at both
+# grades side by side (each run takes about 15 GB), and the project's own
+# checks follow. Every part runs even when one before it failed, so that
+# one run reports all, and the target fails when any part failed.
+# SIGNOFF_FLAGS passes --record or --release to every run of the command.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 export SIGNOFF_FLAGS SIGNOFF_JOBS
+SIGNOFF_RUN = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(1)
 
 signoff:
 	@failed=; \
-	$(MAKE) signoff_a0 || failed="$$failed A0"; \
+	$(MAKE) final views || failed="$$failed A0-build"; \
 	if [ -f $(BUILD_DIR)/final/$(TOP).odb ]; then \
-	  $(MAKE) signoff_b0 || failed="$$failed B0"; \
+	  $(MAKE) synth_b0 eco_b0 frozen_except_b0 views_b0 || failed="$$failed B0-build"; \
 	else \
-	  echo "signoff: B0 not built, since A0 has no final database"; failed="$$failed B0"; \
+	  echo "signoff: B0 not built, since A0 has no final database"; failed="$$failed B0-build"; \
 	fi; \
-	$(MAKE) signoff_c0 || failed="$$failed C0"; \
+	$(MAKE) views_c0 || failed="$$failed C0-build"; \
+	mkdir -p build/signoff; \
+	for pair in "$(TOP) $(TOP)_b0" "$(TOP)_c0 $(TOP)_c0_1200"; do \
+	  runs=; \
+	  for level in $$pair; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
+	      > build/signoff/$$level.log 2>&1 & runs="$$runs $$!:$$level"; \
+	  done; \
+	  for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
+	  for level in $$pair; do cat build/signoff/$$level.log; done; \
+	done; \
+	$(MAKE) -k checks_a0 checks_b0 checks_c0 || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: A0, B0 and C0 at both grades pass, the command's runs and the own checks"
 
-signoff_a0: final views
+# A0's own checks on its final database
+checks_a0:
 	@failed=; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || failed="$$failed sign-off"; \
 	PLACE_DB=$(BUILD_DIR)/final/$(TOP).odb $(MAKE) -k check_floorplan check_spares check_vt || failed="$$failed layout-checks"; \
 	$(MAKE) -k clamp_slack four_state scan_sim || failed="$$failed slack-and-simulation"; \
+	if [ -n "$$failed" ]; then echo "checks_a0: FAIL in$$failed"; exit 1; fi; \
+	echo "checks_a0: PASS"
+
+signoff_a0: final views
+	@failed=; \
+	$(call SIGNOFF_RUN,$(TOP)) || failed="$$failed sign-off"; \
+	$(MAKE) checks_a0 || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff_a0: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff_a0: PASS"
 

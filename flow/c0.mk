@@ -64,23 +64,29 @@ picture_c0: final_c0
 
 # C0 sign-off at both grades
 # The C0 chain to its views, the command's runs at 1.066 GHz and at 1.2 GHz
-# on the one database side by side (about 15 GB each), then C0's own checks: routed layout against the
-# floorplan, spares, Vt share, X after reset on C0's RTL, scan shift of the
-# final database and the clock-branch report. Every part runs even when
-# one before it failed.
+# on the one database side by side (about 15 GB each), then C0's own checks.
 signoff_c0: views_c0
 	@failed=; \
 	mkdir -p build/signoff; \
-	signoff run signoff/$(TOP)_c0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_c0 \
-	  > build/signoff/$(TOP)_c0.log 2>&1 & run_1066=$$!; \
-	signoff run signoff/$(TOP)_c0_1200.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_c0_1200 \
-	  > build/signoff/$(TOP)_c0_1200.log 2>&1 & run_1200=$$!; \
+	$(call SIGNOFF_RUN,$(TOP)_c0) > build/signoff/$(TOP)_c0.log 2>&1 & run_1066=$$!; \
+	$(call SIGNOFF_RUN,$(TOP)_c0_1200) > build/signoff/$(TOP)_c0_1200.log 2>&1 & run_1200=$$!; \
 	wait $$run_1066 || failed="$$failed sign-off-1066"; \
 	wait $$run_1200 || failed="$$failed sign-off-1200"; \
 	cat build/signoff/$(TOP)_c0.log build/signoff/$(TOP)_c0_1200.log; \
+	$(MAKE) checks_c0 || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff_c0: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff_c0: PASS"
+
+# C0's own checks on its final database
+# Routed layout against the floorplan, spares, Vt share, X after reset on
+# C0's RTL, scan shift of every chain and the clock-branch report. Every
+# part runs even when one before it failed.
+.PHONY: checks_c0
+checks_c0:
+	@failed=; \
 	$(C0_MAKE) -k check_floorplan check_spares check_vt PLACE_DB=$(C0_DIR)/final/$(TOP).odb || failed="$$failed layout-checks"; \
 	DESIGN_JSON=design_c0.json scripts/sim_four_state --out $(C0_DIR)/verify/four_state || failed="$$failed four-state"; \
 	scripts/sim_scan --database $(C0_DIR)/final/$(TOP).odb --out $(C0_DIR)/verify/scan || failed="$$failed scan-shift"; \
 	$(C0_MAKE) clock_branches STAGE=final || failed="$$failed clock-branches"; \
-	if [ -n "$$failed" ]; then echo "signoff_c0: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff_c0: PASS"
+	if [ -n "$$failed" ]; then echo "checks_c0: FAIL in$$failed"; exit 1; fi; \
+	echo "checks_c0: PASS"

@@ -86,7 +86,13 @@ synth_b0: rtl_b0
 # simulation of the B0 database ('make signoff' runs it after A0's)
 signoff_b0: synth_b0 eco_b0 frozen_except_b0 views_b0
 	@failed=; \
-	signoff run signoff/$(TOP)_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_b0 || failed="$$failed sign-off"; \
-	$(MAKE) -k check_masks_b0 scan_sim_b0 || failed="$$failed masks-and-scan"; \
+	$(call SIGNOFF_RUN,$(TOP)_b0) || failed="$$failed sign-off"; \
+	$(MAKE) checks_b0 || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff_b0: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff_b0: PASS"
+
+# B0's own checks: masks through M1 against A0's, and scan shift
+.PHONY: checks_b0
+checks_b0:
+	@$(MAKE) -k check_masks_b0 scan_sim_b0 || { echo "checks_b0: FAIL"; exit 1; }; \
+	echo "checks_b0: PASS"
