@@ -1141,6 +1141,30 @@ stay, because they stop about 700 requantizer flops for most of a pixel.
 No pipeline stage was added, so the 7-cycle rule, the same-cycle stall and
 the pass cycle count are B0's.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+C0's register tree has no delay chain. Each clock gate on the ungated
+tree hangs as high as its own subtree needs, so that its registers arrive
+near the ungated ones, and the alignment of A0 then places each gate and
+ungated port register by the registers' mean arrival. The branches under
+the requantizer's nested gates stay 100 to 200 ps after the ungated
+registers, since their outer gate cannot hang higher than the port, and
+that lateness serves setup on the paths into the requantizer. The
+memories keep their 35 ps lead, because the enable of each memory clock
+gate is timed against the gate's own early clock and leaves about 12 ps
+at SS.
+
+The port budgets count from one register near the mean arrival, so the
+ports see the spread of the tree. An ungated port register that lies more
+than 30 ps before the mean gets a clock buffer of its own, and a port
+register more than 30 ps after it moves to the net of its branch nearest
+the mean. The global route repairs the core input ports with 15 ps more
+hold than the constraints ask, and the threshold swap slows port paths at
+SS and FF, because sign-off reads their hold up to 17 ps below the flow.
+``runs/c0_closure.rst`` gives each branch's insertion delay before and
+after.
+
 Verification
 ------------
 

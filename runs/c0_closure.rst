@@ -101,6 +101,21 @@ repair three times worse, so C0 keeps trial c. The mean insertion delay
 fell from 496.5 to 355.1 ps, while the skew across branches rose from
 190.0 to 321.8 ps.
 
+The port-register step that came later (below) changed these figures
+little. After it, the clock tree stage of the chain that was signed off
+gives:
+
+.. code-block:: text
+
+   clk summary (C0, after cts, make views_c0 at commit 7a91592)  slow late   fast early
+   register mean (ps)                                               354.9        174.2
+   ungated register mean (ps)                                       308.2            -
+   worst gated branch offset (ps)                                  +206.0            -  u_sp_requant.clock_gate_0
+   register skew, memories apart (ps)                               317.7        158.7
+   least memory lead (ps)                                            -6.5        -12.7
+   most memory lead (ps)                                             60.1         24.8
+   longest buffer chain    4  in u_tp_requant.clock_gate_6 (4 BUFx10), 78.0 ps late
+
 Memory lead
 -----------
 
@@ -111,9 +126,9 @@ folder), their input
 setup has 138.4 ps or more at SS and their input hold 10.0 ps or more at
 FF after the hold buffers. The gating check into the memories' clock
 gates, from ``u_sp_requant.load_next_q``, has 12.0 ps at SS at
-``u_reader.u_buffer0_gate`` and 39.7 ps at ``u_spatial.u_memory_gate``.
-Every picosecond of lead comes off that check, so the lead was not
-raised.
+``u_reader.u_buffer0_gate`` and 39.7 ps at ``u_spatial.u_memory_gate``
+(16.1 and 43.8 ps on the tree that was signed off). Every picosecond of
+lead comes off that check, so the lead was not raised.
 
 Global route
 ------------
@@ -165,3 +180,52 @@ with 15 ps more hold than the constraints ask
 of port paths to RVT at SS and at FF up to 20 ps
 (``flow/cieza_ce/c0_vt_swap_ports.tcl``). A new hook changes C0's
 settings file, so C0 was built again from its floorplan.
+
+Port skew
+---------
+
+The same run failed the port-skew bar at SS.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/SS/clk: 0.047487 ns (at most 0.04165),
+              u_temporal.outstanding_q[1]$_SDFFE_PP0P_/CLK at 0.2521, mean 0.2996;
+              6 of 930 port registers over
+
+The six were five ungated port registers 42.8 to 47.5 ps early
+(``u_temporal.outstanding_q[0]`` and ``[1]``, ``u_loader.wgt_ready_q``,
+``u_loader.u_wgt_skid.spare_valid_q``, ``u_reader.beat_valid``) and one
+scan chain head 44.6 ps late (``u_spatial.accumulators[44]``). The
+ungated registers sit on the register tree's leaves, which now come
+about 47 ps before the mean that the gated branches set. The fix is a
+step before the clock tree stage's repair (``flow/cieza_ce/c0_cts_ports.tcl``),
+which took three forms, each judged at the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - form
+     - clock tree stage after repair
+     - result
+   * - every port register over 20 ps from the mean moves to the nearest
+       fitting net of its branch, else gets a clock buffer
+     - 639 pins moved, 42 buffers; clock slew 101.2 ps at SS on 398 pins;
+       setup +0.3 ps
+     - rejected
+   * - ungated registers over 30 ps early get a buffer; gated registers
+       over 30 ps late move to the top net below their gate
+     - 7 buffers, 6 moves, each 110 to 148 ps earlier; slew 237.6 ps;
+       hold -204.0 ps
+     - rejected
+   * - ungated registers over 30 ps early get a buffer; registers over
+       30 ps late move to the nearby net of their branch nearest the mean,
+       and that net's driver is upsized while its slew passes 64 ps
+     - 7 buffers, 6 moves, driver upsized to BUFx24; slew 58.2 ps, 0 pins
+       over 60; setup +10.1 ps, hold +9.8 ps
+     - kept
+
+A new hook changes C0's settings file, so the first form began a build
+from C0's floorplan; the placement came out byte-equal to the one before
+(md5 ``f3d232ae``), and the later forms reran the clock tree stage alone.

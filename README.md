@@ -11,6 +11,12 @@ a daisy-chained register ring on its own 200 MHz clock, weights over a
 256-bit stream. The block holds ten SRAMs and about 56,000 cells with six
 spatial columns, spare cells for a metal-only B0 respin, and full scan.
 
+Three steppings build from this repository. A0 is the first silicon at
+1.066 GHz, and B0 is its metal-only respin with a symmetric clamp and a
+sticky saturation flag. C0 is an all-layer stepping with B0's function
+in its RTL, signed off from one database at 1.066 GHz and at 1.2 GHz
+(0.833 ns, the LPDDR5X-9600 command clock).
+
 <img src="doc/layout_routed.png" width="300" alt="Routed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
 
 The picture shows A0's final database (`make picture`), built by the
@@ -179,8 +185,10 @@ is copied into this repository.
 | `make eco` | the post-route repair stage, outside the chain to `final` |
 | `make correlate`, `make clamp_slack` | the estimate against extraction on the worst paths; the clamp stage's slack for B0 |
 | `make rtl_b0`, `make synth_b0`, `make eco_b0`, `make check_masks_b0`, `make scan_sim_b0`, `make views_b0` | the B0 RTL and its synthesis, the B0 ECO on A0's final database (changes from spares, then the rewired nets routed alone with every other wire held), B0's GDS against A0's on every layer through M1, the scan shift of B0's database, and B0's views |
-| `make signoff` | A0 to its GDS and views, A0's sign-off run and own checks, then the B0 ECO, its views, B0's sign-off run and own checks; fails when any part fails. `SIGNOFF_FLAGS=--record` or `--release` goes to both runs (hours) |
-| `make signoff_a0`, `make signoff_b0` | one level of it |
+| `make rtl_c0`, `make synth_c0`, `make place_c0`, `make cts_c0`, `make grt_c0`, `make final_c0`, `make views_c0`, `make picture_c0` | C0: B0's RTL patched by `eco/c0/rtl.patch`, then A0's flow with C0's settings and hooks (`flow/cieza_ce/stepping_c0.tcl`) at 1.2 GHz into `build/cieza_ce_c0/`, its views with SDC for each grade, and `doc/layout_c0_routed.png` (generated) |
+| `make clock_branches`, `make memory_timing` | each clock branch's insertion delay and skew (`STAGE=cts` or `final`), and the memories' input and gating slack, for the build folder given |
+| `make signoff` | builds A0 to its GDS and views, B0's ECO on it and C0, then runs the command on A0 and B0 side by side and on C0 at both grades side by side, then every own check; fails when any part fails. `SIGNOFF_FLAGS=--record` or `--release` goes to every run |
+| `make signoff_a0`, `make signoff_b0`, `make signoff_c0` | one stepping of it; `signoff_c0` signs off `cieza_ce_c0` and `cieza_ce_c0_1200` |
 | `make frozen_except_b0` | the frozen check's except list for the ECO just built (`scripts/frozen_except_b0`), which `signoff/cieza_ce_b0.toml` includes |
 | `make check_place` | the floorplan, spare and Vt checks of the placed design |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -194,4 +202,4 @@ its inputs changes, so a new checkout rebuilds from its committed files.
 - `doc/interface.rst`: ports, data formats, ring registers and the rules where requests meet
 - `doc/integration.rst`: what the chip team provides and receives
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs and a record of each run that decided something; `runs/c0_closure.rst` for C0 and `runs/release_1_1.rst` for this release
