@@ -257,7 +257,7 @@ Two plans for release 1.1 were each read once against the requirements
 and the design as built, in the same way. The first, a power recovery to
 60 mW, was withdrawn on its review. The second, stepping C0 for a 1.2 GHz
 speed grade, was rewritten on its review into the C0 plan of Cieza-CE
-specification. Rows that read "open" wait for C0's runs.
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,13 @@ specification. Rows that read "open" wait for C0's runs.
        again from the new tree.
      - C0's report of each clock branch's insertion delay and skew,
        before and after
-     - open
+     - before, A0 at release 1.0.1: a chain of 11 buffers in series
+       (270 ps), skew 190.0 ps at the clock tree stage; after, C0: longest
+       chain 4 buffers in a gated branch, single-gate branches mostly
+       within 60 ps of the ungated registers, nested requantizer branches
+       100 to 206 ps late, skew 317.7 ps (``scripts/clock_branches.tcl``,
+       ``runs/c0_closure.rst``); memory lead kept at 35 ps, bounded by the
+       gating check into the memory gates (16.1 ps at SS)
    * - R14
      - The B0 ECO finds nets of A0's database by name
        (``slot_word0[98]`` among them), and on a rebuilt A0 its wire over
@@ -326,7 +332,11 @@ specification. Rows that read "open" wait for C0's runs.
        flag's byte-load enable).
      - the B0 bench's flag runs (the last-pixel case followed by a core
        reset) on C0 at 0.833 ns, at RTL and on the final netlist
-     - open
+     - at RTL and on the synthesized and final netlists the last-pixel case
+       and its core reset read the flag correctly (19 captures before,
+       3 after); the run fails at 0.833 ns on the locked bench's count of
+       captures aimed at the fourth ``ring_clk`` edge (1 of 8), with B0's
+       RTL too, so it stays open in ``signoff/pending``
    * - R16
      - B0's gates and spare wires used about 290 ps (bit 0) and 380 ps
        (flag) of the clamp stage. At 0.833 ns a 150 ps design-in leaves
@@ -335,7 +345,9 @@ specification. Rows that read "open" wait for C0's runs.
      - C0 is not a metal ECO. Its clamp and flag are in its RTL and are
        synthesized, placed and timed with the rest.
      - C0's flag and clamp paths in its sign-off at 0.833 ns
-     - open
+     - C0's sign-off at 0.833 ns times them with the rest: the flag register
+       has +42.1 ps and the clamp into the lane bytes +152.0 ps at SS, and
+       setup passes at every corner
    * - R17
      - Port budgets scaled with the period take the 105 ps from the
        neighbours. The pooling unit still needs its 330 ps at 1.2 GHz, so
@@ -347,7 +359,9 @@ specification. Rows that read "open" wait for C0's runs.
        skids load their data registers on the registered ready, so no
        clock gate enable depends on a valid.
      - C0's port paths at SS against 470, 420 and 330 ps
-     - open
+     - C0's port paths pass setup at SS against 470, 420 and 330 ps; one
+       port hold path misses by 0.3 ps at FF (``scan_in[6]``), open in
+       ``signoff/pending``
    * - R18
      - Extra flops, a new placement and threshold swaps change every
        layer through M1, so masks cut from the new base fit no wafer of
@@ -376,4 +390,6 @@ specification. Rows that read "open" wait for C0's runs.
        memories' lead at 0.833 ns from the new tree, and each grade's
        period comes from one place.
      - C0's IR drop at 1.2 GHz and its port skew within 41.7 ps
-     - open
+     - IR drop 0.70% at 1.2 GHz; port skew 45.8 ps at SS against 41.7 ps on
+       one scan chain head, open in ``signoff/pending`` after three forms
+       of a fix

@@ -504,9 +504,13 @@ in Power.
 What has been run for C0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-C0 is being built. None of its views has been written or checked yet, and
-its outside delays have not been confirmed by the owners of the DMA
-fabric and the pooling unit.
+``make views_c0`` wrote every view from C0's final database, and
+``check_abstract.py`` passes on its abstract. C0's recorded sign-off runs
+at both grades are summarized in the README with what stays open. The
+outside delays at 1.2 GHz have not been confirmed by the owners of the
+DMA fabric and the pooling unit. The port skew at SS is 45.8 ps, which
+the 41.7 ps bar of 1.2 GHz does not accept, so the input budgets at 1.2
+GHz are short by up to 4.1 ps on one scan port until that is closed.
 
 What has been run
 -----------------

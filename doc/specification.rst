@@ -1152,7 +1152,7 @@ the requantizer's nested gates stay 100 to 200 ps after the ungated
 registers, since their outer gate cannot hang higher than the port, and
 that lateness serves setup on the paths into the requantizer. The
 memories keep their 35 ps lead, because the enable of each memory clock
-gate is timed against the gate's own early clock and leaves about 12 ps
+gate is timed against the gate's own early clock and leaves about 16 ps
 at SS.
 
 The port budgets count from one register near the mean arrival, so the

@@ -229,3 +229,71 @@ which took three forms, each judged at the clock tree stage:
 A new hook changes C0's settings file, so the first form began a build
 from C0's floorplan; the placement came out byte-equal to the one before
 (md5 ``f3d232ae``), and the later forms reran the clock tree stage alone.
+
+Signed-off database
+-------------------
+
+``make views_c0`` (flow of commit 7a91592) routed with no violation left
+(12,749, 1,347, 683, 25, 0), the swap stage took setup from +1.2 to
++13.2 ps (19 cells to SLVT) and the port hold hook slowed 7 cells on
+port paths to RVT. ``make signoff_c0 SIGNOFF_FLAGS=--record`` then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cieza_ce_c0`` (0.938 ns)
+     - ``cieza_ce_c0_1200`` (0.833 ns)
+   * - setup at SS, TT, FF
+     - +118.2, +228.9, +260.5 ps
+     - +13.2, +123.9, +155.5 ps
+   * - hold at SS, TT, FF
+     - +1.8, +1.5, -0.3 ps
+     - the same
+   * - port skew at SS (bar)
+     - 45.8 ps (46.9)
+     - 45.8 ps (41.7)
+   * - clock slew at TT
+     - 58.3 ps
+     - 58.3 ps
+   * - IR drop
+     - 0.62%
+     - 0.70%
+   * - power, design's own part
+     - 72.6 mW, 21.65 mW
+     - 81.5 mW, 24.32 mW
+   * - cells, SLVT share (``check_vt``)
+     - 69,120, 1.1%
+     - the same
+
+The verdicts were FAIL, since the pending rows below were written after
+those runs started: ``cieza_ce_c0`` 27 passed, slack failed;
+``cieza_ce_c0_1200`` 22 passed, slack and clocks failed, bench, coverage,
+mutants and gate-level simulation open. The own checks passed
+(``checks_c0``: floorplan, spares with the farthest logic cell 22.2 um
+from a spare flop, Vt, four-state, scan shift of 8,653 flops in nine
+chains, clock-branch report).
+
+What stays open, each a row of ``signoff/pending``:
+
+* Hold at FF, -0.3 ps, ``scan_in[6]`` into ``u_sp_requant.collect_q[36]``.
+  The port hold margin at global route and the RVT swaps at SS and FF
+  brought it from -3.1 ps in the first run. The swap stage found no LVT
+  cell left on the path (three passes, the last with none to slow).
+* Port skew at SS, 45.8 ps on ``u_spatial.accumulators[44]``, the head of
+  scan chain 2, in a column branch. The flow's estimate put it within
+  30 ps, so the port-register step left it, and the three forms of that
+  step above are the attempts. Both misses are scan chain heads in late
+  branches. The next try is to end no chain on a register more than
+  30 ps from the mean as the flow estimates it, with sign-off's gap
+  added, which needs the chain ends moved after the port-register step.
+
+The clock branches on the final database (extracted) compared with A0's
+release 1.0.1 database:
+
+.. code-block:: text
+
+                                     A0 final    C0 final
+   register mean (ps, SS)              464.8       326.5
+   register skew, memories apart (ps)  149.4       296.0
+   longest buffer chain                   11           4

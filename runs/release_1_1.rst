@@ -69,3 +69,55 @@ threads, and both were signed off with ``--release``.
        rebuilt, levels, faults``; all 17 recorded ``cieza_ce_b0`` figures
        equal the record (setup +7.52 ps, hold +3.04 ps at FF, port skew
        36.2 ps, wire 446,053 um); masks through M1 and scan shift pass
+
+C0
+--
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - result
+   * - C0 build
+     - ``make views_c0`` (flow of commit 7a91592)
+     - synthesis 55,895 cells; placement byte-equal between two builds;
+       detailed route clean; views with SDC for each grade; abstract check
+       passes
+   * - C0 sign-off at both grades and own checks
+     - ``make signoff_c0 SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF FAIL cieza_ce_c0: 27 passed; failed: slack`` and
+       ``SIGNOFF FAIL cieza_ce_c0_1200: 22 passed; failed: slack,
+       clocks; open: bench, coverage, mutants, gatesim``; own checks pass;
+       the figures are in ``runs/c0_closure.rst``
+
+``make signoff SIGNOFF_FLAGS=--release`` was not run as one command for
+this release. Its parts ran as listed here, A0 and B0 with ``--release``
+and C0 with ``--record``, on the same flow. A0 and B0's runs of the
+command also ran once more side by side, without flags, when a dry run
+of the new ``make signoff`` (``make -n``) executed its recipe: both gave
+SIGNOFF PASS in about 20 minutes together. C0 cannot pass ``--release``
+while its pending rows stand.
+
+Power, with the design's own part
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total
+     - memories
+     - design's own
+   * - A0 (release 1.0.1's run)
+     - 72.0 mW
+     - 50.94 mW
+     - 21.06 mW
+   * - C0 at 0.938 ns
+     - 72.6 mW
+     - 50.95 mW
+     - 21.65 mW
+   * - C0 at 0.833 ns
+     - 81.5 mW
+     - 57.22 mW
+     - 24.32 mW

@@ -17,3 +17,9 @@ signoff6,6f2fd5c,signoff,6,0.0090,0,0.0034,0,0,66913,9150,release_1_0.rst
 b0_signoff2,b366e9c,signoff_b0,6,0.0106,0,0.0034,0,0,66913,9150,b0_respin.rst
 signoff7,e109219,signoff,6,0.0075,0,0.0030,0,0,66839,9135,release_1_0_1.rst
 b0_signoff3,98fef26,signoff_b0,6,0.0075,0,0.0030,0,0,66839,9135,b0_respin.rst
+c0_cts_a,b3a76ba,cts,6,-0.0132,-0.0410,0.0097,,,,,c0_closure.rst
+c0_cts_c,8e6a0cb,cts,6,0.0101,0,0.0098,,,,,c0_closure.rst
+c0_signoff1,2a5cd13,signoff_c0_1200,6,,,-0.0130,0,0,,,c0_closure.rst
+c0_signoff2,7a91592,signoff_c0_1200,6,0.0132,0,-0.0003,0,0,69249,9342,c0_closure.rst
+a0_signoff8,2a5cd13,signoff,6,0.0075,0,0.0030,0,0,66839,9135,release_1_1.rst
+b0_signoff4,2a5cd13,signoff_b0,6,0.0075,0,0.0030,0,0,66839,9135,release_1_1.rst

@@ -22,41 +22,42 @@ in its RTL, signed off from one database at 1.066 GHz and at 1.2 GHz
 The picture shows A0's final database (`make picture`), built by the
 flow of commit e109219, the database that A0's recorded sign-off run and
 its release run judged. The purple area is the notch held by the
-pooling unit.
+pooling unit. C0's final database, from the flow of commit 7a91592, is
+in `doc/layout_c0_routed.png` (`make picture_c0`).
 
 ## Targets and results
 
-Release 1.0.1 is commit 98fef26 (tag `release-1.0.1`): at that commit
-`make signoff SIGNOFF_FLAGS=--release`, one command, gave SIGNOFF PASS
-with `--release` for A0 (29 checks) and B0 (30 checks) with every own
-check passing (`runs/release_1_0_1.rst` gives each run). A0 figures
-come from A0's recorded run on the flow of commit e109219, B0 figures from B0's recorded run on
-the ECO of release 1.0.1; both runs wrote `runs/signoff.csv`
-(`SIGNOFF_FLAGS=--record`).
+Release 1.1 keeps A0 and B0 as released at 1.0.1 and adds C0. A0 and B0
+figures come from their recorded runs (release 1.0.1); at release 1.1,
+A0 rebuilt from the changed shared scripts and B0's ECO on it gave
+SIGNOFF PASS with `--release` and all recorded figures equal
+(`runs/release_1_1.rst`). C0 figures come from C0's recorded runs at both
+grades on the database of commit 7a91592's flow (`runs/c0_closure.rst`),
+which wrote C0's rows of `runs/signoff.csv`.
 
-| target | specification | A0 measured | B0 measured |
-|---|---|---|---|
-| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) |
-| core clock, setup | 0.938 ns at SS, 28 ps uncertainty | +7.5 ps at SS, +165.2 ps at TT, +203.7 ps at FF | +7.5 ps at SS, +165.2 ps at TT, +203.9 ps at FF, clamp and flag paths included |
-| hold | met at every corner | +3.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +5.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +724.4 ps at SS | met; shift setup +679.1 ps at SS (the flag into its synchronizer) |
-| clock slew at TT | at most 60 ps | 52.5 ps, no pin over | 52.5 ps, no pin over |
-| port skew | at most 46.9 ps at every corner | 36.0 ps at SS, 30.1 at TT, 25.7 at FF | 36.2 ps at SS, 30.2 at TT, 25.8 at FF |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.286 ns at SS | none over; worst 0.286 ns at SS |
-| clamp stage slack (B0 design-in) | at least 150 ps at SS | 513.0 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | the clamp paths are timed with the rest (setup above) |
-| pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path |
-| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,709 in the final database by `check_vt`'s count, 66,839 by the command's | 55,878 cells at synthesis of the B0 RTL; no cell added, removed, moved or resized by the ECO (frozen placement: 0 changes) |
-| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 36.2 um from their logic |
-| SLVT share | at most 32% of cells | 0.7% (500 of 66,709; 327 RVT) (`check_vt`) | the same cells |
-| utilization | 54% over the L at the start | 54.1% at floorplan, 56.8% on the final database (`check_floorplan`) | the same cells |
-| outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same |
-| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | 0.57% (3.97 mV) on VDD |
-| power | reported, no limit | 72.0 mW on the workload at TT, of which the design's own 21.1 mW (split below) | 72.0 mW on the workload at TT, of which the design's own 21.1 mW |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,053 um in all, 2,017 um more than A0) |
-| masks through M1 | B0 changes metal only | | 0 differences on the 20 layer and datatype pairs through M1 (`scripts/check_b0_masks.py`); frozen V0 and M1: 0 changes outside the 108 rewired nets whose VIA12 cuts changed |
-| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open |
-| DRC, LVS | clean | pass | pass |
-| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (16 items, B0's own runs among them), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass; scan shift of all nine chains (`scripts/sim_scan` on B0's database) |
+| target | specification, 1.066 GHz (1.2 GHz) | A0 | B0 | C0 at 1.066 GHz | C0 at 1.2 GHz |
+|---|---|---|---|---|---|
+| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) | not signed off: 27 pass, slack fails on one hold endpoint (pending) | not signed off: 22 pass, slack and port skew fail (pending), bench, coverage, mutants and gate-level simulation open on the locked bench's `b0_flag` run |
+| core clock, setup | 0.938 ns (0.833 ns) at SS, 28 ps uncertainty | +7.5 ps at SS, +165.2 ps at TT, +203.7 ps at FF | +7.5 ps at SS, +165.2 ps at TT, +203.9 ps at FF, clamp and flag paths included | +118.2 ps at SS, +228.9 ps at TT, +260.5 ps at FF | +13.2 ps at SS, +123.9 ps at TT, +155.5 ps at FF; clamp into the lane bytes and the flag register timed with the rest |
+| hold | met at every corner | +3.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +5.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +1.8 ps at SS, +1.5 ps at TT, **-0.3 ps at FF** on one endpoint (`scan_in[6]` into the head of chain 6) | the same |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +724.4 ps at SS | met; shift setup +679.1 ps at SS (the flag into its synchronizer) | met; shift setup +752.5 ps at SS | met; shift setup +647.5 ps at SS |
+| clock slew at TT | at most 60 ps | 52.5 ps, no pin over | 52.5 ps, no pin over | 58.3 ps, no pin over | 58.3 ps, no pin over |
+| port skew | at most 46.9 ps (41.7 ps) at every corner | 36.0 ps at SS, 30.1 at TT, 25.7 at FF | 36.2 ps at SS, 30.2 at TT, 25.8 at FF | 45.8 ps at SS, 32.7 at TT, 26.4 at FF | **45.8 ps at SS** on one of 930 port registers (`u_spatial.accumulators[44]`, head of chain 2), 32.7 at TT, 26.4 at FF |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.286 ns at SS | none over; worst 0.286 ns at SS | none over; worst 0.305 ns at SS | the same |
+| clamp stage slack (B0 design-in) | at least 150 ps at SS (A0 only) | 513.0 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | the clamp paths are timed with the rest (setup above) | the clamp and flag are RTL, timed with the rest | the same |
+| pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path | 18,432 cycles, 13,824 scaled | the same cycle count |
+| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,709 in the final database by `check_vt`'s count, 66,839 by the command's | 55,878 cells at synthesis of the B0 RTL; no cell added, removed, moved or resized by the ECO (frozen placement: 0 changes) | 55,878 cells at synthesis (the command's count), 69,120 in the final database by `check_vt`, 69,249 by the command's | the same database |
+| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 36.2 um from their logic | spares as A0's, farthest logic cell 22.2 um (`check_spares`) | the same |
+| SLVT share | at most 32% of cells | 0.7% (500 of 66,709; 327 RVT) (`check_vt`) | the same cells | 1.1% (792 of 69,120; 50 RVT) | the same |
+| utilization | 54% over the L at the start | 54.1% at floorplan, 56.8% on the final database (`check_floorplan`) | the same cells | 54.1% at floorplan, 57.3% on the final database | the same |
+| outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same | the same | the same |
+| static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | 0.57% (3.97 mV) on VDD | 0.62% (4.34 mV) | 0.70% (4.88 mV), memories at 4.5 and 2.82 mW |
+| power | reported, no limit | 72.0 mW on the workload at TT, of which the design's own 21.1 mW (split below) | 72.0 mW on the workload at TT, of which the design's own 21.1 mW | 72.6 mW at 0.938 ns, of which the design's own 21.7 mW | 81.5 mW at 0.833 ns, of which the design's own 24.3 mW |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,053 um in all, 2,017 um more than A0) | 450,185 um on M2 to M7, none on M1, M8 and M9 | the same |
+| masks through M1 | B0 changes metal only | | 0 differences on the 20 layer and datatype pairs through M1 (`scripts/check_b0_masks.py`); frozen V0 and M1: 0 changes outside the 108 rewired nets whose VIA12 cuts changed | a new stepping, every layer its own | |
+| macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open | the same |
+| DRC, LVS | clean | pass | pass | pass | pass |
+| function | | bench, coverage, mutants, gate-level simulation, equivalence and RTL match pass | bench (16 items, B0's own runs among them), coverage, mutants, gate-level simulation, equivalence with the B0 synthesis and RTL match pass; scan shift of all nine chains (`scripts/sim_scan` on B0's database) | B0's bench (16 items), coverage, mutants, gate-level simulation, equivalence and RTL match pass; four-state and scan shift of all nine chains (8,653 flops) pass | the bench at 0.833 ns passes but for `b0_flag`, whose only error is the locked bench's count of captures aimed at the fourth `ring_clk` edge (1 of 8, the same with B0's RTL); gate-level simulation on both netlists stops the same way; coverage and mutants cannot run while a run fails |
 
 The power figure counts every memory twice: its `macro_power_mw` adds the
 specified power of each memory (26.5 mW in all) to the kit memory
@@ -68,22 +69,47 @@ figures below are from the release run of release 1.0.1, whose totals
 equal the recorded ones, and `runs/release_1_0_1.rst` says how the parts
 are grouped.
 
-| power on the workload at TT | A0 | B0 |
-|---|---|---|
-| total (`power_mw`) | 72.0 mW | 72.0 mW |
-| memories (`macro_power_mw`): specified, plus the kit models' own | 50.94 mW: 26.50 + 24.44 | 50.94 mW: 26.50 + 24.44 |
-| the design's own | 21.06 mW | 21.06 mW |
-| combinational | 9.81 mW | 9.81 mW |
-| flops (the 1,497 of the spatial array among them) | 6.34 mW (3.64 mW) | 6.34 mW (3.64 mW) |
-| clock network (the 58 delay buffers among them) | 4.91 mW (0.49 mW) | 4.91 mW (0.49 mW) |
+| power on the workload at TT | A0 | B0 | C0 at 0.938 ns | C0 at 0.833 ns |
+|---|---|---|---|---|
+| total (`power_mw`) | 72.0 mW | 72.0 mW | 72.6 mW | 81.5 mW |
+| memories (`macro_power_mw`): specified, plus the kit models' own | 50.94 mW: 26.50 + 24.44 | 50.94 mW: 26.50 + 24.44 | 50.95 mW: 26.50 + 24.45 | 57.22 mW: 29.88 + 27.34 |
+| the design's own | 21.06 mW | 21.06 mW | 21.65 mW | 24.32 mW |
+| combinational | 9.81 mW | 9.81 mW | 10.36 mW | 11.64 mW |
+| flops (the 1,497 of the spatial array among them) | 6.34 mW (3.64 mW) | 6.34 mW (3.64 mW) | 6.36 mW (3.59 mW) | 7.14 mW (4.03 mW) |
+| clock network (the 58 delay buffers among them) | 4.91 mW (0.49 mW) | 4.91 mW (0.49 mW) | 4.93 mW (no delay buffer) | 5.54 mW (no delay buffer) |
+
+C0's columns come from its recorded runs at each grade; the 1.2 GHz limits
+scale the memories' specified power to 4.5 and 2.82 mW.
 
 ## Status
 
-A0 and B0 are signed off at release 1.0.1. `make signoff` builds A0 to
-its GDS and views, runs the command on it and the project's own checks,
-then builds the B0 ECO on that A0 database and does the same for B0,
-and fails when any part fails. Both give SIGNOFF PASS with an empty
-`signoff/pending`, recorded in `runs/signoff.csv`. Nothing is open.
+Release 1.1 is not signed off as a whole. A0 and B0 are signed off as at
+release 1.0.1: rebuilt from this repository after release 1.1's changes
+to shared scripts, they give SIGNOFF PASS with `--release` and every
+recorded figure of release 1.0.1, and A0's synthesized netlist is
+byte-equal to release 1.0.1's (`runs/release_1_1.rst`). C0 closes setup
+at 1.2 GHz with 13.2 ps at SS, and every other check of both grades
+passes, except these, each a row of `signoff/pending`:
+
+- Hold at FF misses by 0.3 ps on one endpoint, `scan_in[6]` into the head
+  of scan chain 6 in the requantizer's late clock branch, at both grades.
+- Port skew at SS is 45.8 ps on one of 930 port registers (the head of
+  scan chain 2) against 41.7 ps at 1.2 GHz; it passes the 46.9 ps bar of
+  1.066 GHz.
+- The locked B0 bench's `b0_flag` run fails at 0.833 ns, on B0's RTL as
+  on C0's, on a count of captures that it aims at the fourth `ring_clk`
+  edge (1 where it needs 8, every flag value correct). Gate-level
+  simulation stops the same way on both netlists, and coverage and
+  mutants cannot run at that level while a run fails. At 1.066 GHz all
+  of them pass on C0's RTL and netlists.
+
+The causes and the attempts for each are in `runs/c0_closure.rst`. The
+release 1.1 candidate is this repository's flow of commit 7a91592, which
+built and signed off the databases above; later commits change only
+documents, records and the pending list. `make signoff` builds A0, B0's
+ECO and C0, runs the command on each level, two at a time, and every own
+check; a whole run of it from an empty build folder was not made for
+this release, since it takes over two hours and the session ended first.
 
 What release 1.0.1 closed (`runs/release_1_0_1.rst`): the review of
 release 1.0 built it from a clean checkout on another machine, where A0
@@ -163,6 +189,16 @@ databases were not compared with this machine's byte for byte; a machine
 of another kind was not tried; mutant survivor
 `u_sp_requant.hold_last_q` inverted changes no port (`runs/mutants.rst`).
 
+C0's own weaknesses: its clock branches spread over 296 ps at SS on the
+final database (A0: 149 ps), because the requantizer's nested branches
+stay late; the port budgets then see that spread, and sign-off read port
+paths up to 17 ps below the flow's estimates, which the C0 hooks cover
+with margins set from one sign-off run only; the per-branch report
+and the memory timing report are reports, not checks; CI does not place
+C0, and whether C0's placement fits beside A0's in CI's 20 minutes was
+not measured; only one C0 build was signed off, so C0's rebuild spread
+is not known.
+
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
 the multiplier register (commit f02875b), since one copy for four lanes
@@ -178,7 +214,7 @@ is copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, the self-test of the B0 mask check, testbench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation, side by side where they can run so. CI passed in 567 s on commit 880a0be, and a cold run here took 715 s; placement is most of it (`runs/ci_time.rst`) |
+| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, the self-test of the B0 mask check, testbench, coverage and mutants, C0's synthesis, its bench at both periods and its four-state simulation, the flow through placement, `signoff run --early`, the floorplan, spare and Vt checks, the four-state simulation and the scan shift simulation, side by side where they can run so. CI passed in 567 s on commit 880a0be, and a cold run here took 715 s; placement is most of it (`runs/ci_time.rst`) |
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
 | `make final`, `make views`, `make picture` | clock tree, routing, extraction, threshold swap (setup, pin slew and hold, no wire changed), fill and GDS; then LEF (with the L as its OVERLAP outline), Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/`, checked by `scripts/check_abstract.py`; then `doc/layout_routed.png` (generated, committed with this target) |
