@@ -267,7 +267,10 @@ port paths to RVT. ``make signoff_c0 SIGNOFF_FLAGS=--record`` then gave:
      - the same
 
 The verdicts were FAIL, since the pending rows below were written after
-those runs started: ``cieza_ce_c0`` 27 passed, slack failed;
+those runs started. Run again with the rows in place (commit 9c5b343, the
+same database, ``--record`` with the same figures), both give
+``SIGNOFF OPEN``: every failure is a pending row. The first runs'
+groups: ``cieza_ce_c0`` 27 passed, slack failed;
 ``cieza_ce_c0_1200`` 22 passed, slack and clocks failed, bench, coverage,
 mutants and gate-level simulation open. The own checks passed
 (``checks_c0``: floorplan, spares with the farthest logic cell 22.2 um

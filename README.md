@@ -37,7 +37,7 @@ which wrote C0's rows of `runs/signoff.csv`.
 
 | target | specification, 1.066 GHz (1.2 GHz) | A0 | B0 | C0 at 1.066 GHz | C0 at 1.2 GHz |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) | not signed off: 27 pass, slack fails on one hold endpoint (pending) | not signed off: 22 pass, slack and port skew fail (pending), bench, coverage, mutants and gate-level simulation open on the locked bench's `b0_flag` run |
+| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) | SIGNOFF OPEN (27 checks pass; slack open on one hold endpoint) | SIGNOFF OPEN (22 checks pass; slack and port skew open, and bench, coverage, mutants and gate-level simulation open on the locked bench's `b0_flag` run) |
 | core clock, setup | 0.938 ns (0.833 ns) at SS, 28 ps uncertainty | +7.5 ps at SS, +165.2 ps at TT, +203.7 ps at FF | +7.5 ps at SS, +165.2 ps at TT, +203.9 ps at FF, clamp and flag paths included | +118.2 ps at SS, +228.9 ps at TT, +260.5 ps at FF | +13.2 ps at SS, +123.9 ps at TT, +155.5 ps at FF; clamp into the lane bytes and the flag register timed with the rest |
 | hold | met at every corner | +3.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +5.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +1.8 ps at SS, +1.5 ps at TT, **-0.3 ps at FF** on one endpoint (`scan_in[6]` into the head of chain 6) | the same |
 | ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +724.4 ps at SS | met; shift setup +679.1 ps at SS (the flag into its synchronizer) | met; shift setup +752.5 ps at SS | met; shift setup +647.5 ps at SS |
