@@ -121,3 +121,14 @@ Power, with the design's own part
      - 81.5 mW
      - 57.22 mW
      - 24.32 mW
+
+CI
+--
+
+``.ci/run`` with an empty HOME at commit ccf996d, on this machine's warm
+build folder,
+passed 15 of 15 steps in about 7 minutes, the C0 steps among them:
+``synth_c0``, ``function_c0`` (bench at 1.066 GHz, 16 of 16),
+``function_c0_1200`` (bench at 1.2 GHz, 15 of 16 with ``b0_flag`` open on
+its pending row) and ``four_state_c0``. A cold run from an empty build
+folder was not timed for this release.
