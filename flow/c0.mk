@@ -10,7 +10,7 @@ C0_RTL := $(C0_DIR)/rtl
 C0_GRADE := 1200
 C0_MAKE = $(MAKE) BUILD_DIR=$(C0_DIR) DESIGN_JSON=design_c0.json RTL_DIR=$(C0_RTL) STEPPING=c0 GRADE=$(C0_GRADE)
 
-.PHONY: rtl_c0 synth_c0 place_c0 cts_c0 grt_c0 final_c0 views_c0 signoff_c0
+.PHONY: rtl_c0 synth_c0 place_c0 cts_c0 grt_c0 final_c0 check_place_c0 views_c0 signoff_c0
 
 # Patch a copy of the B0 RTL
 # As for B0, a hunk that needs fuzz counts as a failure.
@@ -39,6 +39,8 @@ place_c0 cts_c0 grt_c0: %_c0: synth_c0
 	$(C0_MAKE) $*
 final_c0: synth_c0
 	$(C0_MAKE) final
+check_place_c0: place_c0
+	$(C0_MAKE) check_place
 views_c0: final_c0
 	$(C0_MAKE) views
 

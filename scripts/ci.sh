@@ -65,12 +65,17 @@ function_pid=$!
 make four_state >build/ci/four_state.log 2>&1 &
 four_state_pid=$!
 
-# Synthesize C0 and run its bench at both grades and its four-state
-# simulation, also beside the placement
+# Synthesize and place C0, and run its bench at both grades and its
+# four-state simulation, also beside A0's placement
 # Each bench run gets four cores, so that the two leave most of the
-# machine to the placer and to A0's runs.
+# machine to the placers and to A0's runs.
 make synth_c0 >build/ci/synth_c0.log 2>&1 &
 synth_c0_pid=$!
+# C0's placement waits for its synthesis, since two makes must not build
+# one folder at once.
+(while kill -0 "$synth_c0_pid" 2>/dev/null; do sleep 5; done
+ make place_c0 THREADS="$threads") >build/ci/place_c0.log 2>&1 &
+place_c0_pid=$!
 verdict build/ci/function_c0.log run signoff/cieza_ce_c0.toml \
     --only design,bench -j 4 --out build/ci/function_c0 >/dev/null 2>&1 &
 function_c0_pid=$!
@@ -88,6 +93,7 @@ step synth_c0 finish "$synth_c0_pid" build/ci/synth_c0.log
 step function_c0 finish "$function_c0_pid" build/ci/function_c0.log
 step function_c0_1200 finish "$function_c0_1200_pid" build/ci/function_c0_1200.log
 step four_state_c0 finish "$four_state_c0_pid" build/ci/four_state_c0.log
+step place_c0 finish "$place_c0_pid" build/ci/place_c0.log
 
 # Hold the placed design to its constraints and floorplan, and shift the
 # chains, side by side
@@ -100,6 +106,17 @@ scan_pid=$!
 step floorplan make check_place THREADS="$threads"
 step early finish "$early_pid" build/ci/early.log
 step scan finish "$scan_pid" build/ci/scan.log
+
+# The same for C0's placement, at 1.2 GHz
+verdict build/ci/early_c0.log run signoff/cieza_ce_c0_1200.toml \
+    --early build/cieza_ce_c0/place/cieza_ce.odb >/dev/null 2>&1 &
+early_c0_pid=$!
+scripts/sim_scan --database build/cieza_ce_c0/place/cieza_ce.odb --out build/cieza_ce_c0/verify/scan \
+    >build/ci/scan_c0.log 2>&1 &
+scan_c0_pid=$!
+step floorplan_c0 make check_place_c0 THREADS="$threads"
+step early_c0 finish "$early_c0_pid" build/ci/early_c0.log
+step scan_c0 finish "$scan_c0_pid" build/ci/scan_c0.log
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
