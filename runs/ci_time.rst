@@ -16,6 +16,9 @@ Runs on record
                                              detailed route
    here, clone of commit 98fef26, the same   the same, nothing else     715 s
                                              running
+   here, clone of commit 4c77919, the same   C0 placed beside A0, both  817 s
+                                             at 6 threads, beside a
+                                             detailed route on 8
 
 CI keeps its log only for a run that fails, so the two CI runs give their
 totals alone; the README's figure of 1,521 s was the first of them, older
@@ -64,3 +67,28 @@ time with every core was not measured here: CI's own run on the landing
 gives it. With placement scaling as weakly as the two runs above show,
 the gain is likely small; CI is under the 20-minute aim either way
 (567 s on release 1.0, 715 s here).
+
+C0's placement in CI
+--------------------
+
+Release 1.1 asks CI to place C0 beside A0 if the two fit in 20 minutes,
+and else to place C0 instead of A0. Since commit 4c77919,
+``scripts/ci.sh`` starts C0's placement as soon as C0's synthesis ends,
+beside A0's placement, and after A0's checks of the placed design runs
+the same three on C0's (the floorplan, spare and Vt checks,
+``signoff run signoff/cieza_ce_c0_1200.toml --early`` and the scan shift
+simulation). A clone of that commit with an empty build folder and an
+empty HOME, run here with ``CI_THREADS=6`` beside a detailed route on 8
+threads of the same 15 cores, passed 19 of 19 steps in 817 s:
+
+.. code-block:: text
+
+   model, cases, cases_b0, masks_check, rtl_c0    3 s
+   place (A0, make place)                         529 s   critical path
+   place_c0 (after C0's synthesis, beside A0's)   ended 119 s after A0's
+   floorplan, early, scan (A0, side by side)       47 s
+   floorplan_c0, early_c0, scan_c0 (side by side)  41 s
+
+Both placements came out byte-equal to the build folder's (A0 md5
+``b40cfb7f``, C0 ``f3d232ae``). So CI places both. CI's own time comes
+with the landing of that commit.
