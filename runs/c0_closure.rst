@@ -300,3 +300,73 @@ release 1.0.1 database:
    register mean (ps, SS)              464.8       326.5
    register skew, memories apart (ps)  149.4       296.0
    longest buffer chain                   11           4
+
+Chain ends at global route
+--------------------------
+
+Both misses above were scan chain ends, so the fourth attempt looked at
+how the flow had picked them. ``scripts/clock_arrivals.tcl`` wrote every
+register's clock arrival at SS from the signed-off build (commit
+7a91592) on three kinds of wires, and ``scripts/compare_arrivals.py``
+held each register's offset from the registers' mean against the
+sign-off run's (``timing/func/SS/sta.tsv`` of ``cieza_ce_c0_1200``):
+
+.. code-block:: text
+
+   wires (database)                      offset error, one sigma   range             chain 2 head
+   placement estimate (clock tree stage)    12.1 ps               -28.0 to +40.5    +58.2 ps
+   a global route of it                     12.0 ps               -31.8 to +41.4    +55.4 ps
+   extraction (final)                        4.3 ps               -10.8 to +16.0    +47.0 ps
+   sign-off                                                                         +45.8 ps
+
+The clock tree stage had picked ``u_spatial.accumulators[44]`` as chain
+2's head at -4.8 ps, and its own database, estimated the same way, shows
+it at +58.2 ps. So the estimates were not the cause: the stage's later
+repair moved the arrivals after the pick. The register hangs on
+``u_spatial.gen_column[1]``'s clock gate, whose input net took
+``max_length*`` and ``wire*`` buffers from that repair. The port-register
+step of ``flow/cieza_ce/c0_cts_ports.tcl`` did not catch it either,
+because it works on the list of port registers taken before the chain
+ends moved: it moved the old ends, which no longer face a port, and never
+judged the new ones. That stale list is a weakness of the C0 hook that
+stays; the step below picks the ends again after it, so it no longer
+decides the result.
+
+The global route stage now picks the chain ends again (the same
+``move_chain_ends`` as the clock tree stage, in
+``flow/cieza_ce/c0_grt_ports.tcl``), on the routed tree, after the stage's
+design repair and before its timing repair. An incremental route around
+the restitched chains, and a full route alone, both stopped the timing
+repair with EST-0104 (inconsistent parasitics); an estimate on placement
+first, then a full route, did not. Six chains took new ends: chain 2's
+head moved from +55.4 to -0.9 ps and chain 6's from +24.9 to -4.2 ps on
+the global route's wires.
+
+The build (commit 4c77919, ``make views_c0`` from the global route) and
+``make signoff_c0 SIGNOFF_FLAGS=--record`` gave:
+
+.. code-block:: text
+
+   figure                      cieza_ce_c0 (0.938 ns)    cieza_ce_c0_1200 (0.833 ns)
+   setup at SS                 +111.7 ps                 +6.7 ps
+   hold at FF                  -0.8 ps, scan_in[1] into chain 1's new head,
+                               u_spatial.gen_column[2].u_column.product_q[1][15]
+   port skew at SS (bar)       30.5 ps (46.9)            30.5 ps (41.7)   passes
+   clock slew at TT            58.5 ps                   58.5 ps
+   pin slew at SS              0.467 ns at u_spatial.gen_column[2].u_column.product_q[0][10]/SI
+                               (limit 0.32 ns)           FAIL at both
+   power                       72.6 mW                   81.5 mW
+   verdict                     FAIL (electrical)         FAIL (electrical; pending
+                                                         port-skew row now stale)
+
+The port skew closed: its worst register is chain 1's new tail at 30.5 ps.
+The new pin-slew miss is on a scan input that the restitch joined to a
+flop far from it, after the stage's slew repair had run; the hold miss
+moved to another scan input. ``checks_c0`` passed (scan shift of every
+chain on the final database included).
+
+The fifth attempt adds to the same hook a design repair with its
+incremental route after the restitch, as the stage runs it before, and
+30 ps of flow hold margin on the scan inputs (15 ps on the other core
+inputs, as before): the scan input paths had 76 ps or more of setup
+slack at SS at 0.833 ns in that run.
