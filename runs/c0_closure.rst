@@ -370,3 +370,30 @@ incremental route after the restitch, as the stage runs it before, and
 30 ps of flow hold margin on the scan inputs (15 ps on the other core
 inputs, as before): the scan input paths had 76 ps or more of setup
 slack at SS at 0.833 ns in that run.
+
+The fifth build (commit f854b15, ``make views_c0``
+from the global route, then ``make signoff_c0 SIGNOFF_FLAGS=--record``)
+repaired the restitched nets (4 buffers on 2 nets) and gave:
+
+.. code-block:: text
+
+   figure                      cieza_ce_c0 (0.938 ns)    cieza_ce_c0_1200 (0.833 ns)
+   setup at SS, TT, FF         +112.9, +245.2, +284.4    +7.9, +140.2, +179.4 ps
+   hold at SS, TT, FF          +4.4, +3.4, +1.3 ps       the same             passes
+   port skew at SS (bar)       30.4 ps (46.9)            30.4 ps (41.7)       passes
+   clock slew at TT            57.0 ps                   57.0 ps
+   pin slew (limit 0.32 ns)    7 pins over at SS, 14 at TT, 25 at FF, worst 0.342 ns
+                               at FF on the loads of place8515 (BUFx10, 87 loads)
+   IR drop                     0.62%                     0.70%
+   power                       72.6 mW                   81.5 mW
+   verdict                     FAIL (electrical; stale hold rows)
+                                                         FAIL (electrical; stale hold and
+                                                         port-skew rows; bench, coverage,
+                                                         mutants, gate-level open)
+
+Hold and port skew closed at both grades, and ``checks_c0`` passed. The
+pin-slew misses are not on the restitched nets: place8515's net read
+0.296 ns at FF in the build of commit 7a91592 and 0.342 ns in this one,
+with the same driver, so detailed routing moved it by more than the
+10% margin that the global route's slew repair keeps. The global route
+stage had found only two nets over that margin.

@@ -17,11 +17,15 @@ estimate_parasitics -placement
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt/congestion_ends.rpt
 estimate_parasitics -global_routing
 
-# Repair slew on the restitched chains
+# Repair slew on the restitched chains, with more margin
 # A moved end joins flops that stood apart in the chain's order: the first
 # build with this step left one scan input at 0.467 ns of slew at SS, since
-# the stage's own slew repair had run before it.
-repair_design -slew_margin 10 -cap_margin 10
+# the stage's own slew repair had run before it. The second build, with
+# this repair at the stage's 10% margin, left 25 pins at FF up to
+# 0.342 ns against 0.32 ns, the loads of one buffer (place8515, 87 loads)
+# whose net read 0.296 ns in the build before: detailed routing moves such
+# nets by more than 10%, so C0 repairs here with a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt/congestion_ends_design.rpt
