@@ -346,8 +346,8 @@ specification.
        synthesized, placed and timed with the rest.
      - C0's flag and clamp paths in its sign-off at 0.833 ns
      - C0's sign-off at 0.833 ns times them with the rest: the flag register
-       has +42.1 ps and the clamp into the lane bytes +152.0 ps at SS, and
-       setup passes at every corner
+       has +42.0 ps and the clamp into the lane bytes +141.6 ps at SS, and
+       setup passes at every corner (build of commit a1296bd)
    * - R17
      - Port budgets scaled with the period take the 105 ps from the
        neighbours. The pooling unit still needs its 330 ps at 1.2 GHz, so
@@ -359,9 +359,11 @@ specification.
        skids load their data registers on the registered ready, so no
        clock gate enable depends on a valid.
      - C0's port paths at SS against 470, 420 and 330 ps
-     - C0's port paths pass setup at SS against 470, 420 and 330 ps; one
-       port hold path misses by 0.3 ps at FF (``scan_in[6]``), open in
-       ``signoff/pending``
+     - C0's port paths pass setup at SS against 470, 420 and 330 ps, and
+       hold at every corner (+0.8 ps at FF) once the chain ends are picked
+       on routed clock wires and the scan inputs keep 30 ps of flow hold
+       margin (build of commit a1296bd; earlier builds missed by 0.3 and
+       0.8 ps on scan inputs, ``runs/c0_closure.rst``)
    * - R18
      - Extra flops, a new placement and threshold swaps change every
        layer through M1, so masks cut from the new base fit no wafer of
@@ -390,6 +392,7 @@ specification.
        memories' lead at 0.833 ns from the new tree, and each grade's
        period comes from one place.
      - C0's IR drop at 1.2 GHz and its port skew within 41.7 ps
-     - IR drop 0.70% at 1.2 GHz; port skew 45.8 ps at SS against 41.7 ps on
-       one scan chain head, open in ``signoff/pending`` after three forms
-       of a fix
+     - IR drop 0.70% at 1.2 GHz; port skew 30.7 ps at SS against 41.7 ps
+       (build of commit a1296bd), after 45.8 ps on one scan chain head in
+       the build of commit 7a91592; the chain ends are now picked again at
+       global route (``runs/c0_closure.rst``)

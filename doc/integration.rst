@@ -448,7 +448,9 @@ of A0.
 C0's ports, pin positions, outline and notch are A0's, so it takes A0's
 place in your floorplan and abuts the pooling unit in the same way, and
 everything in Outline and notch and in Pins holds for it. Its power
-straps are A0's. Its scan chains are its own, on the same scan ports.
+straps are A0's. Its scan chains are its own, on the same scan ports,
+with the same lengths; C0 picks each chain's first and last flop again
+at global route, near the registers' mean clock arrival.
 
 C0's views
 ~~~~~~~~~~
@@ -508,9 +510,9 @@ What has been run for C0
 ``check_abstract.py`` passes on its abstract. C0's recorded sign-off runs
 at both grades are summarized in the README with what stays open. The
 outside delays at 1.2 GHz have not been confirmed by the owners of the
-DMA fabric and the pooling unit. The port skew at SS is 45.8 ps, which
-the 41.7 ps bar of 1.2 GHz does not accept, so the input budgets at 1.2
-GHz are short by up to 4.1 ps on one scan port until that is closed.
+DMA fabric and the pooling unit. The port skew at SS is 30.7 ps, within
+the 41.7 ps bar of 1.2 GHz. One pin's slew at SS, inside the block, is
+still 8.4 ps over the Liberty limit (README, Status).
 
 What has been run
 -----------------

@@ -1159,9 +1159,13 @@ The port budgets count from one register near the mean arrival, so the
 ports see the spread of the tree. An ungated port register that lies more
 than 30 ps before the mean gets a clock buffer of its own, and a port
 register more than 30 ps after it moves to the net of its branch nearest
-the mean. The global route repairs the core input ports with 15 ps more
-hold than the constraints ask, and the threshold swap slows port paths at
-SS and FF, because sign-off reads their hold up to 17 ps below the flow.
+the mean. The scan chain ends are port registers too: the global route
+picks them again on its routed clock wires, since the clock tree stage's
+repair moves arrivals after its own pick, and then repairs slew with a
+20% margin. The global route repairs the core input ports with 15 ps
+more hold than the constraints ask, and the scan inputs with 30 ps, and
+the threshold swap slows port paths at SS and FF, because sign-off reads
+their hold up to 17 ps below the flow.
 ``runs/c0_closure.rst`` gives each branch's insertion delay before and
 after.
 

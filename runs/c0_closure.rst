@@ -284,9 +284,10 @@ What stays open, each a row of ``signoff/pending``:
   brought it from -3.1 ps in the first run. The swap stage found no LVT
   cell left on the path (three passes, the last with none to slow).
 * Port skew at SS, 45.8 ps on ``u_spatial.accumulators[44]``, the head of
-  scan chain 2, in a column branch. The flow's estimate put it within
-  30 ps, so the port-register step left it, and the three forms of that
-  step above are the attempts. Both misses are scan chain heads in late
+  scan chain 2, in a column branch. The clock tree stage picked it as
+  the head at -4.8 ps, and the port-register step did not judge it
+  (see Chain ends at global route below); the three forms of that step
+  above are the attempts before it. Both misses are scan chain heads in late
   branches. The next try is to end no chain on a register more than
   30 ps from the mean as the flow estimates it, with sign-off's gap
   added, which needs the chain ends moved after the port-register step.
@@ -304,7 +305,7 @@ release 1.0.1 database:
 Chain ends at global route
 --------------------------
 
-Both misses above were scan chain ends, so the fourth attempt looked at
+Both misses above were scan chain ends, so the next attempt looked at
 how the flow had picked them. ``scripts/clock_arrivals.tcl`` wrote every
 register's clock arrival at SS from the signed-off build (commit
 7a91592) on three kinds of wires, and ``scripts/compare_arrivals.py``
@@ -365,13 +366,13 @@ flop far from it, after the stage's slew repair had run; the hold miss
 moved to another scan input. ``checks_c0`` passed (scan shift of every
 chain on the final database included).
 
-The fifth attempt adds to the same hook a design repair with its
+The next build adds to the same hook a design repair with its
 incremental route after the restitch, as the stage runs it before, and
 30 ps of flow hold margin on the scan inputs (15 ps on the other core
 inputs, as before): the scan input paths had 76 ps or more of setup
 slack at SS at 0.833 ns in that run.
 
-The fifth build (commit f854b15, ``make views_c0``
+The build of commit f854b15 (``make views_c0``
 from the global route, then ``make signoff_c0 SIGNOFF_FLAGS=--record``)
 repaired the restitched nets (4 buffers on 2 nets) and gave:
 
@@ -397,3 +398,57 @@ pin-slew misses are not on the restitched nets: place8515's net read
 with the same driver, so detailed routing moved it by more than the
 10% margin that the global route's slew repair keeps. The global route
 stage had found only two nets over that margin.
+
+The build of commit a1296bd repairs at the global route after the
+restitch with a slew margin of 20%: 5 nets over it, 2 cells resized and
+7 buffers on 4 nets, among them place8515's, which now drives 64 loads
+behind a BUFx24. ``make views_c0`` from the global route, then ``make
+signoff_c0 SIGNOFF_FLAGS=--record``, which wrote C0's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figure                      cieza_ce_c0 (0.938 ns)    cieza_ce_c0_1200 (0.833 ns)
+   setup at SS, TT, FF         +112.1, +246.8, +281.3    +7.1, +141.8, +176.3 ps
+   hold at SS, TT, FF          +8.7, +3.9, +0.8 ps       the same             passes
+   port skew at SS, TT, FF     30.7, 29.3, 29.8 ps (bar 46.9 / 41.7)          passes
+   clock slew at TT            59.6 ps (bar 60)          the same             passes
+   pin slew (limit 0.32 ns)    1 pin over at SS: _72993_/A, 0.3284 ns; TT and FF pass
+   IR drop                     0.62%                     0.70%
+   power (design's own)        72.6 mW (21.64 mW)        81.5 mW (24.31 mW)
+   cells (check_vt), SLVT      69,139, 746 SLVT (1.1%), 48 RVT
+   own checks (checks_c0)      PASS: floorplan (57.3% over the L), spares (farthest
+                               logic cell 22.1 um), Vt, four-state, scan shift of
+                               8,653 flops, clock branches (mean 325.8 ps, skew 294.2 ps)
+
+The one pin left is ``_72993_``, an INVx1 whose input net comes from the
+scan flop ``u_spatial.gen_column[1].u_column.sum_q[1]`` (SDFHx1, SLVT
+already) and runs 82 um down the column; the net's other load is the
+next flop's scan input, 30 um the other way. It was 0.329 ns in the two
+builds before as well, so the 20% margin did not reach it: the global
+route read it under 0.256 ns. No stage after the global route can fix
+it without new wires, since the swap stage keeps every cell's size.
+
+What stays open
+---------------
+
+The release 1.1 candidate is the build of commit a1296bd. With the pending list
+updated (hold and port-skew rows removed, the pin-slew rows added), its
+runs without flags, side by side, gave ``SIGNOFF OPEN cieza_ce_c0: 28
+passed; open: electrical`` and ``SIGNOFF OPEN cieza_ce_c0_1200: 24
+passed; open: bench, coverage, mutants, gatesim, electrical``, with the
+recorded figures. Open:
+
+* Pin slew at SS on ``_72993_/A``, 0.3284 ns against 0.32 ns, at both
+  grades (a row each for func and shift). The next step is a scripted
+  post-route change on the routed database: a buffer on that net next to
+  the inverter, and an incremental detailed route of its two nets.
+* The locked bench's ``b0_flag`` run at 0.833 ns, with gate-level
+  simulation, coverage and mutants at that level, as before.
+
+Closed by these attempts: hold at FF (builds of commits 4c77919 to a1296bd: the chain
+ends picked on routed clock wires, and 30 ps of flow hold margin on the
+scan inputs), and port skew at 1.2 GHz (30.7 ps or less at SS since the build of commit
+4c77919). Setup at 1.2 GHz fell from +13.2 to +7.1 ps at SS between the
+builds of commits 7a91592 and a1296bd, and the clock slew at TT rose from 58.3 to
+59.6 ps against 60 ps: both pass, with little to spare.

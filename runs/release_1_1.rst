@@ -80,20 +80,30 @@ C0
      - command
      - result
    * - C0 build
-     - ``make views_c0`` (flow of commit 7a91592)
-     - synthesis 55,895 cells; placement byte-equal between two builds;
-       detailed route clean; views with SDC for each grade; abstract check
-       passes
+     - ``make views_c0`` (flow of commit a1296bd, from the global route
+       on; synthesis to clock tree as at commit 7a91592)
+     - synthesis 55,895 cells; placement byte-equal between two builds
+       and in a CI clone; detailed route clean; views with SDC for each
+       grade; abstract check passes
    * - C0 sign-off at both grades and own checks
      - ``make signoff_c0 SIGNOFF_FLAGS=--record``
-     - ``SIGNOFF FAIL cieza_ce_c0: 27 passed; failed: slack`` and
-       ``SIGNOFF FAIL cieza_ce_c0_1200: 22 passed; failed: slack,
-       clocks; open: bench, coverage, mutants, gatesim``; own checks pass;
-       the figures are in ``runs/c0_closure.rst``
+     - ``SIGNOFF FAIL cieza_ce_c0: 26 passed; failed: slack, electrical``
+       and ``SIGNOFF FAIL cieza_ce_c0_1200: 21 passed; failed: slack,
+       clocks, electrical; open: bench, coverage, mutants, gatesim``, the
+       slack and clocks failures being pending rows that nothing failed
+       under any more; own checks pass; the figures are in
+       ``runs/c0_closure.rst``
+   * - C0 sign-off with the pending list updated
+     - ``signoff run signoff/cieza_ce_c0.toml`` and
+       ``signoff/cieza_ce_c0_1200.toml``, side by side
+     - ``SIGNOFF OPEN cieza_ce_c0: 28 passed; open: electrical`` and
+       ``SIGNOFF OPEN cieza_ce_c0_1200: 24 passed; open: bench, coverage,
+       mutants, gatesim, electrical``, with the same figures
 
 ``make signoff SIGNOFF_FLAGS=--release`` was not run as one command for
 this release. Its parts ran as listed here, A0 and B0 with ``--release``
-and C0 with ``--record``, on the same flow. A0 and B0's runs of the
+and C0 with ``--record``; the C0 hooks changed after A0 and B0's runs,
+and those hooks are C0's alone (A0's stage hashes do not read them). A0 and B0's runs of the
 command also ran once more side by side, without flags, when a dry run
 of the new ``make signoff`` (``make -n``) executed its recipe: both gave
 SIGNOFF PASS in about 20 minutes together. C0 cannot pass ``--release``
@@ -130,5 +140,7 @@ build folder,
 passed 15 of 15 steps in about 7 minutes, the C0 steps among them:
 ``synth_c0``, ``function_c0`` (bench at 1.066 GHz, 16 of 16),
 ``function_c0_1200`` (bench at 1.2 GHz, 15 of 16 with ``b0_flag`` open on
-its pending row) and ``four_state_c0``. A cold run from an empty build
-folder was not timed for this release.
+its pending row) and ``four_state_c0``. Since commit 4c77919 CI also
+places C0 beside A0 and checks C0's placed database; a clone of that
+commit with an empty build folder and an empty HOME passed 19 of 19
+steps in 817 s here, beside a detailed route (``runs/ci_time.rst``).

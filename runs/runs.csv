@@ -23,5 +23,6 @@ c0_signoff1,2a5cd13,signoff_c0_1200,6,,,-0.0130,0,0,,,c0_closure.rst
 c0_signoff2,7a91592,signoff_c0_1200,6,0.0132,0,-0.0003,0,0,69249,9342,c0_closure.rst
 c0_signoff3,4c77919,signoff_c0_1200,6,0.0067,0,-0.0008,0,0,69257,9342,c0_closure.rst
 c0_signoff4,f854b15,signoff_c0_1200,6,0.0079,0,0.0013,0,0,69264,9343,c0_closure.rst
+c0_signoff5,a1296bd,signoff_c0_1200,6,0.0071,0,0.0008,0,0,69268,9344,c0_closure.rst
 a0_signoff8,2a5cd13,signoff,6,0.0075,0,0.0030,0,0,66839,9135,release_1_1.rst
 b0_signoff4,2a5cd13,signoff_b0,6,0.0075,0,0.0030,0,0,66839,9135,release_1_1.rst
