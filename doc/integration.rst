@@ -66,8 +66,11 @@ You also receive the routed A0 database
 (``build/cieza_ce/final/cieza_ce.odb``, with ``cieza_ce.def`` beside it),
 the two ECO scripts and the sign-off records:
 
-* ``flow/cieza_ce/eco.tcl`` is A0's own post-route repair, the stage
-  between detailed routing and fill.
+* ``flow/cieza_ce/eco.tcl`` is the post-route repair stage. A0's chain
+  leaves it out (its reroute did not run clean there); C0's chain runs it
+  between detailed routing and the threshold swap for pin slew alone, and
+  routes the block again from the global route's guides
+  (``flow/cieza_ce/c0_eco_repairs.tcl``).
 * ``flow/cieza_ce/eco_b0.tcl`` is the B0 respin, a script on the routed
   A0 database; ``eco_b0_route.tcl`` routes the nets that it rewires in a
   scratch session with every other wire held, and ``eco_b0_splice.tcl``

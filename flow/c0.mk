@@ -2,15 +2,16 @@
 # C0 is B0's RTL plus its own changes (eco/c0/rtl.patch), built by A0's
 # flow at the 1.2 GHz grade with C0's settings and hooks
 # (flow/cieza_ce/stepping_c0.tcl) into its own folder, and signed off at
-# both grades from one database.
+# both grades from one database. Its chain runs the post-route slew repair
+# (eco) between the route and the threshold swap.
 
 C0_DIR := build/$(TOP)_c0
 C0_PATCH := eco/c0/rtl.patch
 C0_RTL := $(C0_DIR)/rtl
 C0_GRADE := 1200
-C0_MAKE = $(MAKE) BUILD_DIR=$(C0_DIR) DESIGN_JSON=design_c0.json RTL_DIR=$(C0_RTL) STEPPING=c0 GRADE=$(C0_GRADE)
+C0_MAKE = $(MAKE) BUILD_DIR=$(C0_DIR) DESIGN_JSON=design_c0.json RTL_DIR=$(C0_RTL) STEPPING=c0 GRADE=$(C0_GRADE) SWAP_FROM=eco
 
-.PHONY: rtl_c0 synth_c0 place_c0 cts_c0 grt_c0 final_c0 check_place_c0 views_c0 signoff_c0
+.PHONY: rtl_c0 synth_c0 place_c0 cts_c0 grt_c0 eco_c0 final_c0 check_place_c0 views_c0 signoff_c0
 
 # Patch a copy of the B0 RTL
 # As for B0, a hunk that needs fuzz counts as a failure.
@@ -35,7 +36,7 @@ $(C0_RTL)/.patched: $(C0_DIR)/rtl.sha256
 # Stages of the C0 chain, each in the C0 folder
 synth_c0: rtl_c0
 	$(C0_MAKE) synth
-place_c0 cts_c0 grt_c0: %_c0: synth_c0
+place_c0 cts_c0 grt_c0 eco_c0: %_c0: synth_c0
 	$(C0_MAKE) $*
 final_c0: synth_c0
 	$(C0_MAKE) final

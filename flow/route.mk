@@ -11,13 +11,17 @@ $(eval $(call openroad_stage,cts,$(BUILD_DIR)/place/$(TOP).odb,flow/cieza_ce/cts
 $(eval $(call openroad_stage,grt,$(BUILD_DIR)/cts/$(TOP).odb,flow/cieza_ce/grt.tcl))
 $(eval $(call openroad_stage,route,$(BUILD_DIR)/grt/$(TOP).odb,flow/cieza_ce/route.tcl))
 # Extract the routed design and swap thresholds on its setup misses
-# The post-route repair stage (eco) is built but left out of the chain
-# until its detailed route runs clean (runs/closure_eco.rst).
+# A0's chain leaves the post-route repair stage (eco) out, since its
+# detailed route did not run clean there (runs/closure_eco.rst). C0's
+# chain runs it for slew alone (flow/cieza_ce/c0_eco_repairs.tcl) and swaps
+# on its result: SWAP_FROM names the stage that the swap reads.
+SWAP_FROM ?= route
+export SWAP_FROM
 $(BUILD_DIR)/route/$(TOP).spef $(BUILD_DIR)/eco/$(TOP).spef: $(BUILD_DIR)/%/$(TOP).spef: $(BUILD_DIR)/%/$(TOP).odb flow/cieza_ce/extract.tcl
 	STAGE=$* $(OPENROAD) -no_init -no_splash -threads 8 -exit flow/cieza_ce/extract.tcl 2>&1 | tee $(BUILD_DIR)/$*/extract.log
 	@test -f $@ || { echo "extract: no $@ written"; exit 1; }
 $(eval $(call openroad_stage,eco,$(BUILD_DIR)/route/$(TOP).odb $(BUILD_DIR)/route/$(TOP).spef,flow/cieza_ce/eco.tcl))
-$(eval $(call openroad_stage,vt_swap,$(BUILD_DIR)/route/$(TOP).odb $(BUILD_DIR)/route/$(TOP).spef,flow/cieza_ce/vt_swap.tcl))
+$(eval $(call openroad_stage,vt_swap,$(BUILD_DIR)/$(SWAP_FROM)/$(TOP).odb $(BUILD_DIR)/$(SWAP_FROM)/$(TOP).spef,flow/cieza_ce/vt_swap.tcl))
 $(eval $(call openroad_stage,final,$(BUILD_DIR)/vt_swap/$(TOP).odb,flow/cieza_ce/final.tcl))
 
 # Setup slack of the clamp stage that the B0 respin patches

@@ -60,12 +60,29 @@ puts "eco: [expr {[llength $locked] / 2}] cells locked"
 
 # Repair slew, capacitance, setup and hold
 # The margins cover the new wires, which carry no parasitics until they
-# are routed.
+# are routed. A stepping may choose its own repairs and margins in
+# flow/cieza_ce/STEPPING_eco_repairs.tcl, which counts among this stage's
+# inputs; C0 repairs slew alone there.
+set eco_repairs {design setup hold}
+set eco_reroute touched
+set slew_margin 10
+set cap_margin 10
 set setup_margin 10
 set hold_margin 5
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set repairs_file flow/cieza_ce/${stepping}_eco_repairs.tcl
+if {[file exists $repairs_file]} {
+  puts "eco: repairs of stepping $stepping from $repairs_file"
+  source $repairs_file
+}
+if {"design" in $eco_repairs} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {"hold" in $eco_repairs} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+}
 
 # Legalize the new and resized cells around the locked ones
 set resized 0
@@ -85,37 +102,63 @@ foreach {inst master} $locked {
 check_placement -verbose
 
 # Unroute every net whose pins changed or moved
+# With eco_reroute "all" (a stepping's choice) every other signal wire goes
+# too, and the detailed router routes the block again from the guides: on
+# C0's routed block, routing only the touched nets stopped on DRT-1231 at
+# a pin of a net that the repair had not touched (C0 closure record).
 set after [net_signatures]
-set touched 0
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+  if {!([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+    lappend changed $net
+  }
+}
+set unrouted $changed
+if {[llength $changed] > 0 && $eco_reroute eq "all"} {
+  set unrouted [$block getNets]
+}
+set destroyed 0
+foreach net $unrouted {
+  if {[$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
-  incr touched
 }
-puts "eco: $touched nets to route again"
+puts "eco: [llength $changed] nets to route again, $destroyed wires destroyed (reroute $eco_reroute)"
 
-# Route the touched nets
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
-detailed_route \
-  -output_drc $build_dir/eco/drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# Route the touched nets, or the whole block again
+# The antenna repair repeats the route stage's. With no net touched the
+# routed block stays as it is.
+if {[llength $changed] > 0} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
+  detailed_route \
+    -output_drc $build_dir/eco/drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  if {[check_antennas -report_file $build_dir/eco/antenna.rpt]} {
+    puts "eco: repair antennas"
+    repair_antennas
+    detailed_route \
+      -output_drc $build_dir/eco/drc.rpt \
+      -verbose 1
+  }
+}
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
 # Report the result on the estimate of the new wires
 puts "eco: after repair"
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1

@@ -161,8 +161,8 @@ target on paths from input ports set from a measured gap to sign-off
 (`closure_eco.rst`); the overlap and the M4 marker by the floorplan
 (`closure_memory_tracks.rst`); the estimate against extraction
 (`closure_estimate.rst`); the sign-off runs (`closure_signoff.rst`). The
-post-route repair stage with rerouting (`make eco`) stays outside the
-chain to `final`.
+post-route repair stage with rerouting (`make eco`) stays outside A0's
+chain to `final`; C0's chain runs it for pin slew alone.
 
 B0: `make eco_b0` builds both changes from spares on A0's final database
 (24 gates; 25 gates and 3 flops), with no cell added, moved, resized or
@@ -228,10 +228,10 @@ is copied into this repository.
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
 | `make final`, `make views`, `make picture` | clock tree, routing, extraction, threshold swap (setup, pin slew and hold, no wire changed), fill and GDS; then LEF (with the L as its OVERLAP outline), Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/`, checked by `scripts/check_abstract.py`; then `doc/layout_routed.png` (generated, committed with this target) |
-| `make eco` | the post-route repair stage, outside the chain to `final` |
+| `make eco` | the post-route repair stage: outside A0's chain to `final`; in C0's chain (`make eco_c0`) it repairs pin slew on the route stage's extraction and routes the block again from the global route's guides |
 | `make correlate`, `make clamp_slack` | the estimate against extraction on the worst paths; the clamp stage's slack for B0 |
 | `make rtl_b0`, `make synth_b0`, `make eco_b0`, `make check_masks_b0`, `make scan_sim_b0`, `make views_b0` | the B0 RTL and its synthesis, the B0 ECO on A0's final database (changes from spares, then the rewired nets routed alone with every other wire held), B0's GDS against A0's on every layer through M1, the scan shift of B0's database, and B0's views |
-| `make rtl_c0`, `make synth_c0`, `make place_c0`, `make cts_c0`, `make grt_c0`, `make final_c0`, `make views_c0`, `make picture_c0` | C0: B0's RTL patched by `eco/c0/rtl.patch`, then A0's flow with C0's settings and hooks (`flow/cieza_ce/stepping_c0.tcl`) at 1.2 GHz into `build/cieza_ce_c0/`, its views with SDC for each grade, and `doc/layout_c0_routed.png` (generated) |
+| `make rtl_c0`, `make synth_c0`, `make place_c0`, `make cts_c0`, `make grt_c0`, `make eco_c0`, `make final_c0`, `make views_c0`, `make picture_c0` | C0: B0's RTL patched by `eco/c0/rtl.patch`, then A0's flow with C0's settings and hooks (`flow/cieza_ce/stepping_c0.tcl`) at 1.2 GHz into `build/cieza_ce_c0/`, its views with SDC for each grade, and `doc/layout_c0_routed.png` (generated) |
 | `make clock_branches`, `make memory_timing` | each clock branch's insertion delay and skew (`STAGE=cts` or `final`), and the memories' input and gating slack, for the build folder given |
 | `make signoff` | builds A0 to its GDS and views, B0's ECO on it and C0, then runs the command on A0 and B0 side by side and on C0 at both grades side by side, then every own check; fails when any part fails. `SIGNOFF_FLAGS=--record` or `--release` goes to every run |
 | `make signoff_a0`, `make signoff_b0`, `make signoff_c0` | one stepping of it; `signoff_c0` signs off `cieza_ce_c0` and `cieza_ce_c0_1200` |
