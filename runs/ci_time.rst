@@ -92,3 +92,8 @@ threads of the same 15 cores, passed 19 of 19 steps in 817 s:
 Both placements came out byte-equal to the build folder's (A0 md5
 ``b40cfb7f``, C0 ``f3d232ae``). So CI places both. CI's own time comes
 with the landing of that commit.
+
+CI's own run of the landing of commit 2f0d3f1, the first with C0 placed
+beside A0, passed in 1,135 s, within the 20 minutes. Its log is not kept
+(CI keeps logs of failed runs only), so the split between the steps on
+CI's machine is not known.

@@ -62,9 +62,11 @@ puts "eco: [expr {[llength $locked] / 2}] cells locked"
 # The margins cover the new wires, which carry no parasitics until they
 # are routed. A stepping may choose its own repairs and margins in
 # flow/cieza_ce/STEPPING_eco_repairs.tcl, which counts among this stage's
-# inputs; C0 repairs slew alone there.
+# inputs; C0 repairs pin slew and clock pin slew alone there.
 set eco_repairs {design setup hold}
 set eco_reroute touched
+set clock_sink_slew 55.0
+set clock_sink_buffer BUFx4_ASAP7_75t_L
 set slew_margin 10
 set cap_margin 10
 set setup_margin 10
@@ -74,6 +76,67 @@ if {[file exists $repairs_file]} {
   puts "eco: repairs of stepping $stepping from $repairs_file"
   source $repairs_file
 }
+
+# Clock pins on long clock wires (clock_sinks)
+# Sign-off allows 60 ps of slew at a register's clock pin at TT. Where the
+# wire, not its driver, makes that slew, the fast corner reads the same
+# figure as TT (C0: 61.60 ps at FF, 61.51 ps at TT on one pin) and the
+# extraction the same as sign-off's, so the registers of a clock net whose
+# pins read more than clock_sink_slew at the fast corner take a clock
+# buffer of their own, placed at their middle.
+proc pin_slew_at {pin scene} {
+  array set keys [list -scenes $scene]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rise_fall {rise fall} {
+      set slew [$vertex slew_scenes_string $rise_fall $scenes max 0 3]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+if {"clock_sinks" in $eco_repairs} {
+  set slow_sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew_at $pin fast]
+    if {$slew > $clock_sink_slew} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+      puts [format "eco: clock pin %s at %.1f ps at the fast corner" [get_full_name $pin] $slew]
+    }
+  }
+  set clock_buffers 0
+  dict for {net_name iterms} $slow_sinks {
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins [$iterm getName]]
+    }
+    # insert_buffer appends a number to the names that it is given
+    set name eco_clock_sink_$clock_buffers
+    set inserted [insert_buffer -buffer_cell $clock_sink_buffer -net [get_nets $net_name] -load_pins $pins \
+      -buffer_name $name -net_name ${name}_net]
+    set buffer [$block findInst [get_full_name $inserted]]
+    if {$buffer eq "NULL"} {
+      error "eco: no clock buffer $name inserted on $net_name"
+    }
+    set name [$buffer getName]
+    $buffer setLocation [expr {round(([::tcl::mathfunc::min {*}$xs] + [::tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+      [expr {round(([::tcl::mathfunc::min {*}$ys] + [::tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name ($clock_sink_buffer) drives [llength $pins] clock pins of $net_name"
+    incr clock_buffers
+  }
+  puts "eco: $clock_buffers clock buffers for pins over $clock_sink_slew ps at the fast corner"
+}
+
 if {"design" in $eco_repairs} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }

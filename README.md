@@ -224,7 +224,7 @@ is copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, the self-test of the B0 mask check, testbench, coverage and mutants, C0's synthesis, its bench at both periods and its four-state simulation, the flow through placement for A0 and for C0, and on each placed database `signoff run --early`, the floorplan, spare and Vt checks and the scan shift simulation, side by side where they can run so. CI passed in 567 s on commit 880a0be; with C0 placed beside A0, a cold run here took 817 s beside a detailed route; placement is most of it (`runs/ci_time.rst`) |
+| `make ci` | the test command of CI (`.ci/run` installs what it needs, then runs it): model checks, the self-test of the B0 mask check, testbench, coverage and mutants, C0's synthesis, its bench at both periods and its four-state simulation, the flow through placement for A0 and for C0, and on each placed database `signoff run --early`, the floorplan, spare and Vt checks and the scan shift simulation, side by side where they can run so. CI passed in 567 s on commit 880a0be; with C0 placed beside A0, a cold run here took 817 s beside a detailed route, and CI passed in 1,135 s on the landing of commit 2f0d3f1; placement is most of it (`runs/ci_time.rst`) |
 | `make synth` | synthesis into `build/cieza_ce/synth/` (`SPATIAL_COLUMNS=8` builds beside it) |
 | `make place` | floorplan, power grid, spare cells, scan and placement |
 | `make final`, `make views`, `make picture` | clock tree, routing, extraction, threshold swap (setup, pin slew and hold, no wire changed), fill and GDS; then LEF (with the L as its OVERLAP outline), Liberty per corner, netlist, SPEF and SDC in `build/cieza_ce/views/`, checked by `scripts/check_abstract.py`; then `doc/layout_routed.png` (generated, committed with this target) |
