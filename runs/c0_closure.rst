@@ -429,6 +429,91 @@ builds before as well, so the 20% margin did not reach it: the global
 route read it under 0.256 ns. No stage after the global route can fix
 it without new wires, since the swap stage keeps every cell's size.
 
+Post-route repair
+-----------------
+
+The last pin needed new wire, so C0's chain now runs the post-route
+repair stage (``make eco``, ``flow/cieza_ce/eco.tcl``) between the route
+and the threshold swap, with C0's choices in
+``flow/cieza_ce/c0_eco_repairs.tcl``. The stage reads the route stage's
+extraction, which gave ``_72993_/A`` the 328.2 ps that sign-off read.
+A0's chain still leaves the stage out, and A0's stage hashes did not
+change (the threshold swap's input hash equals the one in A0's build
+folder).
+
+A first try by hand (8 threads) repaired slew with a 3% margin: one
+BUFx2 (``wire19774``) on ``_11472_``, 22 um from the flop, and 2 nets
+to route again. Routing them on the routed block walked the whole block
+and stopped after about nine minutes on a scan-enable pin of a net that
+the repair had not touched, as A0's repair stage and the B0 respin had
+stopped before:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_temporal.working_q\[0\]\[820\]$_DFF_P_/SE does not have access point
+
+So once a net is touched, the stage destroys every signal wire and the
+detailed router routes the block again from the global route's guides
+(``eco_reroute all``). The build of commit dc5a83c did so: 69,579 wires,
+34.9 minutes of detailed routing at 8 threads (28.0 GB at peak), 13,192
+violations after the first iteration and none after the fourth (the
+route stage: 13,303, then none, in 34.5 minutes), no antenna violation.
+``make signoff_c0 SIGNOFF_FLAGS=--record`` on it:
+
+.. code-block:: text
+
+   figure                      cieza_ce_c0 (0.938 ns)    cieza_ce_c0_1200 (0.833 ns)
+   setup at SS                 +113.1 ps                 +8.1 ps
+   hold at FF                  +1.3 ps (wgt_data[130] into its skid register)
+   port skew at SS (bar)       31.0 ps (46.9)            31.0 ps (41.7)
+   pin slew (limit 0.32 ns)    passes at every corner
+   clock slew at TT            61.5 ps at u_sp_requant.collect_q[376]/CLK, 1 of 8,653 pins
+                               over 60 ps                FAIL at both
+   power                       72.6 mW                   81.5 mW
+
+The reroute gave the clock wires other shapes. Two registers of
+``u_sp_requant`` hang on a branch net 31 and 42 um from its BUFx24, and
+their slew is the wire's: the flow's extraction at the fast corner reads
+61.60 ps, sign-off 61.60 ps at FF and 61.51 ps at TT. On the route
+stage's wires they read 59.5 and 57.2 ps (the 59.6 ps at TT of the build
+before). The stage now also gives the registers of a clock net whose
+pins read more than 55 ps at the fast corner a BUFx4 of their own at
+their middle (``clock_sinks``), before the reroute; on the route stage's
+wires that is those two registers and no other (the next is 53.6 ps).
+
+The build of commit ebe6d32 (``make views_c0`` from the repair stage)
+took ``eco_clock_sink_0`` (BUFx4) for those two registers and the same
+slew buffer, routed the block again (0 violations after the fourth
+iteration), and the swap stage slowed 3 cells for hold and 4 on port
+paths. ``make signoff_c0 SIGNOFF_FLAGS=--record``:
+
+.. code-block:: text
+
+   figure                      cieza_ce_c0 (0.938 ns)    cieza_ce_c0_1200 (0.833 ns)
+   setup at SS                 +111.7 ps                 +6.7 ps
+   hold at SS, TT, FF          +7.2, +3.8, -0.1 ps, wgt_data[216] into its skid register
+                                                         FAIL at both
+   port skew at SS (bar)       30.4 ps (46.9)            30.4 ps (41.7)
+   clock slew at TT            56.3 ps at u_spatial.gen_column[5].u_column.sum_q[9]/CLK
+   pin slew                    passes at every corner (worst 0.2615 ns at TT)
+   IR drop                     0.62%                     0.70%
+   power                       72.6 mW                   81.5 mW
+
+Both slews closed; hold at FF missed by 0.1 ps on a port path that the
+flow read at +21.2 ps. The cause is the flow's constraints, not its
+parasitics: the stage reads its SDC before the extraction, so
+``at_mean_arrival`` took the register that sets the port budgets' clock
+from arrivals without wires, and at FF that register's clock came 21 ps
+later than that of sign-off's, which is the register nearest the mean on
+extracted wires (``u_temporal.product_q[2][12]``, 174.9 ps). Read again
+after the extraction, the flow launches the path at 161.9 ps as sign-off
+does (161.5 ps) and reads +0.3 ps where sign-off reads -0.1 ps. This is
+the gap of up to 17 ps that the C0 hooks had covered with hold margins on
+port paths since the first sign-off. C0's port-hold hook
+(``flow/cieza_ce/c0_vt_swap_ports.tcl``) now reads the constraints again
+on the extracted wires before it slows port paths, with a target of 10 ps
+(20 ps before, on the stale register).
+
 What stays open
 ---------------
 
