@@ -36,34 +36,34 @@ cieza_ce_b0,wire_length_um,446053
 cieza_ce_c0,bench_cycles,148710
 cieza_ce_c0,bench_pass_cycles,18432
 cieza_ce_c0,bench_spatial_columns,6
-cieza_ce_c0,cell_area_um2,9343.51
+cieza_ce_c0,cell_area_um2,9343.68
 cieza_ce_c0,core_area_um2,57849.7
 cieza_ce_c0,die_area_um2,58372.7
 cieza_ce_c0,excepted_endpoints,324
 cieza_ce_c0,exceptions,28
-cieza_ce_c0,hold_slack_ns,0.00077
+cieza_ce_c0,hold_slack_ns,0.003273
 cieza_ce_c0,max_delays_ns,3.938
 cieza_ce_c0,pass_cycles_at_eight_columns,13824
 cieza_ce_c0,period_ns,0.938
-cieza_ce_c0,power_mw,72.5943
-cieza_ce_c0,setup_slack_ns,0.112083
+cieza_ce_c0,power_mw,72.5924
+cieza_ce_c0,setup_slack_ns,0.111731
 cieza_ce_c0,synth_cells,55878
 cieza_ce_c0,timed_endpoints,37480
-cieza_ce_c0,wire_length_um,450732
+cieza_ce_c0,wire_length_um,450683
 cieza_ce_c0_1200,bench_cycles,148819
 cieza_ce_c0_1200,bench_pass_cycles,18432
 cieza_ce_c0_1200,bench_spatial_columns,6
-cieza_ce_c0_1200,cell_area_um2,9343.51
+cieza_ce_c0_1200,cell_area_um2,9343.68
 cieza_ce_c0_1200,core_area_um2,57849.7
 cieza_ce_c0_1200,die_area_um2,58372.7
 cieza_ce_c0_1200,excepted_endpoints,324
 cieza_ce_c0_1200,exceptions,28
-cieza_ce_c0_1200,hold_slack_ns,0.00077
+cieza_ce_c0_1200,hold_slack_ns,0.003273
 cieza_ce_c0_1200,max_delays_ns,3.833
 cieza_ce_c0_1200,pass_cycles_at_eight_columns,13824
 cieza_ce_c0_1200,period_ns,0.833
-cieza_ce_c0_1200,power_mw,81.5284
-cieza_ce_c0_1200,setup_slack_ns,0.007083
+cieza_ce_c0_1200,power_mw,81.5263
+cieza_ce_c0_1200,setup_slack_ns,0.006731
 cieza_ce_c0_1200,synth_cells,55878
 cieza_ce_c0_1200,timed_endpoints,37480
-cieza_ce_c0_1200,wire_length_um,450732
+cieza_ce_c0_1200,wire_length_um,450683
