@@ -346,8 +346,8 @@ specification.
        synthesized, placed and timed with the rest.
      - C0's flag and clamp paths in its sign-off at 0.833 ns
      - C0's sign-off at 0.833 ns times them with the rest: the flag register
-       has +42.0 ps and the clamp into the lane bytes +141.6 ps at SS, and
-       setup passes at every corner (build of commit a1296bd)
+       has +42.1 ps and the clamp into the lane bytes +138.6 ps at SS, and
+       setup passes at every corner (build of commit 3d8cc24)
    * - R17
      - Port budgets scaled with the period take the 105 ps from the
        neighbours. The pooling unit still needs its 330 ps at 1.2 GHz, so
@@ -360,10 +360,13 @@ specification.
        clock gate enable depends on a valid.
      - C0's port paths at SS against 470, 420 and 330 ps
      - C0's port paths pass setup at SS against 470, 420 and 330 ps, and
-       hold at every corner (+0.8 ps at FF) once the chain ends are picked
-       on routed clock wires and the scan inputs keep 30 ps of flow hold
-       margin (build of commit a1296bd; earlier builds missed by 0.3 and
-       0.8 ps on scan inputs, ``runs/c0_closure.rst``)
+       hold at every corner (+3.3 ps at FF, on an internal path; the port
+       paths above it) once the chain ends are picked on routed clock
+       wires and the swap stage judges port hold with its constraints read
+       again on extracted wires, as sign-off reads them (build of commit
+       3d8cc24; earlier builds missed by 0.3 and
+       0.8 ps on scan inputs and by 0.1 ps on ``wgt_data[216]``,
+       ``runs/c0_closure.rst``)
    * - R18
      - Extra flops, a new placement and threshold swaps change every
        layer through M1, so masks cut from the new base fit no wafer of
@@ -378,7 +381,11 @@ specification.
        1.0.1's byte for byte, its final DEF is identical, and ``signoff
        run --release`` gives SIGNOFF PASS with all 17 recorded figures
        equal; B0's ECO on it converges at its third attempt and its
-       ``--release`` run passes with all 17 figures equal
+       ``--release`` run passes with all 17 figures equal. ``make signoff
+       SIGNOFF_FLAGS=--release`` as one command (commit f845c22, on the
+       current build folder) passes A0, B0 and C0 at 1.066 GHz with every
+       own check and A0's and B0's 17 figures equal to the record, and
+       fails C0 at 1.2 GHz on the locked bench's ``b0_flag`` run alone
        (``runs/release_1_1.rst``)
    * - R19
      - Four smaller points. The IR drop at 1.2 GHz needs the memories'
@@ -392,7 +399,7 @@ specification.
        memories' lead at 0.833 ns from the new tree, and each grade's
        period comes from one place.
      - C0's IR drop at 1.2 GHz and its port skew within 41.7 ps
-     - IR drop 0.70% at 1.2 GHz; port skew 30.7 ps at SS against 41.7 ps
-       (build of commit a1296bd), after 45.8 ps on one scan chain head in
+     - IR drop 0.70% at 1.2 GHz; port skew 30.4 ps at SS against 41.7 ps
+       (build of commit 3d8cc24), after 45.8 ps on one scan chain head in
        the build of commit 7a91592; the chain ends are now picked again at
        global route (``runs/c0_closure.rst``)

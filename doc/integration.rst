@@ -513,9 +513,10 @@ What has been run for C0
 ``check_abstract.py`` passes on its abstract. C0's recorded sign-off runs
 at both grades are summarized in the README with what stays open. The
 outside delays at 1.2 GHz have not been confirmed by the owners of the
-DMA fabric and the pooling unit. The port skew at SS is 30.7 ps, within
-the 41.7 ps bar of 1.2 GHz. One pin's slew at SS, inside the block, is
-still 8.4 ps over the Liberty limit (README, Status).
+DMA fabric and the pooling unit. The port skew at SS is 30.4 ps, within
+the 41.7 ps bar of 1.2 GHz, and no pin is over the slew limit. C0 gives
+SIGNOFF PASS at 1.066 GHz; at 1.2 GHz the locked bench's ``b0_flag`` run
+stays open (README, Status).
 
 What has been run
 -----------------

@@ -1163,11 +1163,17 @@ the mean. The scan chain ends are port registers too: the global route
 picks them again on its routed clock wires, since the clock tree stage's
 repair moves arrivals after its own pick, and then repairs slew with a
 20% margin. The global route repairs the core input ports with 15 ps
-more hold than the constraints ask, and the scan inputs with 30 ps, and
-the threshold swap slows port paths at SS and FF, because sign-off reads
-their hold up to 17 ps below the flow.
-``runs/c0_closure.rst`` gives each branch's insertion delay before and
-after.
+more hold than the constraints ask, and the scan inputs with 30 ps. The
+threshold swap reads the constraints again on the extracted wires, so
+that the port budgets count from the register that sign-off takes, and
+then slows port paths at SS and FF to 10 ps of hold; read before the
+extraction, that register came 21 ps late at FF.
+
+After the route, a repair stage buffers the nets whose pins exceed the
+slew limit on the extracted wires, gives registers whose clock pin reads
+more than 55 ps at FF a clock buffer of their own, and routes the block
+again from the global route's guides. ``runs/c0_closure.rst`` gives each
+branch's insertion delay before and after.
 
 Verification
 ------------

@@ -514,26 +514,53 @@ port paths since the first sign-off. C0's port-hold hook
 on the extracted wires before it slows port paths, with a target of 10 ps
 (20 ps before, on the stale register).
 
+The build of commit 3d8cc24 (``make views_c0`` from the swap stage; the
+repair stage's database as before) read port hold with the constraints
+read again on the extracted wires: 124 port paths were under 10 ps at SS or FF, and the hook
+slowed 228 cells on them to RVT (226 in its first pass, 2 in its second,
+none after). ``make signoff_c0 SIGNOFF_FLAGS=--record``, which wrote
+C0's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figure                      cieza_ce_c0 (0.938 ns)    cieza_ce_c0_1200 (0.833 ns)
+   setup at SS, TT, FF         +111.7, +245.1, +278.5    +6.7, +140.1, +173.5 ps
+   hold at SS, TT, FF          +7.2, +6.1, +3.3 ps       the same             passes
+   port skew at SS, TT, FF     30.4, 29.1, 29.5 ps (bar 46.9 / 41.7)          passes
+   clock slew at TT            56.3 ps at u_spatial.gen_column[5].u_column.sum_q[9]/CLK
+   pin slew (limit 0.32 ns)    none over; worst 0.280 ns at SS, 0.262 at TT, 0.271 at FF
+   flag register, clamp        (timed with the rest)     +42.1 ps, +138.6 ps into the lane bytes, at SS
+   IR drop                     0.62% (4.35 mV)           0.70% (4.89 mV)
+   power (design's own)        72.6 mW (21.64 mW)        81.5 mW (24.31 mW)
+   cells (check_vt), SLVT      69,141, 733 SLVT (1.1%), 274 RVT
+   wire                        450,683 um on M2 to M7
+   verdict                     SIGNOFF PASS, 28 passed   SIGNOFF OPEN, 24 passed; open: bench,
+                                                         coverage, mutants, gatesim (the locked
+                                                         bench's b0_flag run)
+   own checks (checks_c0)      PASS: floorplan (57.3% over the L), spares (2.14%, farthest
+                               logic cell 22.1 um), Vt, four-state, scan shift of every
+                               chain, clock branches (mean 325.6 ps, skew 292.2 ps)
+
+The hold at FF is now an internal path (``u_sp_requant.collect_q[111]``
+into ``mid_pixel[111]``, +3.3 ps); the worst port path is above it.
+
 What stays open
 ---------------
 
-The release 1.1 candidate is the build of commit a1296bd. With the pending list
-updated (hold and port-skew rows removed, the pin-slew rows added), its
-runs without flags, side by side, gave ``SIGNOFF OPEN cieza_ce_c0: 28
-passed; open: electrical`` and ``SIGNOFF OPEN cieza_ce_c0_1200: 24
-passed; open: bench, coverage, mutants, gatesim, electrical``, with the
-recorded figures. Open:
+The release 1.1 candidate is the build of commit 3d8cc24. ``cieza_ce_c0``
+gives SIGNOFF PASS. ``cieza_ce_c0_1200`` stays open on the locked
+bench's ``b0_flag`` run at 0.833 ns, with gate-level simulation,
+coverage and mutants at that level, as before: the bench counts the
+captures that it aims at exactly the fourth ``ring_clk`` edge after a
+saturating beat and makes one where it needs eight, with B0's RTL as with
+C0's, and every flag value that the run reads is correct.
 
-* Pin slew at SS on ``_72993_/A``, 0.3284 ns against 0.32 ns, at both
-  grades (a row each for func and shift). The next step is a scripted
-  post-route change on the routed database: a buffer on that net next to
-  the inverter, and an incremental detailed route of its two nets.
-* The locked bench's ``b0_flag`` run at 0.833 ns, with gate-level
-  simulation, coverage and mutants at that level, as before.
-
-Closed by these attempts: hold at FF (builds of commits 4c77919 to a1296bd: the chain
-ends picked on routed clock wires, and 30 ps of flow hold margin on the
-scan inputs), and port skew at 1.2 GHz (30.7 ps or less at SS since the build of commit
-4c77919). Setup at 1.2 GHz fell from +13.2 to +7.1 ps at SS between the
-builds of commits 7a91592 and a1296bd, and the clock slew at TT rose from 58.3 to
-59.6 ps against 60 ps: both pass, with little to spare.
+Closed by the attempts of this record: hold at FF (builds of commits
+4c77919 to a1296bd: the chain ends picked on routed clock wires, and 30 ps
+of flow hold margin on the scan inputs; build of commit 3d8cc24: port
+paths judged with the constraints read again on extracted wires), port skew at 1.2 GHz (30.7 ps or
+less at SS since the build of commit 4c77919), pin slew (build of commit
+dc5a83c: a post-route buffer) and the clock slew that the reroute moved
+(build of commit ebe6d32). Setup at 1.2 GHz fell from +13.2 to +6.7 ps
+at SS between the builds of commits 7a91592 and 3d8cc24: it passes with
+little to spare.

@@ -80,34 +80,51 @@ C0
      - command
      - result
    * - C0 build
-     - ``make views_c0`` (flow of commit a1296bd, from the global route
-       on; synthesis to clock tree as at commit 7a91592)
+     - ``make views_c0`` (flow of commit 3d8cc24: synthesis to global
+       route as at commit a1296bd, then the post-route repair stage, the
+       threshold swap with the port-hold hook, fill and views)
      - synthesis 55,895 cells; placement byte-equal between two builds
-       and in a CI clone; detailed route clean; views with SDC for each
-       grade; abstract check passes
+       and in a CI clone; the repair stage's reroute clean; views with
+       SDC for each grade; abstract check passes
    * - C0 sign-off at both grades and own checks
      - ``make signoff_c0 SIGNOFF_FLAGS=--record``
-     - ``SIGNOFF FAIL cieza_ce_c0: 26 passed; failed: slack, electrical``
-       and ``SIGNOFF FAIL cieza_ce_c0_1200: 21 passed; failed: slack,
-       clocks, electrical; open: bench, coverage, mutants, gatesim``, the
-       slack and clocks failures being pending rows that nothing failed
-       under any more; own checks pass; the figures are in
+     - ``SIGNOFF PASS cieza_ce_c0: 28 passed`` and ``SIGNOFF OPEN
+       cieza_ce_c0_1200: 24 passed; open: bench, coverage, mutants,
+       gatesim``; own checks pass; the figures are in
        ``runs/c0_closure.rst``
-   * - C0 sign-off with the pending list updated
-     - ``signoff run signoff/cieza_ce_c0.toml`` and
-       ``signoff/cieza_ce_c0_1200.toml``, side by side
-     - ``SIGNOFF OPEN cieza_ce_c0: 28 passed; open: electrical`` and
-       ``SIGNOFF OPEN cieza_ce_c0_1200: 24 passed; open: bench, coverage,
-       mutants, gatesim, electrical``, with the same figures
 
-``make signoff SIGNOFF_FLAGS=--release`` was not run as one command for
-this release. Its parts ran as listed here, A0 and B0 with ``--release``
-and C0 with ``--record``; the C0 hooks changed after A0 and B0's runs,
-and those hooks are C0's alone (A0's stage hashes do not read them). A0 and B0's runs of the
-command also ran once more side by side, without flags, when a dry run
-of the new ``make signoff`` (``make -n``) executed its recipe: both gave
-SIGNOFF PASS in about 20 minutes together. C0 cannot pass ``--release``
-while its pending rows stand.
+The whole sign-off as one command
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran as one command at commit
+f845c22 on this machine's build folder, whose stages were current: A0's
+``make final views`` and B0's ``make synth_b0 eco_b0 frozen_except_b0
+views_b0`` ran nothing but the abstract checks, and ``make views_c0``
+ran nothing. It took 57 minutes, nearly all of it in the command's runs,
+and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cieza_ce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cieza_ce_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cieza_ce_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL cieza_ce_c0_1200 (not signed off): 25 passed; failed: bench, coverage, mutants,
+     gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks_a0: PASS
+   checks_b0: PASS
+   checks_c0: PASS
+   signoff: FAIL in cieza_ce_c0_1200
+
+With ``--release`` a pending row no longer makes an item open, so the
+locked bench's ``b0_flag`` run at 0.833 ns fails ``cieza_ce_c0_1200``,
+with the gate-level runs, coverage and mutants that need it: the one
+cause that ``signoff/pending`` gives. Every other check of the four
+levels passed, the record check among them: all 17 figures of
+``cieza_ce`` and of ``cieza_ce_b0`` equal release 1.0.1's record, read
+from the runs' ``report.json``, and C0's lie within the record's bars
+of the ``--record`` run before it. This run did not start from an empty
+build folder; the builds from an empty folder are the ones listed above
+and in ``runs/release_1_0_1.rst``.
 
 Power, with the design's own part
 ---------------------------------
@@ -123,14 +140,14 @@ Power, with the design's own part
      - 72.0 mW
      - 50.94 mW
      - 21.06 mW
-   * - C0 at 0.938 ns
+   * - C0 at 0.938 ns (build of commit 3d8cc24)
      - 72.6 mW
      - 50.95 mW
-     - 21.65 mW
-   * - C0 at 0.833 ns
+     - 21.64 mW
+   * - C0 at 0.833 ns (the same build)
      - 81.5 mW
      - 57.22 mW
-     - 24.32 mW
+     - 24.31 mW
 
 CI
 --

@@ -26,3 +26,7 @@ c0_signoff4,f854b15,signoff_c0_1200,6,0.0079,0,0.0013,0,0,69264,9343,c0_closure.
 c0_signoff5,a1296bd,signoff_c0_1200,6,0.0071,0,0.0008,0,0,69268,9344,c0_closure.rst
 a0_signoff8,2a5cd13,signoff,6,0.0075,0,0.0030,0,0,66839,9135,release_1_1.rst
 b0_signoff4,2a5cd13,signoff_b0,6,0.0075,0,0.0030,0,0,66839,9135,release_1_1.rst
+c0_eco_probe,a1296bd,eco_c0,6,,,,,,,,c0_closure.rst
+c0_signoff6,dc5a83c,signoff_c0_1200,6,0.0081,0,0.0013,0,0,69269,9344,c0_closure.rst
+c0_signoff7,ebe6d32,signoff_c0_1200,6,0.0067,0,-0.0001,0,0,69270,9344,c0_closure.rst
+c0_signoff8,3d8cc24,signoff_c0_1200,6,0.0067,0,0.0033,0,0,69270,9344,c0_closure.rst

@@ -22,7 +22,7 @@ in its RTL, signed off from one database at 1.066 GHz and at 1.2 GHz
 The picture shows A0's final database (`make picture`), built by the
 flow of commit e109219, the database that A0's recorded sign-off run and
 its release run judged. The purple area is the notch held by the
-pooling unit. C0's final database, from the flow of commit a1296bd, is
+pooling unit. C0's final database, from the flow of commit 3d8cc24, is
 in `doc/layout_c0_routed.png` (`make picture_c0`).
 
 ## Targets and results
@@ -32,28 +32,28 @@ figures come from their recorded runs (release 1.0.1); at release 1.1,
 A0 rebuilt from the changed shared scripts and B0's ECO on it gave
 SIGNOFF PASS with `--release` and all recorded figures equal
 (`runs/release_1_1.rst`). C0 figures come from C0's recorded runs at both
-grades on the database of commit a1296bd's flow (`runs/c0_closure.rst`),
+grades on the database of commit 3d8cc24's flow (`runs/c0_closure.rst`),
 which wrote C0's rows of `runs/signoff.csv`.
 
 | target | specification, 1.066 GHz (1.2 GHz) | A0 | B0 | C0 at 1.066 GHz | C0 at 1.2 GHz |
 |---|---|---|---|---|---|
-| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) | SIGNOFF OPEN (28 checks pass; electrical open on one pin's slew at SS) | SIGNOFF OPEN (24 checks pass; electrical open on the same pin, and bench, coverage, mutants and gate-level simulation open on the locked bench's `b0_flag` run) |
-| core clock, setup | 0.938 ns (0.833 ns) at SS, 28 ps uncertainty | +7.5 ps at SS, +165.2 ps at TT, +203.7 ps at FF | +7.5 ps at SS, +165.2 ps at TT, +203.9 ps at FF, clamp and flag paths included | +112.1 ps at SS, +246.8 ps at TT, +281.3 ps at FF | +7.1 ps at SS, +141.8 ps at TT, +176.3 ps at FF; clamp into the lane bytes (+141.6 ps) and the flag register (+42.0 ps) timed with the rest |
-| hold | met at every corner | +3.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +5.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +8.7 ps at SS, +3.9 ps at TT, +0.8 ps at FF | the same |
-| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +724.4 ps at SS | met; shift setup +679.1 ps at SS (the flag into its synchronizer) | met; shift setup +738.4 ps at SS | met; shift setup +633.4 ps at SS |
-| clock slew at TT | at most 60 ps | 52.5 ps, no pin over | 52.5 ps, no pin over | 59.6 ps, no pin over | 59.6 ps, no pin over |
-| port skew | at most 46.9 ps (41.7 ps) at every corner | 36.0 ps at SS, 30.1 at TT, 25.7 at FF | 36.2 ps at SS, 30.2 at TT, 25.8 at FF | 30.7 ps at SS, 29.3 at TT, 29.8 at FF | the same, against 41.7 ps |
-| pin slew | 0.32 ns Liberty limit | none over; worst 0.286 ns at SS | none over; worst 0.286 ns at SS | **one pin over at SS**, `_72993_/A` at 0.3284 ns; none at TT (worst 0.257 ns) or FF (0.265 ns) | the same |
+| verdict | SIGNOFF PASS, empty pending list | SIGNOFF PASS (28 checks pass) | SIGNOFF PASS (29 checks pass, frozen among them) | SIGNOFF PASS (28 checks pass) | SIGNOFF OPEN (24 checks pass; bench, coverage, mutants and gate-level simulation open on the locked bench's `b0_flag` run) |
+| core clock, setup | 0.938 ns (0.833 ns) at SS, 28 ps uncertainty | +7.5 ps at SS, +165.2 ps at TT, +203.7 ps at FF | +7.5 ps at SS, +165.2 ps at TT, +203.9 ps at FF, clamp and flag paths included | +111.7 ps at SS, +245.1 ps at TT, +278.5 ps at FF | +6.7 ps at SS, +140.1 ps at TT, +173.5 ps at FF; clamp into the lane bytes (+138.6 ps) and the flag register (+42.1 ps) timed with the rest |
+| hold | met at every corner | +3.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +5.8 ps at SS, +6.5 ps at TT, +3.0 ps at FF | +7.2 ps at SS, +6.1 ps at TT, +3.3 ps at FF | the same |
+| ring clock, scan shift | 5.0 ns; 100 MHz | met; shift setup +724.4 ps at SS | met; shift setup +679.1 ps at SS (the flag into its synchronizer) | met; shift setup +740.6 ps at SS | met; shift setup +635.6 ps at SS |
+| clock slew at TT | at most 60 ps | 52.5 ps, no pin over | 52.5 ps, no pin over | 56.3 ps, no pin over | 56.3 ps, no pin over |
+| port skew | at most 46.9 ps (41.7 ps) at every corner | 36.0 ps at SS, 30.1 at TT, 25.7 at FF | 36.2 ps at SS, 30.2 at TT, 25.8 at FF | 30.4 ps at SS, 29.1 at TT, 29.5 at FF | the same, against 41.7 ps |
+| pin slew | 0.32 ns Liberty limit | none over; worst 0.286 ns at SS | none over; worst 0.286 ns at SS | none over; worst 0.280 ns at SS, 0.262 ns at TT, 0.271 ns at FF | the same |
 | clamp stage slack (B0 design-in) | at least 150 ps at SS (A0 only) | 513.0 ps, worst through `u_lane0.clamp_low` (`make clamp_slack`) | the clamp paths are timed with the rest (setup above) | the clamp and flag are RTL, timed with the rest | the same |
 | pass time at 16/24/16 | 14,500 cycles a tile frame at eight columns | 18,432 cycles at six columns, 13,824 scaled by 6/8 (bench `+test=workload`) | the same RTL path | 18,432 cycles, 13,824 scaled | the same cycle count |
-| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,709 in the final database by `check_vt`'s count, 66,839 by the command's | 55,878 cells at synthesis of the B0 RTL; no cell added, removed, moved or resized by the ECO (frozen placement: 0 changes) | 55,878 cells at synthesis (the command's count), 69,139 in the final database by `check_vt`, 69,268 by the command's | the same database |
-| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 36.2 um from their logic | spares as A0's, farthest logic cell 22.1 um (`check_spares`) | the same |
-| SLVT share | at most 32% of cells | 0.7% (500 of 66,709; 327 RVT) (`check_vt`) | the same cells | 1.1% (746 of 69,139; 48 RVT) | the same |
+| size | about 50,000 cells, at most 100,000 | 55,947 cells at synthesis, 66,709 in the final database by `check_vt`'s count, 66,839 by the command's | 55,878 cells at synthesis of the B0 RTL; no cell added, removed, moved or resized by the ECO (frozen placement: 0 changes) | 55,878 cells at synthesis (the command's count), 69,141 in the final database by `check_vt`, 69,270 by the command's | the same database |
+| spare cells | 2 to 3% of cell area, a spare flop within 25 um of every logic cell | 2.19%, farthest logic cell 21.4 um (`check_spares`) | change 1: 24 gates, change 2: 25 gates and 3 flops, spares up to 36.2 um from their logic | spares as A0's, 2.14%, farthest logic cell 22.1 um (`check_spares`) | the same |
+| SLVT share | at most 32% of cells | 0.7% (500 of 66,709; 327 RVT) (`check_vt`) | the same cells | 1.1% (733 of 69,141; 274 RVT) | the same |
 | utilization | 54% over the L at the start | 54.1% at floorplan, 56.8% on the final database (`check_floorplan`) | the same cells | 54.1% at floorplan, 57.3% on the final database | the same |
 | outline | at most 58,400 um2 | 58,372.7 um2 (220.158 x 265.140 um L box) | the same | the same | the same |
 | static IR drop | 2.5% per rail | 0.57% (3.97 mV) on VDD | 0.57% (3.97 mV) on VDD | 0.62% (4.35 mV) | 0.70% (4.88 mV), memories at 4.5 and 2.82 mW |
 | power | reported, no limit | 72.0 mW on the workload at TT, of which the design's own 21.1 mW (split below) | 72.0 mW on the workload at TT, of which the design's own 21.1 mW | 72.6 mW at 0.938 ns, of which the design's own 21.6 mW | 81.5 mW at 0.833 ns, of which the design's own 24.3 mW |
-| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,053 um in all, 2,017 um more than A0) | 450,732 um on M2 to M7, none on M1, M8 and M9 | the same |
+| signal layers | M2 to M7, nothing on M1 | 0 um on M1, M8 and M9 | 0 um on M1, M8 and M9; 109 rewired nets on M2 to M7 (446,053 um in all, 2,017 um more than A0) | 450,683 um on M2 to M7, none on M1, M8 and M9 | the same |
 | masks through M1 | B0 changes metal only | | 0 differences on the 20 layer and datatype pairs through M1 (`scripts/check_b0_masks.py`); frozen V0 and M1: 0 changes outside the 108 rewired nets whose VIA12 cuts changed | a new stepping, every layer its own | |
 | macros, routing | no overlap, no marker | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open | no overlap; no router marker, no short or open | the same |
 | DRC, LVS | clean | pass | pass | pass | pass |
@@ -75,7 +75,7 @@ are grouped.
 | memories (`macro_power_mw`): specified, plus the kit models' own | 50.94 mW: 26.50 + 24.44 | 50.94 mW: 26.50 + 24.44 | 50.95 mW: 26.50 + 24.45 | 57.22 mW: 29.88 + 27.34 |
 | the design's own | 21.06 mW | 21.06 mW | 21.64 mW | 24.31 mW |
 | combinational | 9.81 mW | 9.81 mW | 10.35 mW | 11.63 mW |
-| flops (the 1,497 of the spatial array among them) | 6.34 mW (3.64 mW) | 6.34 mW (3.64 mW) | 6.36 mW (3.59 mW) | 7.15 mW (4.04 mW) |
+| flops (the 1,497 of the spatial array among them) | 6.34 mW (3.64 mW) | 6.34 mW (3.64 mW) | 6.36 mW (3.59 mW) | 7.14 mW (4.03 mW) |
 | clock network (the 58 delay buffers among them) | 4.91 mW (0.49 mW) | 4.91 mW (0.49 mW) | 4.93 mW (no delay buffer) | 5.53 mW (no delay buffer) |
 
 C0's columns come from its recorded runs at each grade; the 1.2 GHz limits
@@ -83,19 +83,16 @@ scale the memories' specified power to 4.5 and 2.82 mW.
 
 ## Status
 
-Release 1.1 is not signed off as a whole. A0 and B0 are signed off as at
-release 1.0.1: rebuilt from this repository after release 1.1's changes
-to shared scripts, they give SIGNOFF PASS with `--release` and every
+Release 1.1 is not signed off as a whole: C0 at 1.2 GHz stays open on
+the locked bench's `b0_flag` run. A0 and B0 are signed off as at release
+1.0.1: rebuilt from this repository after release 1.1's changes to
+shared scripts, they give SIGNOFF PASS with `--release` and every
 recorded figure of release 1.0.1, and A0's synthesized netlist is
-byte-equal to release 1.0.1's (`runs/release_1_1.rst`). C0 closes setup
-at 1.2 GHz with 7.1 ps at SS, hold at every corner and port skew within
-41.7 ps, and every other check of both grades passes, except these,
-each a row of `signoff/pending`:
+byte-equal to release 1.0.1's (`runs/release_1_1.rst`). C0 gives SIGNOFF
+PASS at 1.066 GHz. At 1.2 GHz it closes setup with 6.7 ps at SS, hold at
+every corner, port skew within 41.7 ps, clock and pin slew and every
+other check, except these, each a row of `signoff/pending`:
 
-- Pin slew at SS is 0.3284 ns against 0.32 ns on one pin, `_72993_/A`,
-  an inverter 82 um from the scan flop that drives it, at both grades;
-  TT and FF pass. The next step is a buffer on that net by a scripted
-  post-route change.
 - The locked B0 bench's `b0_flag` run fails at 0.833 ns, on B0's RTL as
   on C0's, on a count of captures that it aims at the fourth `ring_clk`
   edge (1 where it needs 8, every flag value correct). Gate-level
@@ -103,17 +100,31 @@ each a row of `signoff/pending`:
   mutants cannot run at that level while a run fails. At 1.066 GHz all
   of them pass on C0's RTL and netlists.
 
-Five C0 builds were signed off; the causes and the attempts are in
-`runs/c0_closure.rst`. The hold miss and the port-skew miss of the
-earlier builds were both scan chain ends that the clock tree stage had
-picked before its own repair moved their clocks; C0 now picks the chain
-ends again at global route. The release 1.1 candidate is this
-repository's flow of commit a1296bd, which built and signed off the
-database above; later commits change only documents, records and the
-pending list. `make signoff` builds A0, B0's ECO and C0, runs the
-command on each level, two at a time, and every own check; a whole run
-of it as one command was not made for this release (its parts ran
-separately, `runs/release_1_1.rst`).
+Eight C0 builds were signed off; the causes and the attempts are in
+`runs/c0_closure.rst`. The hold and port-skew misses of the earlier
+builds were scan chain ends that the clock tree stage had picked before
+its own repair moved their clocks; C0 picks the chain ends again at
+global route. The last pin over the slew limit took a buffer in a
+post-route repair stage, which routes the block again from the global
+route's guides, since routing the changed nets alone stopped on a pin of
+another net. That reroute put one clock pin at 61.5 ps, so the stage
+also gives registers on long clock wires a clock buffer of their own.
+The last hold miss, 0.1 ps on a port path, came from the flow reading
+its constraints before the extraction: the register that sets the port
+budgets' clock was then 21 ps late at FF. C0's port-hold step now reads
+them again. The release 1.1 candidate is this repository's flow of
+commit 3d8cc24, which built the database above; later commits change
+only documents, records and the pending list.
+
+`make signoff SIGNOFF_FLAGS=--release` ran as one command at commit
+f845c22 on this machine's current build folder (57 minutes): SIGNOFF
+PASS for `cieza_ce`, `cieza_ce_b0` and `cieza_ce_c0`, every own check
+passing (`checks_a0`, `checks_b0`, `checks_c0`) and all 17 recorded
+figures of A0 and of B0 equal to release 1.0.1's; SIGNOFF FAIL for
+`cieza_ce_c0_1200` on the bench run above and the runs that need it,
+since `--release` counts a pending row as failed; so the target ends
+with `signoff: FAIL in cieza_ce_c0_1200` (`runs/release_1_1.rst`). That
+run did not start from an empty build folder.
 
 What release 1.0.1 closed (`runs/release_1_0_1.rst`): the review of
 release 1.0 built it from a clean checkout on another machine, where A0
@@ -193,21 +204,27 @@ databases were not compared with this machine's byte for byte; a machine
 of another kind was not tried; mutant survivor
 `u_sp_requant.hold_last_q` inverted changes no port (`runs/mutants.rst`).
 
-C0's own weaknesses: its clock branches spread over 294 ps at SS on the
+C0's own weaknesses: its clock branches spread over 292 ps at SS on the
 final database (A0: 149 ps), because the requantizer's nested branches
-stay late; the port budgets then see that spread, and sign-off read port
-paths up to 17 ps below the flow's estimates, which the C0 hooks cover
-with margins (15 ps on data inputs, 30 ps on scan inputs) set from C0's
-own sign-off runs; C0's setup at 1.2 GHz (+7.1 ps at SS) and clock slew
-at TT (59.6 ps against 60) pass with little to spare; between builds one
-net's slew moved from 0.296 to 0.342 ns with no change of its driver;
-the clock tree stage's port-register step works on the port registers
-from before the chain ends move (the global route's pick of the ends
-stands after it); the per-branch report and the memory timing report are
-reports, not checks; CI's time with C0's placement was measured here
-(817 s), not yet on CI's machine; five C0 builds were signed off, each
-from a changed flow, so C0's spread between builds of one flow is not
-known.
+stay late; the port budgets then see that spread. The clock tree and
+global route stages read the port budgets on their own estimates, and
+keep hold margins on the port paths for it (15 ps on data inputs, 30 ps
+on scan inputs); only the swap stage reads the constraints again on the
+extracted wires, which showed why sign-off had read port hold up to
+21 ps below the flow. A0's swap stage still reads them once, before the
+extraction, with a 9 ps target on port paths set from a measured gap of
+4 to 5 ps; A0 stays as released. C0's setup at 1.2 GHz (+6.7 ps at SS)
+passes with little to spare. The repair stage routes the whole block a
+second time (35 minutes), and that reroute moved clock-pin slew by up to
+2.5 ps; the worst clock pin that it leaves unbuffered (53.6 ps at FF on
+the route stage's wires, under its 55 ps threshold) read 56.3 ps at TT
+after the reroute, 3.7 ps under the bar. Between builds one net's slew moved from
+0.296 to 0.342 ns with no change of its driver. The clock tree stage's
+port-register step works on the port registers from before the chain
+ends move (the global route's pick of the ends stands after it). The
+per-branch report and the memory timing report are reports, not checks.
+Eight C0 builds were signed off, each from a changed flow, so C0's spread
+between builds of one flow is not known.
 
 RTL freeze is declared at commit cbfb8f2. After it, one change went in
 with its reason from a report: each temporal lane keeps its own copy of
