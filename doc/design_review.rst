@@ -336,7 +336,10 @@ specification.
        and its core reset read the flag correctly (19 captures before,
        3 after); the run fails at 0.833 ns on the locked bench's count of
        captures aimed at the fourth ``ring_clk`` edge (1 of 8), with B0's
-       RTL too, so it stays open in ``signoff/pending``
+       RTL too, so it stays open in ``signoff/pending``; on the same RTL
+       that count is 10 at 0.820 and 0.840 ns and 1 at 0.830 ns, so it
+       follows the period's phase against ``ring_clk``
+       (``runs/c0_closure.rst``)
    * - R16
      - B0's gates and spare wires used about 290 ps (bit 0) and 380 ps
        (flag) of the clamp stage. At 0.833 ns a 150 ps design-in leaves

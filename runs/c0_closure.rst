@@ -555,6 +555,22 @@ captures that it aims at exactly the fourth ``ring_clk`` edge after a
 saturating beat and makes one where it needs eight, with B0's RTL as with
 C0's, and every flag value that the run reads is correct.
 
+A probe ran that test on C0's RTL (the Verilator build of the
+``cieza_ce_c0_1200`` sign-off run, ``+test=b0_flag``) at other periods
+and with other bench seeds. The count does not follow the design's speed
+but the period's phase against ``ring_clk``; the bench's seeds 1 to 5
+give the same count at 0.833 ns, and no run reports any other error:
+
+.. code-block:: text
+
+   period (ns)            0.820  0.830  0.833  0.835  0.840  0.850  0.875  0.900  0.938
+   exact-edge captures       10      1      1      1     10     10      1     10     10
+   verdict                 pass   FAIL   FAIL   FAIL   pass   pass   FAIL   pass   pass
+
+A faster clock (0.820 ns) passes, so the miss is not one of the design's
+timing or function; the bench, its cases and its periods are locked, so
+the run stays a listed miss.
+
 Closed by the attempts of this record: hold at FF (builds of commits
 4c77919 to a1296bd: the chain ends picked on routed clock wires, and 30 ps
 of flow hold margin on the scan inputs; build of commit 3d8cc24: port

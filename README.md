@@ -98,7 +98,10 @@ other check, except these, each a row of `signoff/pending`:
   edge (1 where it needs 8, every flag value correct). Gate-level
   simulation stops the same way on both netlists, and coverage and
   mutants cannot run at that level while a run fails. At 1.066 GHz all
-  of them pass on C0's RTL and netlists.
+  of them pass on C0's RTL and netlists. The count follows the period's
+  phase against `ring_clk`, not the design's speed: on the same RTL the
+  test passes at 0.820, 0.840, 0.850, 0.900 and 0.938 ns and fails at
+  0.830, 0.833, 0.835 and 0.875 ns (`runs/c0_closure.rst`).
 
 Eight C0 builds were signed off; the causes and the attempts are in
 `runs/c0_closure.rst`. The hold and port-skew misses of the earlier
