@@ -97,3 +97,8 @@ CI's own run of the landing of commit 2f0d3f1, the first with C0 placed
 beside A0, passed in 1,135 s, within the 20 minutes. Its log is not kept
 (CI keeps logs of failed runs only), so the split between the steps on
 CI's machine is not known.
+
+A clean clone of commit a4fe37c (C0's chain with the post-route repair
+stage, which CI does not run), with an empty build folder and an empty
+HOME, run here with ``CI_THREADS=8`` and nothing else running, passed 19
+of 19 steps in 951 s (A0's placement 583 s, C0's ending 133 s after it).
