@@ -416,9 +416,16 @@ module cieza_ce_b0_tb;
   // must still show the flag from before the plan. A capture at the fourth
   // ring_clk edge after beat n is first offered, or later, must show it set,
   // and one capture is aimed at exactly that edge.
+  //
+  // A free read holds the ring for 80 ring_clk cycles, which spans several
+  // output beats at any core period. The watcher starts one only if it ends
+  // before beat n can be offered at the shortest beat spacing seen so far in
+  // the plan, with two beats more for the output skid, so the ring is free
+  // for the aimed capture. No free read starts before that spacing is known.
   logic    flag_model = 1'b0;
   bit      watch_done;
   realtime watch_offered_at;
+  realtime watch_beat_gap;
   int      exact_latency_reads = 0;
 
   task automatic plan_run_watch(input string what);
@@ -431,6 +438,7 @@ module cieza_ce_b0_tb;
     flag_before = flag_model;
     watch_done = 1'b0;
     watch_offered_at = -1.0;
+    watch_beat_gap = -1.0;
     judged_before = 0;
     judged_after = 0;
     fork
@@ -440,24 +448,40 @@ module cieza_ce_b0_tb;
       end
       begin
         if (first >= 0 && known) begin
+          int taken;
+          realtime taken_at;
+          taken = exp_pos;
+          taken_at = -1.0;
           while (!(out_valid && exp_pos == first && !core_in_reset)) begin
             core_point();
+
+            // Time the beats
+            if (exp_pos != taken) begin
+              if (taken_at >= 0.0 && exp_pos == taken + 1
+                  && (watch_beat_gap < 0.0 || $realtime - taken_at < watch_beat_gap)) begin
+                watch_beat_gap = $realtime - taken_at;
+              end
+              taken = exp_pos;
+              taken_at = $realtime;
+            end
           end
           watch_offered_at = $realtime - clk_period / 4.0;
         end
       end
       begin
         bit aimed;
+        realtime read_span;
         aimed = flag_before || !known || first < 0;
+        read_span = (RING_BITS + 4) * RING_PERIOD;
         while (!watch_done) begin
           logic seen;
           int beats;
           realtime at;
+          realtime started;
 
           // Aim one capture at the fourth edge after the offer
-          if (!aimed && exp_pos > first - 4) begin
+          if (!aimed && watch_offered_at >= 0.0) begin
             realtime due;
-            wait (watch_offered_at >= 0.0);
             due = ring_edge_after(watch_offered_at, 4);
             read_flag_at(due, seen, at);
             if (seen !== 1'b1) begin
@@ -470,6 +494,14 @@ module cieza_ce_b0_tb;
             continue;
           end
 
+          // Wait while a free read could still hold the ring at the offer
+          if (!aimed && (watch_beat_gap < 0.0
+                         || (first - exp_pos - 3) * watch_beat_gap < read_span + 2.0 * RING_PERIOD)) begin
+            ring_point();
+            continue;
+          end
+
+          started = $realtime;
           read_flag(seen, beats, at);
           if (flag_before || first < 0 || beats <= first - 4) begin
             if (seen !== flag_before) begin
@@ -487,6 +519,9 @@ module cieza_ce_b0_tb;
 
           // Leave the ring to the plan's own accesses
           repeat (2) ring_point();
+          if ($realtime - started > read_span) begin
+            read_span = $realtime - started;
+          end
         end
       end
     join
