@@ -334,12 +334,9 @@ specification.
        reset) on C0 at 0.833 ns, at RTL and on the final netlist
      - at RTL and on the synthesized and final netlists the last-pixel case
        and its core reset read the flag correctly (19 captures before,
-       3 after); the run fails at 0.833 ns on the locked bench's count of
-       captures aimed at the fourth ``ring_clk`` edge (1 of 8), with B0's
-       RTL too, so it stays open in ``signoff/pending``; on the same RTL
-       that count is 10 at 0.820 and 0.840 ns and 1 at 0.830 ns, so it
-       follows the period's phase against ``ring_clk``
-       (``runs/c0_closure.rst``)
+       3 after); with the flag watcher's schedule mended (R20) the run
+       passes at 0.833 ns with 10 captures at the fourth ``ring_clk``
+       edge, at RTL and on both netlists (``runs/b0_flag_schedule.rst``)
    * - R16
      - B0's gates and spare wires used about 290 ps (bit 0) and 380 ps
        (flag) of the clamp stage. At 0.833 ns a 150 ps design-in leaves
@@ -406,3 +403,26 @@ specification.
        (build of commit 3d8cc24), after 45.8 ps on one scan chain head in
        the build of commit 7a91592; the chain ends are now picked again at
        global route (``runs/c0_closure.rst``)
+   * - R20
+     - The B0 bench's flag watcher aimed its capture only when its loop of
+       free reads came round within three beats of the saturating beat.
+       A free read holds the ring for 410 ns and three beats take 180 ns
+       at 0.833 ns, so the loop could pass over the offer, and the aimed
+       capture came one ring cycle late. On C0's RTL the count of exact
+       captures was 1 of the 8 needed at 0.825 to 0.835, 0.870 to 0.880
+       and 0.915 to 0.925 ns, and 10 at the other periods from 0.800 to
+       0.950 ns, every flag value correct.
+     - serious
+     - The watcher times the plan's beats and starts a free read only if
+       it ends before the saturating beat can be offered at the shortest
+       spacing seen, with two beats more for the output skid. The bar of
+       eight and every judgment are unchanged.
+     - ``make flag_periods``: ``b0_flag`` at 31 periods from 0.800 to
+       0.950 ns on C0's RTL, at 0.833 and 0.938 ns on B0's, and on a copy
+       of C0's RTL with two more ``ring_clk`` registers ahead of status
+       bit 77, which must fail
+     - 10 exact captures at each of the 31 periods on C0's RTL and at both
+       periods on B0's; the two-register copy fails the aimed capture at
+       both periods; a copy with one more register passes, since the
+       interface's fourth edge keeps one edge for a synchronizer miss
+       that RTL never shows (``runs/b0_flag_schedule.rst``)

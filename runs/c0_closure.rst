@@ -548,18 +548,18 @@ What stays open
 ---------------
 
 The release 1.1 candidate is the build of commit 3d8cc24. ``cieza_ce_c0``
-gives SIGNOFF PASS. ``cieza_ce_c0_1200`` stays open on the locked
-bench's ``b0_flag`` run at 0.833 ns, with gate-level simulation,
-coverage and mutants at that level, as before: the bench counts the
-captures that it aims at exactly the fourth ``ring_clk`` edge after a
-saturating beat and makes one where it needs eight, with B0's RTL as with
-C0's, and every flag value that the run reads is correct.
+gives SIGNOFF PASS. ``cieza_ce_c0_1200`` was open on the B0 bench's
+``b0_flag`` run at 0.833 ns, with gate-level simulation, coverage and
+mutants at that level: the bench counts the captures that it aims at
+exactly the fourth ``ring_clk`` edge after a saturating beat and made one
+where it needs eight, with B0's RTL as with C0's, and every flag value
+that the run read was correct.
 
 A probe ran that test on C0's RTL (the Verilator build of the
 ``cieza_ce_c0_1200`` sign-off run, ``+test=b0_flag``) at other periods
-and with other bench seeds. The count does not follow the design's speed
+and with other bench seeds. The count did not follow the design's speed
 but the period's phase against ``ring_clk``; the bench's seeds 1 to 5
-give the same count at 0.833 ns, and no run reports any other error:
+gave the same count at 0.833 ns, and no run reported any other error:
 
 .. code-block:: text
 
@@ -567,9 +567,14 @@ give the same count at 0.833 ns, and no run reports any other error:
    exact-edge captures       10      1      1      1     10     10      1     10     10
    verdict                 pass   FAIL   FAIL   FAIL   pass   pass   FAIL   pass   pass
 
-A faster clock (0.820 ns) passes, so the miss is not one of the design's
-timing or function; the bench, its cases and its periods are locked, so
-the run stays a listed miss.
+The cause was the bench's schedule of free status reads, which could pass
+over the beat's offer. With the schedule mended (commit f072591,
+``runs/b0_flag_schedule.rst``) the test makes 10 exact captures at every
+period from 0.800 to 0.950 ns, and at 0.833 ns the bench, gate-level
+simulation on both netlists, coverage and mutants of ``cieza_ce_c0_1200``
+pass on this build. The pending rows were removed. At 0.833 ns one more
+mutant survives than at 0.938 ns (``u_sp_requant.load_next_q`` inverted
+in the term of ``busy``), and it stays a listed survivor.
 
 Closed by the attempts of this record: hold at FF (builds of commits
 4c77919 to a1296bd: the chain ends picked on routed clock wires, and 30 ps

@@ -102,3 +102,10 @@ A clean clone of commit a4fe37c (C0's chain with the post-route repair
 stage, which CI does not run), with an empty build folder and an empty
 HOME, run here with ``CI_THREADS=8`` and nothing else running, passed 19
 of 19 steps in 951 s (A0's placement 583 s, C0's ending 133 s after it).
+
+CI's run of the landing of commit 9717061 passed in 1,144 s. A clean
+clone of commit c121d0d (the mended B0 bench, and C0's 1.2 GHz bench with
+no pending row), with an empty build folder and an empty HOME, run here
+with ``CI_THREADS=6`` beside C0's detailed route on 8 threads, passed 19
+of 19 steps in 895 s (A0's placement 586 s, C0's ending 121 s after it);
+``function_c0_1200`` now passes every bench run at 0.833 ns.
