@@ -385,7 +385,11 @@ specification.
        SIGNOFF_FLAGS=--release`` as one command (commit f845c22, on the
        current build folder) passes A0, B0 and C0 at 1.066 GHz with every
        own check and A0's and B0's 17 figures equal to the record, and
-       fails C0 at 1.2 GHz on the locked bench's ``b0_flag`` run alone
+       failed C0 at 1.2 GHz on the B0 bench's ``b0_flag`` run alone; with
+       the bench mended (R20), a clean clone of commit c121d0d built every
+       result and ``make signoff SIGNOFF_FLAGS=--release`` passed at all
+       four levels, A0's and B0's databases byte-equal to the rebuild's
+       and their figures equal to release 1.0.1's
        (``runs/release_1_1.rst``)
    * - R19
      - Four smaller points. The IR drop at 1.2 GHz needs the memories'

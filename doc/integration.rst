@@ -515,8 +515,7 @@ at both grades are summarized in the README with what stays open. The
 outside delays at 1.2 GHz have not been confirmed by the owners of the
 DMA fabric and the pooling unit. The port skew at SS is 30.4 ps, within
 the 41.7 ps bar of 1.2 GHz, and no pin is over the slew limit. C0 gives
-SIGNOFF PASS at 1.066 GHz; at 1.2 GHz the locked bench's ``b0_flag`` run
-stays open (README, Status).
+SIGNOFF PASS at both grades (README, Status).
 
 What has been run
 -----------------

@@ -189,3 +189,10 @@ a listed survivor.
 
 The full sign-off at all four levels is recorded in
 ``runs/release_1_1.rst``.
+
+A failing run's log can also end with ``BENCH PASS``: ``fail`` calls
+``$finish``, which takes effect at the end of the time step, and the main
+sequence runs on to its last line in that step (seen in the released
+bench's ``b0_flag`` log at 0.833 ns). ``scripts/flag_periods.py``
+therefore judges a log with ``BENCH FAIL`` or an ``ERROR`` line as
+failed, whatever follows. The main sequence is outside this change.

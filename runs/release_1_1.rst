@@ -6,6 +6,11 @@ Release 1.1 adds stepping C0, one database signed off at 1.066 GHz
 keeps A0 and B0 as released at 1.0.1. C0's closure is in
 ``runs/c0_closure.rst``.
 
+Release 1.1 is commit c121d0d, tagged ``v1.1``. A clean clone of it with
+an empty build folder built every result and gave SIGNOFF PASS at all four
+levels with ``--release`` (below, "Release run from a clean clone"). The
+commits after it change only ``README.md``, ``doc/`` and ``runs/``.
+
 What changed
 ------------
 
@@ -27,6 +32,11 @@ What changed
   memories' input and gating slack (``scripts/memory_timing.tcl``).
 * CI adds C0's synthesis, its bench at both periods and its four-state
   simulation.
+* The B0 bench's flag watcher starts a free status read only if it ends
+  before the saturating beat can be offered, so its aimed capture meets
+  the fourth ``ring_clk`` edge at any core period (commit f072591,
+  ``runs/b0_flag_schedule.rst``). With it, ``b0_flag`` passes at 0.833 ns,
+  and ``signoff/pending`` is empty.
 
 A0 and B0 as released
 ---------------------
@@ -126,6 +136,76 @@ of the ``--record`` run before it. This run did not start from an empty
 build folder; the builds from an empty folder are the ones listed above
 and in ``runs/release_1_0_1.rst``.
 
+Release run from a clean clone
+------------------------------
+
+Commit c121d0d was cloned into an empty folder away from this checkout,
+and every result was built there by the project's make targets at 8
+threads. A0's flow and C0's first stages ran side by side, since neither
+reads the other's files and only one detailed route ran at a time; then
+B0, then C0's remaining stages; then ``make signoff
+SIGNOFF_FLAGS=--release`` ran as one command. That command found every
+stage current by the content of its inputs and ran only the sign-off
+runs and the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - command
+     - time
+     - result
+   * - A0
+     - ``make final views``
+     - 63 min
+     - synthesized netlist (md5 ``e6d3a2c9``), final DEF and final
+       netlist byte-equal to those of the A0 rebuild above
+   * - C0 to global route, beside A0
+     - ``make grt_c0``
+     - 29 min
+     - every database byte-equal to the build of commit 3d8cc24
+   * - B0
+     - ``make synth_b0 eco_b0 frozen_except_b0 views_b0``
+     - 20 min
+     - clean at the third route attempt; 108 changed nets, all of 111
+       touched names; final DEF byte-equal to the B0 ECO above
+   * - C0
+     - ``make views_c0``
+     - 82 min
+     - the route, repair, swap and final databases byte-equal to the
+       build of commit 3d8cc24; abstract check passes
+   * - sign-off
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - 50 min
+     - all four levels pass, every own check passes
+
+The command ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cieza_ce: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cieza_ce_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cieza_ce_c0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cieza_ce_c0_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   checks_a0: PASS
+   checks_b0: PASS
+   checks_c0: PASS
+   signoff: A0, B0 and C0 at both grades pass, the command's runs and the own checks
+
+The whole run took 3 h 34 min. At every level the record check passed
+(19 of 19 items), and each of the 17 figures that ``runs/signoff.csv``
+holds for the level equals the run's ``report.json`` to the record's six
+significant digits, so A0's and B0's figures equal release 1.0.1's and
+C0's equal those of the ``--record`` run of commit 3d8cc24's build. The
+function checks at 1.2 GHz, open before, passed: bench 16 of 16,
+gate-level simulation 24 of 24, coverage 3 of 3 and mutants 2 of 2, with
+two listed survivors (``runs/b0_flag_schedule.rst``).
+
+The lock check had nothing to compare in the clone, which has no locked
+copy beside it. In this checkout, with the same files, ``signoff lock``
+passes (53 locked files, none changed or missing, no pending row) and
+``signoff run --only lock`` passes at each of the four levels.
+
 Power, with the design's own part
 ---------------------------------
 
@@ -161,3 +241,8 @@ its pending row) and ``four_state_c0``. Since commit 4c77919 CI also
 places C0 beside A0 and checks C0's placed database; a clone of that
 commit with an empty build folder and an empty HOME passed 19 of 19
 steps in 817 s here, beside a detailed route (``runs/ci_time.rst``).
+
+A clean clone of commit c121d0d with an empty build folder and an empty
+HOME, run here with ``CI_THREADS=6`` beside C0's detailed route, passed
+19 of 19 steps in 895 s, ``function_c0_1200`` with every bench run at
+0.833 ns passing (``runs/ci_time.rst``).
