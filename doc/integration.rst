@@ -72,8 +72,8 @@ the two ECO scripts and the sign-off records:
   routes the block again from the global route's guides
   (``flow/cieza_ce/c0_eco_repairs.tcl``).
 * ``flow/cieza_ce/eco_b0.tcl`` is the B0 respin, a script on the routed
-  A0 database; ``eco_b0_route.tcl`` routes the nets that it rewires in a
-  scratch session with every other wire held, and ``eco_b0_splice.tcl``
+  A0 database; ``eco_route.tcl`` routes the nets that it rewires in a
+  scratch session with every other wire held, and ``eco_splice.tcl``
   copies their wires back into the patched database.
 * ``runs/signoff.csv`` holds the figures of the A0 sign-off run
   (``signoff run signoff/cieza_ce.toml``) and of the B0 run
@@ -418,7 +418,7 @@ To build B0 from a checkout:
 1. ``make final`` builds the routed A0 database.
 2. ``make eco_b0`` runs ``flow/cieza_ce/eco_b0.tcl`` on it (the changes
    from spares), routes the rewired nets alone with every other wire
-   held (``eco_b0_route.tcl``, ``eco_b0_splice.tcl``), and writes the B0
+   held (``eco_route.tcl``, ``eco_splice.tcl``), and writes the B0
    database and GDS into ``build/cieza_ce_b0/final/``.
 3. ``signoff run signoff/cieza_ce_b0.toml`` signs B0 off to A0's limits,
    with its own targets and the frozen layers; ``make check_masks_b0``

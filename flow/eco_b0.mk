@@ -16,7 +16,7 @@ eco_b0: $(B0_DIR)/final/$(TOP).gds
 # Rewire the spares of the routed A0 database, unroute the touched nets and
 # write the patched block as a database and a DEF
 $(B0_DIR)/eco_b0/inputs.sha256: $(A0_FINAL) FORCE
-	$(call write_hash,$(A0_FINAL) flow/cieza_ce/eco_b0.tcl $(LOAD) $(SDC),)
+	$(call write_hash,$(A0_FINAL) flow/cieza_ce/eco_b0.tcl flow/cieza_ce/eco_spares.tcl $(LOAD) $(SDC),)
 
 $(B0_PATCHED): $(B0_DIR)/eco_b0/inputs.sha256
 	@rm -f $@
@@ -29,27 +29,27 @@ $(B0_PATCHED): $(B0_DIR)/eco_b0/inputs.sha256
 # leaves its pin, or a rule broken against a held wire, is blocked at that
 # place and the route runs again in a fresh session, up to eight times.
 $(B0_DIR)/eco_b0/route.sha256: $(B0_PATCHED) FORCE
-	$(call write_hash,$(B0_PATCHED) $(B0_DIR)/eco_b0/kept_vias.txt flow/cieza_ce/eco_b0_route.tcl flow/cieza_ce/eco_b0_splice.tcl $(LOAD) $(SDC),)
+	$(call write_hash,$(B0_PATCHED) $(B0_DIR)/eco_b0/kept_vias.txt flow/cieza_ce/eco_route.tcl flow/cieza_ce/eco_splice.tcl $(LOAD) $(SDC),)
 
 $(B0_ECO): $(B0_DIR)/eco_b0/route.sha256
 	@rm -f $@ $(B0_WIRES) $(@D)/m1_blocks.txt $(@D)/drc_blocks.txt $(@D)/route_again $(@D)/route.log $(@D)/splice.log
 	for attempt in 1 2 3 4 5 6 7 8; do \
 	  echo "eco_b0: route attempt $$attempt" | tee -a $(@D)/route.log; \
-	  B0_DIR=$(B0_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_b0_route.tcl 2>&1 | tee -a $(@D)/route.log || exit 1; \
+	  ECO_DIR=$(@D) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_route.tcl 2>&1 | tee -a $(@D)/route.log || exit 1; \
 	  test -f $(@D)/route_again && continue; \
-	  B0_DIR=$(B0_DIR) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_b0_splice.tcl 2>&1 | tee -a $(@D)/splice.log || exit 1; \
+	  ECO_DIR=$(@D) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cieza_ce/eco_splice.tcl 2>&1 | tee -a $(@D)/splice.log || exit 1; \
 	  test -f $(@D)/route_again || break; \
 	done
 	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
 
 # The frozen check's except list: the nets whose VIA12 cuts differ between
 # A0 and B0, each of which must be one that the ECO rewired
-# (scripts/frozen_except_b0). signoff/cieza_ce_b0.toml includes it.
+# (scripts/frozen_except). signoff/cieza_ce_b0.toml includes it.
 .PHONY: frozen_except_b0
 frozen_except_b0: $(B0_DIR)/eco_b0/frozen_except.toml
 
-$(B0_DIR)/eco_b0/frozen_except.toml: $(B0_FINAL) $(A0_FINAL) scripts/frozen_except_b0 scripts/via12_list.tcl
-	scripts/frozen_except_b0 $(A0_FINAL) $(B0_FINAL) $(B0_DIR)/eco_b0/touched_names.txt > $@.new
+$(B0_DIR)/eco_b0/frozen_except.toml: $(B0_FINAL) $(A0_FINAL) scripts/frozen_except scripts/via12_list.tcl
+	scripts/frozen_except $(A0_FINAL) $(B0_FINAL) $(B0_DIR)/eco_b0/touched_names.txt > $@.new
 	mv $@.new $@
 
 # Fill and stream the GDS with the A0 stage's script
@@ -65,12 +65,12 @@ $(B0_DIR)/final/$(TOP).gds: $(B0_FINAL)
 	@test -f $@ || { echo "eco_b0: no $@ written"; exit 1; }
 
 # B0's GDS against A0's on every mask through M1
-# scripts/test_check_b0_masks.py shows the check failing on bad streams.
+# scripts/test_check_masks.py shows the check failing on bad streams.
 .PHONY: check_masks_b0
 check_masks_b0: $(B0_DIR)/final/$(TOP).gds $(BUILD_DIR)/final/$(TOP).gds
 	@mkdir -p $(B0_DIR)/verify
-	$(or $(PYTHON_EXE),python3) scripts/check_b0_masks.py $(BUILD_DIR)/final/$(TOP).gds $(B0_DIR)/final/$(TOP).gds \
-	  --report $(B0_DIR)/verify/masks.txt
+	$(or $(PYTHON_EXE),python3) scripts/check_masks.py $(BUILD_DIR)/final/$(TOP).gds $(B0_DIR)/final/$(TOP).gds \
+	  --names A0 B0 --report $(B0_DIR)/verify/masks.txt
 
 # Scan shift through every chain of the B0 database
 scan_sim_b0: $(B0_FINAL)

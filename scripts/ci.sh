@@ -42,7 +42,7 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
 step cases_b0 python3 model/gen_cases.py --stepping B0 --check
-step masks_check "${PYTHON_EXE:-python3}" scripts/test_check_b0_masks.py
+step masks_check "${PYTHON_EXE:-python3}" scripts/test_check_masks.py
 
 # Wait for a step that runs in the background and show its log
 finish() {

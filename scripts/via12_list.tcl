@@ -1,4 +1,4 @@
-# List every VIA12 of every signal wire as "net x y", for frozen_except_b0
+# List every VIA12 of every signal wire as "net x y", for scripts/frozen_except
 read_db $::env(VIA_DB)
 set block [ord::get_db_block]
 set out [open $::env(VIA_OUT) w]

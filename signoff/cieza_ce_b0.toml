@@ -90,9 +90,9 @@ layers = ["V0", "M1"]
 # changes. The M1 part of every such cut lies inside its pin, and A0's
 # cuts whose M1 part leaves their pin stay in place, so the M1 mask itself
 # is A0's: make check_masks_b0 compares the two GDS on every layer through
-# M1 (scripts/check_b0_masks.py). Which nets those are follows from the A0
+# M1 (scripts/check_masks.py). Which nets those are follows from the A0
 # database (the nearest free spares, the nearest copy of the core reset),
-# so scripts/frozen_except_b0 writes the except list for each ECO into the
+# so scripts/frozen_except writes the except list for each ECO into the
 # included build/cieza_ce_b0/eco_b0/frozen_except.toml: the nets whose
 # VIA12 cuts differ between the two final databases, and it stops if one
 # of them is not a net that the ECO rewired.

@@ -1,7 +1,7 @@
-# Cieza-CE B0 respin: splice the routed touched nets into the patched block
+# Cieza-CE metal-only ECO: splice the routed touched nets into the patched block
 #
-# Replays the wires that eco_b0_route.tcl wrote with the wire encoder,
-# onto the patched database of eco_b0.tcl, whose other nets keep A0's
+# Replays the wires that eco_route.tcl wrote with the wire encoder,
+# onto the patched database of the ECO script, whose other nets keep the start's
 # wires. Then checks the result and writes the ECO database that the
 # final stage fills and streams.
 
@@ -9,8 +9,8 @@ source flow/cieza_ce/setup.tcl
 source flow/common/design.tcl
 set ::clock_tree_built 1
 set_thread_count $threads
-set b0_dir [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "build/${top}_b0"}]
-set eco_dir $b0_dir/eco_b0
+# The ECO's folder, B0's unless ECO_DIR names another
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/${top}_b0/eco_b0"}]
 
 suppress_message STA 1111
 suppress_message STA 1212
@@ -25,7 +25,7 @@ set tech [[ord::get_db] getTech]
 
 proc find_or_fail {kind object name} {
   if {$object eq "NULL"} {
-    error "eco_b0_splice: no $kind $name in the patched database"
+    error "eco_splice: no $kind $name in the patched database"
   }
   return $object
 }
@@ -52,7 +52,7 @@ while {[gets $lines line] >= 0} {
       set name [lindex $line 1]
       set net [find_or_fail net [$block findNet $name] $name]
       if {[$net getWire] ne "NULL"} {
-        error "eco_b0_splice: net $name has wires already"
+        error "eco_splice: net $name has wires already"
       }
       $encoder begin [odb::dbWire_create $net]
       array unset junction
@@ -86,7 +86,7 @@ while {[gets $lines line] >= 0} {
     }
     POINT - POINT_EXT {
       if {$skipped ne {}} {
-        error "eco_b0_splice: net $name goes on past its second $skipped, which cannot be left out"
+        error "eco_splice: net $name goes on past its second $skipped, which cannot be left out"
       }
       lassign $line - id x y ext
       set at [list $x $y]
@@ -99,7 +99,7 @@ while {[gets $lines line] >= 0} {
     }
     VIA - TECH_VIA {
       if {$skipped ne {}} {
-        error "eco_b0_splice: net $name goes on past its second $skipped, which cannot be left out"
+        error "eco_splice: net $name goes on past its second $skipped, which cannot be left out"
       }
       lassign $line - id via
       set point_of($id) $at
@@ -121,7 +121,7 @@ while {[gets $lines line] >= 0} {
     }
     RECT {
       if {$skipped ne {}} {
-        error "eco_b0_splice: net $name goes on past its second $skipped, which cannot be left out"
+        error "eco_splice: net $name goes on past its second $skipped, which cannot be left out"
       }
       lassign $line - x0 y0 x1 y1
       $encoder addRect $x0 $y0 $x1 $y1
@@ -140,17 +140,17 @@ while {[gets $lines line] >= 0} {
       set net NULL
     }
     default {
-      error "eco_b0_splice: unknown line '$line'"
+      error "eco_splice: unknown line '$line'"
     }
   }
 }
 close $lines
 if {$net ne "NULL"} {
-  error "eco_b0_splice: the wires of [$net getName] end early"
+  error "eco_splice: the wires of [$net getName] end early"
 }
-puts "eco_b0_splice: [llength $dropped_vias] second vias at one point of one net left out: $dropped_vias"
+puts "eco_splice: [llength $dropped_vias] second vias at one point of one net left out: $dropped_vias"
 
-# Put back A0's vias whose M1 part leaves their pin, on their pin's net
+# Put back the start's vias whose M1 part leaves their pin, on their pin's net
 set via12 [find_or_fail via [$tech findVia VIA12] VIA12]
 set m1 [find_or_fail layer [$tech findLayer M1] M1]
 set kept_file [open $eco_dir/kept_vias.txt]
@@ -173,19 +173,19 @@ dict for {name points} $kept_by_net {
     lassign $point x y px0 py0 px1 py1
     # A new VIA12 at the same point gives the same cut and M1 part
     if {[dict exists $new_vias $name] && [list VIA12 $x $y] in [dict get $new_vias $name]} {
-      puts "eco_b0_splice: kept A0 via of $name at $x $y left out, the route has the same via there"
+      puts "eco_splice: kept via of $name at $x $y left out, the route has the same via there"
       incr kept_covered
       continue
     }
     $encoder newPath $m1 ROUTED
     $encoder addPoint $x $y
     $encoder addTechVia $via12
-    # M2 for minimum area, from the wire that the via stood on in A0
+    # M2 for minimum area, from the wire that the via stood on before the change
     $encoder addRect $px0 $py0 $px1 $py1
   }
   $encoder end
 }
-puts "eco_b0_splice: [expr {[llength $kept] - $kept_covered}] A0 vias kept on [dict size $kept_by_net] nets, $kept_covered equal to a new via"
+puts "eco_splice: [expr {[llength $kept] - $kept_covered}] start vias kept on [dict size $kept_by_net] nets, $kept_covered equal to a new via"
 
 # Every touched net with two or more pins must now have wires
 set names [open $eco_dir/touched.txt]
@@ -198,9 +198,9 @@ foreach name $touched {
     lappend missing $name
   }
 }
-puts "eco_b0_splice: wires of [llength $spliced] touched nets spliced"
+puts "eco_splice: wires of [llength $spliced] touched nets spliced"
 if {[llength $missing] > 0} {
-  error "eco_b0_splice: [llength $missing] touched nets without wires: [lrange $missing 0 9]"
+  error "eco_splice: [llength $missing] touched nets without wires: [lrange $missing 0 9]"
 }
 
 # Check the routing
@@ -224,7 +224,7 @@ foreach {match kind sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*
   }
 }
 if {$markers + $on_blockages != [regexp -all {violation type:} $text]} {
-  error "eco_b0_splice: [regexp -all {violation type:} $text] router markers in the report, [expr {$markers + $on_blockages}] read"
+  error "eco_splice: [regexp -all {violation type:} $text] router markers in the report, [expr {$markers + $on_blockages}] read"
 }
 
 # Count signal wires on M1 anywhere
@@ -249,7 +249,7 @@ foreach net [$block getNets] {
 }
 set on_m1 [lsort -unique $on_m1]
 set routed [design_is_routed -verbose]
-puts "eco_b0_splice: $markers router markers between nets, $on_blockages against the scratch session's blockages only"
+puts "eco_splice: $markers router markers between nets, $on_blockages against the scratch session's blockages only"
 
 # Check the rules around the touched nets with every wire a regular one
 # In the scratch session the held wires were special, and the router
@@ -288,15 +288,15 @@ foreach name $touched {
 set margin [$block micronsToDbu 2.0]
 file delete $eco_dir/check_drc.rpt
 drt::check_drc -box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
-  -output_file $eco_dir/check_drc.rpt -marker_name eco_b0
+  -output_file $eco_dir/check_drc.rpt -marker_name [file tail $eco_dir]
 if {![file exists $eco_dir/check_drc.rpt]} {
-  error "eco_b0_splice: the rule check wrote no report"
+  error "eco_splice: the rule check wrote no report"
 }
 set breaks {}
 set report [open $eco_dir/check_drc.rpt]
 set text [read $report]
 close $report
-# Only breaks on a touched net are the ECO's: A0 passed the rule check,
+# Only breaks on a touched net are the ECO's: the start passed the rule check,
 # and a box's edge cuts other nets' shapes into false breaks.
 set others 0
 set found {}
@@ -335,13 +335,13 @@ foreach {match kind sources x_lo y_lo x_hi y_hi layer_name} [regexp -all -inline
 }
 set counted [regexp -all {violation type:} $text]
 if {$counted != [llength $breaks] + $others} {
-  error "eco_b0_splice: $counted rule breaks in the report, [llength $breaks] read"
+  error "eco_splice: $counted rule breaks in the report, [llength $breaks] read"
 }
-puts "eco_b0_splice: $counted rule breaks in the box around the touched nets, $others on other nets only"
-puts "eco_b0_splice: [llength $breaks] rule breaks on touched nets"
+puts "eco_splice: $counted rule breaks in the box around the touched nets, $others on other nets only"
+puts "eco_splice: [llength $breaks] rule breaks on touched nets"
 foreach entry $found {
   lassign $entry kind layer_name x_lo y_lo x_hi y_hi sources
-  puts "eco_b0_splice:   $kind on $layer_name ($x_lo, $y_lo) - ($x_hi, $y_hi): $sources"
+  puts "eco_splice:   $kind on $layer_name ($x_lo, $y_lo) - ($x_hi, $y_hi): $sources"
 }
 
 # The pin of a touched net nearest a point, and that net's shapes and
@@ -389,9 +389,9 @@ proc shapes_near {name layer_name box} {
         }
         set what "via [$via getName] at $x $y"
         if {$name ni $touched} {
-          set origin "held A0"
+          set origin "held start"
         } elseif {[lsearch -exact $kept [list $name $x $y]] >= 0} {
-          set origin "kept A0"
+          set origin "kept start"
         } else {
           set origin "new"
         }
@@ -400,7 +400,7 @@ proc shapes_near {name layer_name box} {
           continue
         }
         set what "$layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-        set origin [expr {$name in $touched ? "new" : "held A0"}]
+        set origin [expr {$name in $touched ? "new" : "held start"}]
       }
       lappend shapes "$origin $what of $name"
     }
@@ -441,9 +441,9 @@ foreach entry $breaks details $found {
 }
 if {[llength $repeated] > 0} {
   foreach line $repeated {
-    puts "eco_b0_splice: blocked before and broken again: $line"
+    puts "eco_splice: blocked before and broken again: $line"
   }
-  error "eco_b0_splice: [llength $repeated] rule breaks on touched nets at places that an earlier attempt blocked; blocking them again cannot converge: [lindex $repeated 0]"
+  error "eco_splice: [llength $repeated] rule breaks on touched nets at places that an earlier attempt blocked; blocking them again cannot converge: [lindex $repeated 0]"
 }
 if {[llength $breaks] > 0} {
   set blocks_file [open $eco_dir/drc_blocks.txt a]
@@ -452,13 +452,13 @@ if {[llength $breaks] > 0} {
   }
   close $blocks_file
   close [open $eco_dir/route_again w]
-  puts "eco_b0_splice: the places are blocked for the next route attempt"
+  puts "eco_splice: the places are blocked for the next route attempt"
   exit 0
 }
-puts "eco_b0_splice: [llength $on_m1] nets with wire on M1 [lrange $on_m1 0 4], routed $routed"
+puts "eco_splice: [llength $on_m1] nets with wire on M1 [lrange $on_m1 0 4], routed $routed"
 if {$markers > 0 || [llength $on_m1] > 0 || !$routed} {
   write_db $eco_dir/${top}_failed.odb
-  error "eco_b0_splice: routing not clean, see $eco_dir/${top}_failed.odb"
+  error "eco_splice: routing not clean, see $eco_dir/${top}_failed.odb"
 }
 write_db $eco_dir/$top.odb
-puts "eco_b0_splice: $eco_dir/$top.odb written"
+puts "eco_splice: $eco_dir/$top.odb written"

@@ -1,11 +1,11 @@
-# Cieza-CE B0 respin: route the touched nets alone
+# Cieza-CE metal-only ECO: route the touched nets alone
 #
 # A scratch session from the patched block's DEF. Every net that the ECO
 # did not touch is held: its wires become special wiring, which the
 # routers treat as fixed shapes and never rip up. The global and detailed
 # routers then see only the touched nets. Their wires are written out for
-# eco_b0_splice.tcl, which copies them into the patched database, so the
-# held nets keep A0's wires exactly.
+# eco_splice.tcl, which copies them into the patched database, so the
+# held nets keep the start database's wires exactly.
 #
 # On the routed A0 database itself the detailed router walks and rips up
 # the whole block, and five attempts stopped on DRT-1231 at pins of
@@ -13,8 +13,8 @@
 
 source flow/cieza_ce/setup.tcl
 set_thread_count $threads
-set b0_dir [expr {[info exists ::env(B0_DIR)] ? $::env(B0_DIR) : "build/${top}_b0"}]
-set eco_dir $b0_dir/eco_b0
+# The ECO's folder, B0's unless ECO_DIR names another
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/${top}_b0/eco_b0"}]
 
 read_lef $tech_lef
 foreach vt $block_vts {
@@ -27,13 +27,13 @@ file delete $eco_dir/route_again
 read_def $eco_dir/patched.def
 set block [ord::get_db_block]
 
-# The touched nets, as eco_b0.tcl wrote them
+# The touched nets, as the ECO script wrote them
 set touched [dict create]
 set names [open $eco_dir/touched.txt]
 foreach name [split [string trim [read $names]] \n] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco_b0_route: touched net $name is not in the DEF"
+    error "eco_route: touched net $name is not in the DEF"
   }
   dict set touched $name $net
 }
@@ -81,10 +81,10 @@ foreach net [$block getNets] {
   hold_net $net
   incr held
 }
-puts "eco_b0_route: [dict size $touched] touched nets to route, $held nets held ($held_segments wire segments, $held_vias vias)"
+puts "eco_route: [dict size $touched] touched nets to route, $held nets held ($held_segments wire segments, $held_vias vias)"
 
-# Block the cut and M2 pad of each kept A0 via
-# eco_b0.tcl keeps the vias whose M1 part leaves their pin; the splice
+# Block the cut and M2 pad of each kept via
+# The ECO script keeps the vias whose M1 part leaves their pin; the splice
 # puts them back on their nets.
 set via12 [[[ord::get_db] getTech] findVia VIA12]
 set kept_file [open $eco_dir/kept_vias.txt]
@@ -104,7 +104,7 @@ foreach entry $kept {
     }
   }
 }
-puts "eco_b0_route: [llength $kept] kept A0 vias blocked on V1 and M2"
+puts "eco_route: [llength $kept] kept vias blocked on V1 and M2"
 
 # Keep each new via's M1 part inside its pin
 # The router's access points may put a VIA12's M1 enclosure (18 x 22 nm)
@@ -211,7 +211,7 @@ foreach rects $pin_rects {
     }
   }
 }
-puts "eco_b0_route: [llength $pin_rects] pins of touched nets ringed by $rings M1 blockages"
+puts "eco_route: [llength $pin_rects] pins of touched nets ringed by $rings M1 blockages"
 
 # Global and detailed route of the touched nets on M2 to M7
 # New vias onto M1 pins lie inside the pin, so that M1 keeps its shapes.
@@ -229,7 +229,7 @@ if {[file exists $eco_dir/m1_blocks.txt]} {
   }
   close $blocks_file
 }
-puts "eco_b0_route: $blocked_parts parts of earlier vias blocked"
+puts "eco_route: $blocked_parts parts of earlier vias blocked"
 
 # Blockages where an earlier attempt's wires broke a rule against a held
 # wire (the splice's rule check writes them): the router does not hold
@@ -244,7 +244,7 @@ if {[file exists $eco_dir/drc_blocks.txt]} {
   }
   close $blocks_file
 }
-puts "eco_b0_route: $drc_blocks places of earlier rule breaks blocked"
+puts "eco_route: $drc_blocks places of earlier rule breaks blocked"
 
 global_route -congestion_report_file $eco_dir/congestion.rpt -verbose
 detailed_route -output_drc $eco_dir/drc.rpt -drc_report_iter_step 5 -verbose 1 \
@@ -307,7 +307,7 @@ foreach {name net} $touched {
     }
   }
 }
-puts "eco_b0_route: [llength $outside] new VIA12 with M1 outside their pin: $outside"
+puts "eco_route: [llength $outside] new VIA12 with M1 outside their pin: $outside"
 file delete $eco_dir/route_again
 if {[llength $outside] > 0} {
   set blocks_file [open $eco_dir/m1_blocks.txt a]
@@ -318,13 +318,13 @@ if {[llength $outside] > 0} {
   }
   close $blocks_file
   close [open $eco_dir/route_again w]
-  puts "eco_b0_route: the parts outside their pins are blocked for the next attempt"
+  puts "eco_route: the parts outside their pins are blocked for the next attempt"
   exit 0
 }
 write_db $eco_dir/scratch.odb
 
 # Write the wires of the touched nets, one line per decoder step
-# eco_b0_splice.tcl replays them with the wire encoder, naming layers,
+# eco_splice.tcl replays them with the wire encoder, naming layers,
 # vias and pins so that they map onto the patched database.
 # A path goes on from a via on the via's other layer
 proc other_layer {via layer} {
@@ -384,7 +384,7 @@ foreach {name net} $touched {
           expr {[$wire getOpcode $index] & 31}
         }]
         if {$steps ne {14 11 11 11}} {
-          error "eco_b0_route: patch of net $name is not stored as expected ($steps)"
+          error "eco_route: patch of net $name is not stored as expected ($steps)"
         }
         set line [list RECT [$wire getData $id] [$wire getData [expr {$id + 1}]] \
                     [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
@@ -397,14 +397,14 @@ foreach {name net} $touched {
         set line [list BTERM [[$decoder getBTerm] getName]]
       }
       11 {
-        error "eco_b0_route: net $name has a non-default rule"
+        error "eco_route: net $name has a non-default rule"
       }
       12 {
         puts $out END
         break
       }
       default {
-        error "eco_b0_route: unknown wire step $op on net $name"
+        error "eco_route: unknown wire step $op on net $name"
       }
     }
     puts $out $line
@@ -412,6 +412,6 @@ foreach {name net} $touched {
 }
 close $out
 if {[llength $unrouted] > 0} {
-  error "eco_b0_route: [llength $unrouted] touched nets without wires: [lrange $unrouted 0 9]"
+  error "eco_route: [llength $unrouted] touched nets without wires: [lrange $unrouted 0 9]"
 }
-puts "eco_b0_route: wires of [dict size $touched] touched nets written to $eco_dir/routed_wires.txt"
+puts "eco_route: wires of [dict size $touched] touched nets written to $eco_dir/routed_wires.txt"

@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
-"""Self-test of check_b0_masks.py on small streams made here.
+"""Self-test of check_masks.py on small streams made here.
 
-A cell with an M1 pin is placed in a top cell as A0. Each case makes a B0
-from it and states the verdict that the check must give:
+A cell with an M1 pin is placed in a top cell as the base stepping. Each
+case makes a respin from it and states the verdict that the check must
+give:
 
 * a new M2 wire and a via whose M1 part lies inside the pin: pass;
 * an extra M1 shape: fail;
 * a via whose M1 part sticks out of the pin: fail;
 * the cell moved by one grid step: fail;
 * a changed shape inside the cell on V0: fail.
+
+The via off the pin is also checked under the names C0 and C1, which the
+messages must carry in place of A0 and B0.
 """
 
 import os
@@ -18,7 +22,7 @@ import tempfile
 
 import klayout.db as kdb
 
-CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_b0_masks.py")
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_masks.py")
 M1, V0, V1, M2 = (19, 0), (18, 0), (21, 0), (20, 0)
 
 
@@ -36,7 +40,7 @@ def build(path, extra_m1=None, via_at=None, cell_x=0, v0_shift=0, m2=False):
     via.shapes(layers[M2]).insert(kdb.Box(-56, -36, 56, 36))
     top = layout.create_cell("cieza_ce")
     top.insert(kdb.CellInstArray(gate.cell_index(), kdb.Trans(cell_x, 0)))
-    # A0's own via on the pin
+    # The base's own via on the pin
     top.insert(kdb.CellInstArray(via.cell_index(), kdb.Trans(36, 400)))
     if via_at is not None:
         top.insert(kdb.CellInstArray(via.cell_index(), kdb.Trans(*via_at)))
@@ -47,15 +51,18 @@ def build(path, extra_m1=None, via_at=None, cell_x=0, v0_shift=0, m2=False):
     layout.write(path)
 
 
-def verdict(directory, name, **changes):
-    a0 = os.path.join(directory, "a0.gds")
-    b0 = os.path.join(directory, f"{name}.gds")
-    build(b0, **changes)
-    result = subprocess.run([sys.executable, CHECK, a0, b0], capture_output=True, text=True)
+def verdict(directory, name, names=(), **changes):
+    base = os.path.join(directory, "base.gds")
+    respin = os.path.join(directory, f"{name}.gds")
+    build(respin, **changes)
+    command = [sys.executable, CHECK, base, respin]
+    if names:
+        command += ["--names", *names]
+    result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode not in (0, 1):
         print(result.stdout + result.stderr)
-        raise SystemExit(f"test_check_b0_masks: {name}: check could not run ({result.returncode})")
-    return result.returncode == 0
+        raise SystemExit(f"test_check_masks: {name}: check could not run ({result.returncode})")
+    return result.returncode == 0, result.stdout
 
 
 def main():
@@ -68,17 +75,25 @@ def main():
     ]
     failures = 0
     with tempfile.TemporaryDirectory() as directory:
-        build(os.path.join(directory, "a0.gds"))
-        if not verdict(directory, "same"):
-            print("test_check_b0_masks: identical streams do not pass")
+        build(os.path.join(directory, "base.gds"))
+        if not verdict(directory, "same")[0]:
+            print("test_check_masks: identical streams do not pass")
             failures += 1
         for name, expect_pass, changes in cases:
-            passed = verdict(directory, name, **changes)
+            passed = verdict(directory, name, **changes)[0]
             ok = passed == expect_pass
             failures += not ok
-            print(f"test_check_b0_masks: {name}: {'pass' if passed else 'fail'} "
+            print(f"test_check_masks: {name}: {'pass' if passed else 'fail'} "
                   f"(expected {'pass' if expect_pass else 'fail'}) {'OK' if ok else 'WRONG'}")
-    print(f"test_check_b0_masks: {len(cases) + 1 - failures} of {len(cases) + 1} cases as expected")
+
+        # Name the steppings C0 and C1
+        passed, output = verdict(directory, "named", names=("C0", "C1"), via_at=(36, 780), m2=True)
+        ok = not passed and "only in C1" in output and "B0" not in output and "A0" not in output
+        failures += not ok
+        print(f"test_check_masks: named: {'pass' if passed else 'fail'}, "
+              f"{'names C0 and C1' if ok else 'wrong names or verdict'} {'OK' if ok else 'WRONG'}")
+    total = len(cases) + 2
+    print(f"test_check_masks: {total - failures} of {total} cases as expected")
     return 1 if failures else 0
 
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Check that the B0 GDS matches A0's on every mask through M1.
+"""Check that a metal-only respin matches its base on every mask through M1.
 
-The specification's B0 section asks that B0's GDS match A0's on every
-layer through M1: only V1, M2 and the layers above may change. The check
-compares the two streams without flattening them:
+A metal-only respin (B0 of A0, C1 of C0) may change V1, M2 and the layers
+above, and no other layer. The check compares the two streams without
+flattening them:
 
 * every cell that both define must hold the same shapes on the fixed
   layers (every layer but V1 to V9 and M2 to M9, any datatype);
@@ -13,9 +13,9 @@ compares the two streams without flattening them:
 A placement or top shape that is only in one stream (a via whose M1 or
 V0 part lands on a cell pin, for instance) stands only if its shapes on
 each fixed layer lie inside the other stream's geometry on that layer
-there. If every shape added in B0 lies inside A0's geometry and every
-shape gone from A0 lies inside B0's, the two masks are the same
-geometry, layer by layer.
+there. If every shape added in the respin lies inside the base's geometry
+and every shape gone from the base lies inside the respin's, the two
+masks are the same geometry, layer by layer.
 
 Exit status 0 when the masks match, 1 when they differ, 2 when the check
 cannot run.
@@ -27,7 +27,7 @@ import sys
 try:
     import klayout.db as kdb
 except ImportError:
-    sys.exit("check_b0_masks: the klayout Python module is missing (run with $PYTHON_EXE)")
+    sys.exit("check_masks: the klayout Python module is missing (run with $PYTHON_EXE)")
 
 # GDS layer numbers that a metal-only change may touch: V1 to V9 and M2 to M9
 CHANGEABLE = {21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90, 95}
@@ -99,72 +99,81 @@ def covered(extra, other_top, other_index):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("a0", help="A0 GDS")
-    parser.add_argument("b0", help="B0 GDS")
+    parser.add_argument("base", help="GDS of the stepping that the respin is cut from")
+    parser.add_argument("respin", help="GDS of the respin")
+    parser.add_argument("--names", nargs=2, default=["A0", "B0"], metavar=("BASE", "RESPIN"),
+                        help="stepping names for the messages (default A0 B0)")
     parser.add_argument("--top", default="cieza_ce")
     parser.add_argument("--report", help="write the differences here")
     args = parser.parse_args()
 
+    base_name, respin_name = args.names
+    if base_name == respin_name:
+        print(f"check_masks: the two steppings need different names, not {base_name} twice")
+        return 2
     layouts = []
-    for path in (args.a0, args.b0):
+    for path in (args.base, args.respin):
         layout = kdb.Layout()
         try:
             layout.read(path)
         except RuntimeError as error:
-            print(f"check_b0_masks: cannot read {path}: {error}")
+            print(f"check_masks: cannot read {path}: {error}")
             return 2
         layouts.append(layout)
-    a0, b0 = layouts
-    if a0.dbu != b0.dbu:
-        print(f"check_b0_masks: database units differ ({a0.dbu} and {b0.dbu})")
+    base, respin = layouts
+    if base.dbu != respin.dbu:
+        print(f"check_masks: database units differ ({base.dbu} and {respin.dbu})")
         return 2
     tops = [layout.cell(args.top) for layout in layouts]
     if None in tops:
-        print(f"check_b0_masks: no top cell {args.top}")
+        print(f"check_masks: no top cell {args.top}")
         return 2
-    a0_top, b0_top = tops
+    base_top, respin_top = tops
 
-    a0_layers = fixed_layers(a0)
-    b0_layers = fixed_layers(b0)
-    keys = sorted(set(a0_layers) | set(b0_layers))
+    base_layers = fixed_layers(base)
+    respin_layers = fixed_layers(respin)
+    keys = sorted(set(base_layers) | set(respin_layers))
     problems = []
     notes = []
 
     # Cells that both streams define hold the same fixed shapes
     shared = 0
-    for cell in a0.each_cell():
+    for cell in base.each_cell():
         if cell.name == args.top:
             continue
-        other = b0.cell(cell.name)
+        other = respin.cell(cell.name)
         if other is None:
             continue
         shared += 1
         for key in keys:
-            mine = shape_keys(cell, a0_layers[key]) if key in a0_layers else []
-            theirs = shape_keys(other, b0_layers[key]) if key in b0_layers else []
+            mine = shape_keys(cell, base_layers[key]) if key in base_layers else []
+            theirs = shape_keys(other, respin_layers[key]) if key in respin_layers else []
             if mine != theirs:
                 problems.append(f"cell {cell.name} differs on layer {key[0]}/{key[1]}")
     notes.append(f"{shared} cells defined in both streams compared")
 
     # The top's own fixed shapes, and the placements of fixed cells
-    a0_names = fixed_cells(a0, a0_layers)
-    b0_names = fixed_cells(b0, b0_layers)
-    a0_places = placements(a0_top, a0_names)
-    b0_places = placements(b0_top, b0_names)
-    only_a0 = [(key, entry) for key, entries in a0_places.items() for entry in entries[len(b0_places.get(key, [])):]]
-    only_b0 = [(key, entry) for key, entries in b0_places.items() for entry in entries[len(a0_places.get(key, [])):]]
+    base_names = fixed_cells(base, base_layers)
+    respin_names = fixed_cells(respin, respin_layers)
+    base_places = placements(base_top, base_names)
+    respin_places = placements(respin_top, respin_names)
+    only_base = [(key, entry) for key, entries in base_places.items()
+                 for entry in entries[len(respin_places.get(key, [])):]]
+    only_respin = [(key, entry) for key, entries in respin_places.items()
+                   for entry in entries[len(base_places.get(key, [])):]]
     notes.append(
-        f"{sum(len(v) for v in a0_places.values())} A0 and {sum(len(v) for v in b0_places.values())} B0 "
-        f"placements of cells with fixed shapes; {len(only_a0)} only in A0, {len(only_b0)} only in B0"
+        f"{sum(len(v) for v in base_places.values())} {base_name} and "
+        f"{sum(len(v) for v in respin_places.values())} {respin_name} "
+        f"placements of cells with fixed shapes; {len(only_base)} only in {base_name}, "
+        f"{len(only_respin)} only in {respin_name}"
     )
 
     checked = 0
     used_layers = {}
-    for side, entries, other_top, other_layers in (
-        ("A0", only_a0, b0_top, b0_layers),
-        ("B0", only_b0, a0_top, a0_layers),
+    for side, entries, top, my_layers, other_top, other_layers in (
+        (base_name, only_base, base_top, base_layers, respin_top, respin_layers),
+        (respin_name, only_respin, respin_top, respin_layers, base_top, base_layers),
     ):
-        my_layers = a0_layers if side == "A0" else b0_layers
         for key, (cell, trans) in entries:
             cache_key = (side, cell.cell_index())
             if cache_key not in used_layers:
@@ -180,11 +189,9 @@ def main():
                     )
             checked += 1
         # The top's own shapes on the fixed layers
-        top = a0_top if side == "A0" else b0_top
-        twin = b0_top if side == "A0" else a0_top
         for layer_key, index in my_layers.items():
             twin_index = other_layers.get(layer_key)
-            theirs = set(shape_keys(twin, twin_index)) if twin_index is not None else set()
+            theirs = set(shape_keys(other_top, twin_index)) if twin_index is not None else set()
             for shape in top.shapes(index).each():
                 if str(shape) in theirs:
                     continue
@@ -200,7 +207,7 @@ def main():
     lines = notes + [f"difference: {problem}" for problem in problems]
     verdict = "PASS" if not problems else "FAIL"
     lines.append(
-        f"check_b0_masks: {verdict}: {len(problems)} differences on the layers through M1 "
+        f"check_masks: {verdict}: {len(problems)} differences on the layers through M1 "
         f"({len(keys)} fixed layer and datatype pairs)"
     )
     text = "\n".join(lines)
