@@ -32,10 +32,16 @@ LEGAL_COLUMNS = (6, 8)
 SPATIAL_DESTINATION = 0
 TEMPORAL_DESTINATION = 1
 
+STEPPINGS = ("A0", "B0", "C1")
+
 # Lowest temporal result by stepping
 # B0 clamps the temporal requantizer symmetrically and sets the saturation
-# flag; the spatial requantizer keeps -128 in both.
+# flag; the spatial requantizer keeps -128 in both. C1 takes A0's low end
+# in a layer whose tp_clamp_full is set and B0's otherwise.
 TEMPORAL_LOW = {"A0": -128, "B0": -127}
+
+# Results below this or above 127 set the flag, whichever clamp runs
+FLAG_LOW = -127
 
 # Settings word fields as (name, low bit, width)
 SETTINGS_FIELDS = (
@@ -49,8 +55,9 @@ SETTINGS_FIELDS = (
     ("tp_shift", 66, 5),
     ("keep_sp_weights", 71, 1),
     ("keep_tp_weights", 72, 1),
+    ("tp_clamp_full", 73, 1),
 )
-SETTINGS_BITS = 73
+SETTINGS_BITS = 74
 
 
 @dataclass(frozen=True)
@@ -65,6 +72,7 @@ class Settings:
     tp_shift: int
     keep_sp_weights: bool = False
     keep_tp_weights: bool = False
+    tp_clamp_full: bool = False
 
     def __post_init__(self):
         if self.mid_channels % 8 or not 8 <= self.mid_channels <= MAX_MID_CHANNELS:
@@ -106,6 +114,7 @@ class Settings:
             "tp_shift": self.tp_shift,
             "keep_sp_weights": int(self.keep_sp_weights),
             "keep_tp_weights": int(self.keep_tp_weights),
+            "tp_clamp_full": int(self.tp_clamp_full),
         }
         word = 0
         for name, low, width in SETTINGS_FIELDS:
@@ -136,6 +145,7 @@ class Settings:
             tp_shift=values["tp_shift"],
             keep_sp_weights=bool(values["keep_sp_weights"]),
             keep_tp_weights=bool(values["keep_tp_weights"]),
+            tp_clamp_full=bool(values["tp_clamp_full"]),
         )
 
 
@@ -152,6 +162,13 @@ def scale(accumulator, multiplier, shift):
 
 def clamp(value, low=-128, high=127):
     return np.clip(value, low, high)
+
+
+def temporal_low(stepping, settings):
+    # A0 and B0 ignore bit 73 of a commit, so their clamp never follows it
+    if stepping == "C1":
+        return TEMPORAL_LOW["A0"] if settings.tp_clamp_full else TEMPORAL_LOW["B0"]
+    return TEMPORAL_LOW[stepping]
 
 
 def requantize(accumulator, multiplier, shift):
@@ -313,11 +330,10 @@ class Engine:
     def __init__(self, columns=8, stepping="A0"):
         if columns not in LEGAL_COLUMNS:
             raise ValueError(f"SPATIAL_COLUMNS {columns} is not 6 or 8")
-        if stepping not in TEMPORAL_LOW:
-            raise ValueError(f"stepping {stepping} is not A0 or B0")
+        if stepping not in STEPPINGS:
+            raise ValueError(f"stepping {stepping} is not one of {', '.join(STEPPINGS)}")
         self.columns = columns
         self.stepping = stepping
-        self.temporal_low = TEMPORAL_LOW[stepping]
         self.spatial_memory = [None] * MEMORY_WORDS
         self.temporal_memory = [None] * MEMORY_WORDS
         self.reset()
@@ -421,6 +437,7 @@ class Engine:
         self.temporal_loaded = False
 
         result = LayerResult(settings)
+        low = temporal_low(self.stepping, settings)
         for frame in range(settings.frames):
             frame_in_tile = frame % settings.tile_frames
             frame_beats = beats[FRAME_BEATS * frame:FRAME_BEATS * (frame + 1)]
@@ -436,10 +453,10 @@ class Engine:
             taps = self.temporal_pixel_taps(slot, frame_in_tile)
             temporal = self.temporal_frame(taps, settings)
             scaled = scale(temporal, settings.tp_mult, settings.tp_shift)
-            output = clamp(scaled, low=self.temporal_low)
+            output = clamp(scaled, low=low)
 
-            # set the B0 flag on any result outside the clamp
-            if self.stepping == "B0" and np.any((scaled < self.temporal_low) | (scaled > 127)):
+            # set the flag of B0 and C1 on any result outside -127..127
+            if self.stepping != "A0" and np.any((scaled < FLAG_LOW) | (scaled > 127)):
                 result.saturated = True
                 self.saturation = True
 

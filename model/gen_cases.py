@@ -301,6 +301,98 @@ def b0_saturate_case(generator):
 B0_CASE_BUILDERS = (b0_saturate_case,)
 
 
+# C1 cases
+# C1 layers are built as the B0 ones and differ in tp_clamp_full alone.
+# Only the first layer of a case loads weights; the others keep both
+# memories, so that the bench can run them in any order after it.
+
+C1_ROUND_BEATS = (1, 40, 83, 127)
+
+
+def c1_settings(frames, clamp_full, keep=True):
+    return replace(b0_settings(frames), tp_clamp_full=clamp_full, keep_sp_weights=keep, keep_tp_weights=keep)
+
+
+def c1_activations(generator, placements, frame, results):
+    """In-range activations of one frame with the given results by (beat, channel)."""
+    activations = b0_in_range(generator)
+    for (beat, channel), value in sorted(results.items()):
+        b0_place(activations, placements, frame, beat, channel, value)
+    return activations
+
+
+def c1_near_rails():
+    """-127 and 127 on every channel at the round beats."""
+    return {(beat, channel): (-127, 127)[(index + channel) % 2]
+            for index, beat in enumerate(C1_ROUND_BEATS) for channel in range(16)}
+
+
+def c1_layer(generator, settings, results, kernels=None):
+    placements = []
+    frames = []
+    for frame, frame_results in enumerate(results):
+        frames.append(b0_frame(generator, c1_activations(generator, placements, frame, frame_results)))
+    spatial, temporal = kernels if kernels else (None, None)
+    return Layer(settings, frames, spatial, temporal, placements=placements)
+
+
+def c1_clamp_case(generator):
+    kernels = b0_kernels(generator)
+    layers = [c1_layer(generator, c1_settings(1, True, keep=False), [c1_near_rails()], kernels)]
+
+    # B0's saturate layer: every rail on every lane and round, then the whole range
+    placements = []
+    first = b0_in_range(generator)
+    for index, beat in enumerate(B0_RAIL_BEATS):
+        for channel in range(16):
+            b0_place(first, placements, 0, beat, channel, RAILS[(index + channel) % len(RAILS)])
+    second = generator.integers(-128, 128, (model.OUTPUT_BEATS, 16))
+    for channel in range(16):
+        b0_place(second, placements, 1, model.OUTPUT_BEATS - 1, channel, B0_LAST[channel % model.LANES])
+    layers.append(Layer(c1_settings(2, True), [b0_frame(generator, first), b0_frame(generator, second)],
+                        placements=placements))
+
+    # exactly -128 on one lane, once in each round, as its only saturation
+    for lane in range(model.LANES):
+        results = c1_near_rails()
+        for round_index, beat in enumerate(C1_ROUND_BEATS):
+            results[(beat, model.LANES * round_index + lane)] = -128
+        layers.append(c1_layer(generator, c1_settings(1, True), [results]))
+
+    # 128 alone, then -129 alone, on every lane
+    for value in (128, -129):
+        results = c1_near_rails()
+        for round_index, beat in enumerate(C1_ROUND_BEATS):
+            for lane in range(model.LANES):
+                results[(beat, model.LANES * ((round_index + lane) % 4) + lane)] = value
+        layers.append(c1_layer(generator, c1_settings(1, True), [results]))
+    return Case("clamp", "A0's clamp from the setting: results at -127 and 127 only, every rail, "
+                "-128 alone on each lane, 128 alone, -129 alone", layers)
+
+
+def c1_dense_rails():
+    """-128 or -129 on every lane of every beat, and 127 or 128 beside them."""
+    results = {}
+    for beat in range(model.OUTPUT_BEATS):
+        for lane in range(model.LANES):
+            round_index = (beat + lane) % 4
+            results[(beat, model.LANES * round_index + lane)] = (-128, -129)[beat % 2]
+            results[(beat, model.LANES * ((round_index + 2) % 4) + lane)] = (127, 128)[(beat // 2) % 2]
+    return results
+
+
+def c1_switch_case(generator):
+    kernels = b0_kernels(generator)
+    layers = []
+    for index, clamp_full in enumerate((True, False, True, False)):
+        settings = c1_settings(1, clamp_full, keep=index > 0)
+        layers.append(c1_layer(generator, settings, [c1_dense_rails()], kernels if index == 0 else None))
+    return Case("switch", "clamp settings 1, 0, 1 and 0 in turn, -128 or -129 on every lane of every beat", layers)
+
+
+C1_CASE_BUILDERS = (c1_clamp_case, c1_switch_case)
+
+
 # File contents
 
 def frame_beats(frames):
@@ -328,7 +420,7 @@ def lane_round(channel):
     return channel % model.LANES, channel // model.LANES
 
 
-def check_placements(case, index, layer, result):
+def check_placements(case, index, layer, result, show=True):
     """Print the planned results before the clamp and check them in the model."""
     lines = {}
     for frame, beat, channel, value in layer.placements:
@@ -338,6 +430,8 @@ def check_placements(case, index, layer, result):
                                f"{found} in place of {value}")
         lane, round_index = lane_round(channel)
         lines.setdefault((frame, beat), {}).setdefault(round_index, {})[lane] = value
+    if not show:
+        return
     for (frame, beat), rounds in sorted(lines.items()):
         text = ", ".join(f"round {round_index} lanes " + " ".join(f"{lane}:{value}" for lane, value in sorted(lanes.items()))
                          for round_index, lanes in sorted(rounds.items()))
@@ -351,6 +445,32 @@ def lane_hits(scaled, values):
         lane_values = scaled[:, lane::model.LANES]
         counts.append({value: int(np.count_nonzero(lane_values == value)) for value in values})
     return counts
+
+
+def output_bytes(beats, channels):
+    """Output channels of beats as unsigned bytes, (beats, channels)."""
+    raw = b"".join(beat.to_bytes(model.OUTPUT_BEAT_BYTES, "little") for beat in beats)
+    return np.frombuffer(raw, dtype=np.uint8).reshape(-1, model.OUTPUT_BEAT_BYTES)[:, :channels]
+
+
+def check_c1_layer(case, index, settings, result):
+    """Print the clamp's effect by lane and check that it shows in the output beats."""
+    scaled = np.concatenate(result.temporal_scaled)
+    outputs = output_bytes(result.beats, settings.out_channels)
+    low = scaled <= -128
+    print(f"    tp_clamp_full {int(settings.tp_clamp_full)}, saturation flag {int(result.saturated)}")
+    for lane in range(model.LANES):
+        lane_low = low[:, lane::model.LANES]
+        lane_outputs = outputs[:, lane::model.LANES]
+        at_minimum = int(np.count_nonzero(lane_outputs == 0x80))
+        print(f"    lane {lane}: {int(np.count_nonzero(lane_low))} results at or below -128 "
+              f"on {int(np.count_nonzero(lane_low.any(axis=1)))} beats, {at_minimum} outputs of 0x80")
+
+        # expect 0x80 exactly where the A0 clamp meets a low result
+        if at_minimum != (int(np.count_nonzero(lane_low)) if settings.tp_clamp_full else 0):
+            raise RuntimeError(f"{case.name} layer {index} lane {lane}: {at_minimum} outputs of 0x80")
+        if case.name == "switch" and not lane_low.any(axis=1).all():
+            raise RuntimeError(f"{case.name} layer {index} lane {lane}: a beat has no result at or below -128")
 
 
 def build_case(case, columns, stepping="A0"):
@@ -388,10 +508,11 @@ def build_case(case, columns, stepping="A0"):
         spatial_scaled = model.scale(np.concatenate(result.spatial_accumulators), settings.sp_mult, settings.sp_shift)
         temporal_scaled = np.concatenate(result.temporal_scaled)
         rails = " ".join(f"{rail}:{int(np.count_nonzero(temporal_scaled == rail))}" for rail in RAILS)
+        temporal_low = model.temporal_low(stepping, settings)
         print(f"  layer {index}: 16/{settings.mid_channels}/{settings.out_channels}, "
               f"{settings.layer_tiles} x {settings.tile_frames} frames, "
               f"sp {settings.sp_mult}>>{settings.sp_shift} saturates {100 * saturated_share(spatial_scaled):.1f}%, "
-              f"tp {settings.tp_mult}>>{settings.tp_shift} saturates {100 * saturated_share(temporal_scaled, engine.temporal_low):.1f}%, "
+              f"tp {settings.tp_mult}>>{settings.tp_shift} saturates {100 * saturated_share(temporal_scaled, temporal_low):.1f}%, "
               f"rail hits {rails}")
         if case.name == "saturate" and min(int(np.count_nonzero(temporal_scaled == rail)) for rail in RAILS) == 0:
             raise RuntimeError("saturate case misses a rail value")
@@ -410,6 +531,12 @@ def build_case(case, columns, stepping="A0"):
                     lane, round_index = lane_round(channel)
                     raise RuntimeError(f"{case.name} misses {missing} on lane {lane} round {round_index} of frame 0")
 
+        # report and check the C1 results
+        if stepping == "C1":
+            flags.append(int(result.saturated))
+            check_placements(case, index, layer, result, show=False)
+            check_c1_layer(case, index, settings, result)
+
     files = {
         "settings.hex": hex_lines(settings_words, 20),
         "counts.hex": hex_lines(counts, 8),
@@ -418,7 +545,7 @@ def build_case(case, columns, stepping="A0"):
         "act.hex": hex_lines(activation_beats, 32),
         "out.hex": hex_lines(output_beats, 32),
     }
-    if stepping == "B0":
+    if stepping in ("B0", "C1"):
         files["flag.hex"] = hex_lines(flags, 1)
         case.flags = flags
     cycles = sum(layer.settings.frames * 128 * model.spatial_cycles(layer.settings.mid_channels, columns)
@@ -551,20 +678,81 @@ def b0_readme_text(cases, columns):
     return "\n".join(lines) + "\n"
 
 
+def c1_readme_text(cases, columns):
+    lines = [
+        ".. Generated by model/gen_cases.py --stepping C1; do not edit.",
+        "",
+        "C1 test cases",
+        "=============",
+        "",
+        f"These cases are written by ``model/gen_cases.py --stepping C1`` at {columns} spatial",
+        f"columns with seed {SEED}, from the reference model in ``model/cieza_model.py``",
+        "with the clamp that each layer's ``tp_clamp_full`` selects. You regenerate",
+        "them with ``python3 model/gen_cases.py --stepping C1`` from the repository",
+        "root, and ``--check`` added to that command fails if any file differs from",
+        "what the generator writes.",
+        "",
+        "The files have the format of the B0 cases in ``tests/cases_b0``, except that",
+        "bit 73 of a line of ``settings.hex`` is the layer's ``tp_clamp_full``. With",
+        "1 the expected outputs follow A0's clamp of -128..127, with 0 B0's clamp of",
+        "-127..127. A line of ``flag.hex`` is 1 when a result of that layer lies",
+        "outside -127..127 before the clamp, whichever clamp the layer runs.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - layers (input/mid/out, tiles x frames)",
+        "     - ``tp_clamp_full`` by layer",
+        "     - flag by layer",
+        "     - purpose",
+    ]
+    for case in cases:
+        shapes = ", ".join(f"16/{layer.settings.mid_channels}/{layer.settings.out_channels} "
+                           f"{layer.settings.layer_tiles}x{layer.settings.tile_frames}" for layer in case.layers)
+        clamps = " ".join(str(int(layer.settings.tp_clamp_full)) for layer in case.layers)
+        flags = " ".join(str(int(flag)) for flag in case.flags)
+        lines += [f"   * - ``{case.name}``", f"     - {shapes}", f"     - {clamps}", f"     - {flags}",
+                  f"     - {case.purpose}"]
+
+    # construction
+    beats = ", ".join(str(beat) for beat in C1_ROUND_BEATS)
+    lines += [
+        "",
+        "Every layer is built as the B0 ``saturate`` layer, so the activation of",
+        "beat *n*, channel *o* sets the result before the clamp of output channel",
+        "*o* at beat *n*, which lane *o* mod 4 computes in round *o* / 4. Only the",
+        "first layer of a case loads weights, and the others keep both memories.",
+        "",
+        "In ``clamp``, layer 0 puts -127 and 127 on every channel at beats",
+        f"{beats}, and every other result lies within -127..127. Layer 1 is",
+        "drawn as the B0 ``saturate`` layer, with every rail on every lane and",
+        "round in frame 0 and the whole range in frame 1. Layers 2 to 5 each carry",
+        "exactly -128 on one lane (lanes 0 to 3), once in every round at those",
+        "beats, as the layer's only results outside -127..127. Layers 6 and 7",
+        "carry 128 alone and -129 alone on every lane at those beats.",
+        "",
+        "In ``switch``, every lane has -128 (even beats) or -129 (odd beats) in one",
+        "round of every beat and 127 or 128 in another, so each output beat of the",
+        "layer differs between the two clamps on every lane.",
+    ]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the Cieza-CE test cases from the reference model.")
     parser.add_argument("--columns", type=int, default=6, choices=model.LEGAL_COLUMNS)
-    parser.add_argument("--stepping", default="A0", choices=sorted(model.TEMPORAL_LOW),
-                        help="A0 cases, or the B0 clamp and saturation flag cases")
+    parser.add_argument("--stepping", default="A0", choices=model.STEPPINGS,
+                        help="A0 cases, the B0 clamp and saturation flag cases, or the C1 clamp setting cases")
     parser.add_argument("--output", type=pathlib.Path,
-                        help="case folder (default tests/cases, or tests/cases_b0 for B0, at six columns, "
-                             "else build/model/cases_columnsN or cases_b0_columnsN)")
+                        help="case folder (default tests/cases, tests/cases_b0 for B0 or tests/cases_c1 for C1, "
+                             "at six columns, else build/model/cases_columnsN, cases_b0_columnsN or cases_c1_columnsN)")
     parser.add_argument("--check", action="store_true", help="compare with the files on disk instead of writing")
     arguments = parser.parse_args()
 
     output = arguments.output
     if output is None:
-        folder = "cases" if arguments.stepping == "A0" else "cases_b0"
+        folder = {"A0": "cases", "B0": "cases_b0", "C1": "cases_c1"}[arguments.stepping]
         output = REPOSITORY / (f"tests/{folder}" if arguments.columns == 6 else f"build/model/{folder}_columns{arguments.columns}")
 
     # build every case from one seeded generator
@@ -572,7 +760,7 @@ def main():
     cases = []
     contents = {}
     total_cycles = 0
-    builders = CASE_BUILDERS if arguments.stepping == "A0" else B0_CASE_BUILDERS
+    builders = {"A0": CASE_BUILDERS, "B0": B0_CASE_BUILDERS, "C1": C1_CASE_BUILDERS}[arguments.stepping]
     for builder in builders:
         case = builder(generator)
         print(f"{case.name}:")
@@ -582,7 +770,7 @@ def main():
         cases.append(case)
         for name, text in files.items():
             contents[pathlib.Path(case.name) / name] = text
-    write_readme = readme_text if arguments.stepping == "A0" else b0_readme_text
+    write_readme = {"A0": readme_text, "B0": b0_readme_text, "C1": c1_readme_text}[arguments.stepping]
     contents[pathlib.Path("README.rst")] = write_readme(cases, arguments.columns)
     print(f"{total_cycles} spatial cycles in all cases")
 

@@ -1,6 +1,7 @@
 # Cieza-CE model checks
 
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -28,6 +29,26 @@ def test_settings_wrapped_counts():
     word = settings.pack()
     assert word == 0x800004000020000006
     assert model.Settings.unpack(word) == settings
+
+
+def test_settings_clamp_field():
+    # Bit 73 holds tp_clamp_full, and words without it are unchanged
+    base = model.Settings(mid_channels=24, out_channels=16, tile_frames=4, layer_tiles=2,
+                          sp_mult=0x1234, sp_shift=20, tp_mult=0xABCD, tp_shift=9,
+                          keep_sp_weights=False, keep_tp_weights=True)
+    full = replace(base, tp_clamp_full=True)
+    assert base.pack() == 0x126AF3682468000409B
+    assert full.pack() == 0x126AF3682468000409B | (1 << 73)
+    assert model.Settings.unpack(full.pack()) == full
+    assert model.temporal_low("C1", full) == -128
+    assert model.temporal_low("C1", base) == -127
+    for stepping in ("A0", "B0"):
+        assert model.temporal_low(stepping, full) == model.temporal_low(stepping, base) == model.TEMPORAL_LOW[stepping]
+    try:
+        model.Settings.unpack(1 << 74)
+    except ValueError:
+        return
+    raise AssertionError("bit 74 accepted in a settings word")
 
 
 def test_settings_reserved_groups():
@@ -101,8 +122,9 @@ def pair_layer(values):
     return settings, spatial, temporal, model.pack_frame(pixels)
 
 
-def run_pair_layer(engine, values):
+def run_pair_layer(engine, values, clamp_full=False):
     settings, spatial, temporal, beats = pair_layer(values)
+    settings = replace(settings, tp_clamp_full=clamp_full)
     engine.load_weights(model.SPATIAL_DESTINATION, model.pack_spatial_weights(spatial, engine.columns))
     engine.load_weights(model.TEMPORAL_DESTINATION, model.pack_temporal_weights(temporal))
     return engine.run_layer(settings, beats)
@@ -141,6 +163,41 @@ def test_b0_clamp_and_flag():
             result = run_pair_layer(b0, values)
             assert result.saturated and b0.saturation, (columns, lane)
             assert (result.beats[0] >> (8 * lane)) & 0xFF == 0x81, (columns, lane)
+
+
+def test_c1_clamp_by_layer():
+    rails = [[-128, 128, -129, -127], [127, -127, 0, 5]]
+    for columns in model.LEGAL_COLUMNS:
+        c1 = model.Engine(columns, stepping="C1")
+
+        # expect B0's beats with the field clear and A0's with it set
+        symmetric = run_pair_layer(c1, rails)
+        assert symmetric.beats[:2] == [0x81817F81, 0x0500817F], columns
+        assert symmetric.saturated and c1.saturation
+        full = run_pair_layer(c1, rails, clamp_full=True)
+        assert full.beats[:2] == [0x81807F80, 0x0500817F], columns
+        assert full.saturated
+
+        # A0 and B0 ignore the field
+        for stepping, first in (("A0", 0x81807F80), ("B0", 0x81817F81)):
+            engine = model.Engine(columns, stepping=stepping)
+            assert run_pair_layer(engine, rails, clamp_full=True).beats[0] == first, (columns, stepping)
+
+        # set the flag by an exact -128 alone under A0's clamp, on each lane
+        for lane in range(4):
+            c1.reset()
+            values = [[0, 0, 0, 0]]
+            values[0][lane] = -128
+            result = run_pair_layer(c1, values, clamp_full=True)
+            assert result.saturated and c1.saturation, (columns, lane)
+            assert (result.beats[0] >> (8 * lane)) & 0xFF == 0x80, (columns, lane)
+
+        # keep the flag clear on -127 and 127 under either clamp
+        c1.reset()
+        for clamp_full in (True, False):
+            result = run_pair_layer(c1, [[-127, 127, -127, 127]], clamp_full=clamp_full)
+            assert not result.saturated and not c1.saturation
+            assert result.beats[0] == 0x7F817F81
 
 
 def test_b0_spatial_clamp_unchanged():
@@ -330,6 +387,29 @@ def test_b0_against_direct_definition():
         assert result.saturated and engine.saturation
         for frame, values in enumerate(expected):
             assert result.beats[128 * frame:128 * (frame + 1)] == model.pack_output(values), (columns, frame)
+
+
+def test_c1_against_direct_definition():
+    generator = np.random.default_rng(13)
+    frames = [generator.integers(-128, 128, (10, 18, 16)) for _ in range(2)]
+    spatial = generator.integers(-128, 128, (48, 9, 16))
+    temporal = generator.integers(-128, 128, (16, 3, 16))
+    beats = [beat for pixels in frames for beat in model.pack_frame(pixels)]
+    for clamp_full, low in ((False, -127), (True, -128)):
+        settings = make_settings(mid_channels=16, out_channels=16, tile_frames=2, layer_tiles=1,
+                                 sp_mult=35000, sp_shift=25, tp_mult=35000, tp_shift=24, tp_clamp_full=clamp_full)
+        expected = direct_layer(settings, frames, spatial, temporal, low=low)
+        for columns in model.LEGAL_COLUMNS:
+            rows = model.spatial_groups(16, columns) * columns
+            engine = model.Engine(columns, stepping="C1")
+            engine.load_weights(model.SPATIAL_DESTINATION, model.pack_spatial_weights(spatial[:rows], columns))
+            engine.load_weights(model.TEMPORAL_DESTINATION, model.pack_temporal_weights(temporal))
+            result = engine.run_layer(settings, beats)
+            scaled = np.concatenate(result.temporal_scaled)
+            assert np.count_nonzero(scaled <= -128) and np.count_nonzero(scaled >= 128), "layer does not saturate"
+            assert result.saturated and engine.saturation
+            for frame, values in enumerate(expected):
+                assert result.beats[128 * frame:128 * (frame + 1)] == model.pack_output(values), (clamp_full, columns, frame)
 
 
 def main():

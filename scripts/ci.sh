@@ -42,6 +42,7 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
 step cases_b0 python3 model/gen_cases.py --stepping B0 --check
+step cases_c1 python3 model/gen_cases.py --stepping C1 --check
 step masks_check "${PYTHON_EXE:-python3}" scripts/test_check_masks.py
 
 # Wait for a step that runs in the background and show its log
@@ -53,8 +54,9 @@ finish() {
     return $status
 }
 
-# Patch the C0 RTL for the C0 steps below
+# Patch the C0 RTL for the C0 steps below, and C1's RTL and bench
 step rtl_c0 make rtl_c0
+step rtl_c1 make rtl_c1 tb_c1
 
 # Run the bench, coverage, mutants and the four-state simulation beside
 # the build through placement. They use other cores than the placer's
@@ -85,6 +87,10 @@ function_c0_1200_pid=$!
 DESIGN_JSON=design_c0.json scripts/sim_four_state --out build/cieza_ce_c0/verify/four_state \
     >build/ci/four_state_c0.log 2>&1 &
 four_state_c0_pid=$!
+# C1's bench on its RTL at 1.066 GHz, also beside the placers
+verdict build/ci/function_c1.log run signoff/cieza_ce_c1.toml \
+    --only design,bench -j 4 --out build/ci/function_c1 >/dev/null 2>&1 &
+function_c1_pid=$!
 
 step place make place THREADS="$threads"
 step function finish "$function_pid" build/ci/function.log
@@ -93,6 +99,7 @@ step synth_c0 finish "$synth_c0_pid" build/ci/synth_c0.log
 step function_c0 finish "$function_c0_pid" build/ci/function_c0.log
 step function_c0_1200 finish "$function_c0_1200_pid" build/ci/function_c0_1200.log
 step four_state_c0 finish "$four_state_c0_pid" build/ci/four_state_c0.log
+step function_c1 finish "$function_c1_pid" build/ci/function_c1.log
 step place_c0 finish "$place_c0_pid" build/ci/place_c0.log
 
 # Hold the placed design to its constraints and floorplan, and shift the
