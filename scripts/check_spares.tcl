@@ -121,11 +121,32 @@ dict for {kind count} $kinds {
 }
 check types [expr {[llength $missing] == 0}] "$kinds"
 
-# Check every spare input is tied low and every spare is legally placed
+# Read the spares that an ECO used
+# After a respin (USED_SPARES names its list) those spares carry logic;
+# every other spare must still be free.
+set used {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set used_file [open $::env(USED_SPARES)]
+  set used [split [string trim [read $used_file]] \n]
+  close $used_file
+  set unknown {}
+  foreach name $used {
+    if {[$block findInst $name] eq "NULL" || [lsearch -exact [lmap inst $spares {$inst getName}] $name] < 0} {
+      lappend unknown $name
+    }
+  }
+  check used_spares [expr {[llength $used] > 0 && [llength $unknown] == 0}] \
+    "[llength $used] spares used by the ECO, [expr {[llength $spares] - [llength $used]}] left, [llength $unknown] not spares [lrange $unknown 0 4]"
+}
+
+# Check every free spare input is tied low and every spare is legally placed
 set loose {}
 foreach inst $spares {
   if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} {
     lappend loose "[$inst getName] unplaced"
+  }
+  if {[$inst getName] in $used} {
+    continue
   }
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -146,7 +167,7 @@ foreach inst $spares {
     }
   }
 }
-check tied_inputs [expr {[llength $loose] == 0}] "[llength $spares] spares, [llength $loose] loose [lrange $loose 0 4]"
+check tied_inputs [expr {[llength $loose] == 0}] "[expr {[llength $spares] - [llength $used]}] free spares, [llength $loose] loose [lrange $loose 0 4]"
 
 # Check spare flops hang on a clock, scan enable and a chain
 set unclocked {}

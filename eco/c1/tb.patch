@@ -77,7 +77,7 @@
        for (int channel = 0; channel < 16; channel++) begin
          if (out_data[8 * channel +: 8] == 8'h80) begin
            fail($sformatf("output channel %0d carries 0x80 (-128), outside the B0 clamp of -127..127", channel));
-@@ -959,10 +983,301 @@
+@@ -959,10 +983,331 @@
      wait_status(73, 1'b0, 20, "after both resets");
    endtask
  
@@ -323,6 +323,35 @@
 +    expect_flag(1'b1, "after the commit open across a core reset");
 +  endtask
 +
++  // A commit held behind a pending one
++  // Two layers wait behind the running one with different tp_clamp_full,
++  // the second in the pending register and the third in the held settings.
++  task automatic test_c1_ahead();
++    int switch_case;
++    load_c1_case("switch", switch_case);
++    traffic_random(1);
++    expect_flag(1'b0, "after reset");
++    plan_clear();
++    plan_case(switch_case, 3);
++    act_allowed = 0;
++    fork
++      wait_outputs("clamp settings 1, 0 and 1, two commits ahead");
++      begin
++        commit_item(0);
++        wait_status(75, 1'b1, 20, "first layer waiting for frames");
++        commit_item(1);
++        wait_status(74, 1'b1, 20, "second layer pending");
++        commit_item(2);
++        expect_status(1, 1, 1, "third commit held behind the pending one");
++        note("tp_clamp_full 1 running, 0 pending and 1 held");
++        act_allowed = MAX_ACT_ORDER;
++      end
++    join
++    check_idle("clamp settings 1, 0 and 1, two commits ahead");
++    flag_model = 1'b1;
++    expect_flag(1'b1, "after the clamp settings 1, 0 and 1");
++  endtask
++
 +  // Reset both domains and empty the case store before the next test of a run
 +  task automatic start_next();
 +    realtime start;
@@ -364,6 +393,7 @@
 +      "c1_clamp": test_c1_clamp();
 +      "c1_switch": test_c1_switch();
 +      "c1_resets": test_c1_resets();
++      "c1_ahead": test_c1_ahead();
 +      default: fail({"unknown test ", name});
 +    endcase
 +    note($sformatf("test %s finished", name));
@@ -380,7 +410,7 @@
      $timeformat(-9, 3, " ns", 12);
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -975,21 +1290,21 @@
+@@ -975,21 +1320,21 @@
      #1;
      note($sformatf("test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns", test_name, seed, clk_period, RING_PERIOD));
      start_clean();
