@@ -430,3 +430,68 @@ specification.
        both periods; a copy with one more register passes, since the
        interface's fourth edge keeps one edge for a synchronizer miss
        that RTL never shows (``runs/b0_flag_schedule.rst``)
+
+Release 1.2 plan review
+-----------------------
+
+The plan for release 1.2, stepping C1, was reviewed in the same way
+before its ECO was written, and was fixed on the review into the C1
+plan of Cieza-CE specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - row
+     - failing case
+     - severity
+     - outcome
+     - covered by
+     - status
+   * - R21
+     - The plan changed the shared bench header to mask the random status
+       bits of a commit. The header is locked, so the lock check failed at
+       every level, and a frozen design's tests must stay as they are.
+     - serious
+     - C1's test change is ``eco/c1/tb.patch``, which ``make tb_c1``
+       applies to a copy of ``tb/``; ``design_c1.json`` names the copy.
+       No file in ``tb/`` or in the existing case folders changes.
+     - ``signoff lock``; C1's bench runs B0's tests with bit 73 written 0
+     - lock passes at all six levels; the nine B0 runs and the B0 part of
+       the three paired runs print line for line as on C0's RTL
+   * - R22
+     - The lane change needed ``at_minimum``, which C0's netlist no longer
+       has. Rebuilding the 0x80 detector costs 24 gates and four levels,
+       over the gate limit and the slack.
+     - serious
+     - Each lane selects between C0's bit-0 net and A0's bit 0 rebuilt
+       from ``clamp_high``, ``clamp_low`` and ``value_q[0]``: four gates
+       a lane, 25 gates in all with the three copies. ``clamp_low`` had
+       lost its name in two lanes, so the ECO finds it by its function.
+     - the ECO's gate count; the lane paths' slack at both grades
+     - 25 gates and 3 flops (``runs/c1_eco.rst``)
+   * - R23
+     - Spare flops renamed after their registers count as removed and
+       added in the frozen check, and with only their nets named the mode
+       constraints miss the held copy and time it as a one-cycle
+       ``ring_clk`` to ``clk`` path.
+     - serious
+     - Spare instance names stay, output nets take the register's name
+       (with ``_n``, since the flop's only output is inverted), and
+       ``constraints/cieza_ce_c1_crossing.sdc``, read in both modes, finds
+       the held copy by its net and bounds it to one ``clk`` period with
+       no hold check.
+     - sign-off frozen, crossings and slack at both levels
+     - frozen, crossings and slack pass at both levels
+   * - R24
+     - The new branches load ``clamp_high`` and ``clamp_low``, which also
+       drive the flag register, and the enables of the 73-bit pending and
+       running registers, and no cell may be resized.
+     - minor
+     - The gates on the clamp nets sit at the spares nearest to
+       ``clamp_high``'s driver, and the pending and running copies beside
+       the drivers of their enables. No tap buffer was needed.
+     - the ECO's path report before the change, before routing and after
+       routing, at both grades
+     - flag register at 1.2 GHz +30.0 ps after routing (C0: +42.1 ps),
+       the worst new path in the lanes +94.0 ps (``runs/c1_eco.rst``)

@@ -517,6 +517,44 @@ DMA fabric and the pooling unit. The port skew at SS is 30.4 ps, within
 the 41.7 ps bar of 1.2 GHz, and no pin is over the slew limit. C0 gives
 SIGNOFF PASS at both grades (README, Status).
 
+Applying C1
+-----------
+
+C1 is a metal-only respin of the routed C0 database that makes the
+temporal clamp a layer setting (Cieza-CE interface, C1 stepping). No cell
+is added, removed, resized or moved, and every layer through M1 equals
+C0's, so only the masks from V1 upward change. The pins, the outline and
+the abstract are C0's, which ``make check_abstract_c1_files`` confirms
+against C0's abstract. The netlist, parasitics and timing models change,
+so you take all of C1's views. C1 runs at both of C0's grades with the
+outside delays of C0.
+
+To build C1 from a checkout:
+
+1. ``make eco_c1`` builds C0's final database if needed, runs
+   ``flow/cieza_ce/eco_c1.tcl`` on it, routes the touched nets alone as
+   for B0, and writes C1's database and GDS into
+   ``build/cieza_ce_c1/final/``.
+2. ``make views_c1`` writes C1's views into ``build/cieza_ce_c1/views/``,
+   with the SDC of each grade (``cieza_ce_func_1066.sdc`` and so on) that
+   holds C0's and C1's crossing files after each mode's constraints.
+3. ``make frozen_except_c1`` writes the frozen check's except list into
+   ``signoff/cieza_ce_c1_frozen.toml``, which is committed, so that the C1
+   configurations read in a checkout without a build.
+4. ``make signoff_c1`` signs C1 off at both grades and runs
+   ``make checks_c1``.
+
+Your top-level constraints must take ``constraints/cieza_ce_c1_crossing.sdc``
+(or the copies in the views) after C0's: it finds the held copy of the
+clamp field, a spare flop, by its output net ``u_ring.held_settings_n[73]``,
+and bounds its path into the core to one ``clk`` period with no hold
+check, like the other held settings. The three new flops stay in their
+scan chains at the places that their spares had, so the chains and their
+lengths are C0's; each chain's inversion count is unchanged as well.
+
+Software must write bit 73 of the settings on every commit. A commit
+with bit 73 at 0 runs as C0 and B0 do.
+
 What has been run
 -----------------
 

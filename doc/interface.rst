@@ -510,3 +510,57 @@ with or without a beat, and keeps its valid low when no beat came. Nothing
 of this shows at the ports: ``act_ready`` and ``wgt_ready`` follow the
 same rules, and a beat is taken exactly when its valid and ready are high
 at a rising edge of ``clk``.
+
+C1 stepping
+-----------
+
+The C1 stepping is C0 with one more setting: the temporal clamp becomes a
+field of each commit, so that a layer can run with either A0's or B0's
+clamp. Ports, timing, speed grades, the other settings and the status
+bits are C0's.
+
+``ring_update`` copies bits 73 to 0 of the segment into the held
+settings. Bit 73 is the new field; bits 77 to 74 are still ignored on a
+write. A capture still puts ``commit_open`` into bit 73, so the field
+cannot be read back. Write it on every commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - bit
+     - field
+     - meaning
+   * - 73
+     - ``tp_clamp_full``
+     - 1: the temporal requantizer clamps to -128..127 (A0's clamp);
+       0: to -127..127 (B0's and C0's clamp)
+
+With ``tp_clamp_full`` = 1 the output follows Arithmetic, and a result of
+-128 leaves as 0x80. With 0 it follows B0 stepping. The saturation flag
+keeps B0's rule in both cases: every result outside -127..127, exactly
+-128 included, sets bit 77, so the flag means the same whichever clamp a
+layer runs with.
+
+The field travels with the other settings of its commit. It is held on
+the ring side at the accepted update, copied into the pending register
+when the core takes the commit, and applied with the rest of the pending
+settings when the core is idle. A layer therefore runs with the clamp of
+the commit that started it, and a commit made while a layer runs changes
+only the layers after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - clamp of the next layer
+   * - core reset alone
+     - B0's clamp (the running copy clears to 0 with the other running
+       settings) until a commit is applied
+   * - ring reset alone
+     - unchanged. The core keeps its pending and running settings with
+       their clamp fields, and a commit that the ring reset interrupts is
+       taken whole or dropped, as in Resets
+   * - both resets
+     - as for the core reset alone

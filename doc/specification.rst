@@ -1175,6 +1175,95 @@ more than 55 ps at FF a clock buffer of their own, and routes the block
 again from the global route's guides. ``runs/c0_closure.rst`` gives each
 branch's insertion delay before and after.
 
+C1 stepping
+-----------
+
+C1 makes the temporal clamp a layer setting, because the symmetric clamp
+of B0 and C0 was taken before the accuracy approval that is still
+outstanding. Either outcome then runs on the same silicon. C1 is a
+metal-only respin of C0's routed database under B0's rules: under 30
+gates, built only from spares by a script, no cell added, removed,
+resized or moved, the clock tree untouched, and C1's GDS equal to C0's on
+every layer through M1. One C1 database signs off at both grades
+(``cieza_ce_c1`` and ``cieza_ce_c1_1200``), and C0, B0 and A0 stay as
+released.
+
+You find what C1 shows at the ports and in the ring in Cieza-CE
+interface, C1 stepping. C1's RTL is C0's with ``eco/c1/rtl.patch``
+(``make rtl_c1``), and its bench is ``tb/`` with ``eco/c1/tb.patch``
+(``make tb_c1``), each applied to a copy in ``build/cieza_ce_c1/``. The
+ECO is ``flow/cieza_ce/eco_c1.tcl`` on ``build/cieza_ce_c0/final``
+(``make eco_c1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - part
+     - logic in the netlist
+     - size (ECO report)
+   * - held copy (``ring_clk``)
+     - a spare flop beside the ring status register. An AO22 selects
+       ``segment[73]`` (its inverted output) under ``update_accept`` or
+       the copy's own output, and an inverter drives the flop
+     - 3 gates (AO22, 2 INV), 1 flop
+   * - pending copy (``clk``)
+     - a spare flop beside the driver of ``take``, the enable of the
+       pending settings' clock gate. AO22 and inverter as above, with the
+       held copy's output
+     - 3 gates (AO22, 2 INV), 1 flop
+   * - running copy (``clk``)
+     - a spare flop beside the driver of the running settings' enable.
+       An AO22 selects the pending or the running copy, and a NOR2 clears
+       the flop on the core reset. A buffer halfway to the lanes drives
+       them, since the flop alone gave their inputs a slew over the limit
+     - 3 gates (AO22, NOR2, BUF), 1 flop
+   * - lane select, each of four lanes
+     - two NOR2 rebuild A0's bit 0 inverted from ``clamp_high``,
+       ``clamp_low`` and ``value_q[0]``; two NAND2 select it or C0's own
+       bit 0 (``symmetric[0]``) into the four byte registers' bit 0
+     - 4 gates a lane, 16 in all
+
+C1 uses 25 gates and 3 flops, under the limit of 30 gates. The kit's only
+flop spare (``SDFHx1``) has an inverted output alone, so each copy's
+output net carries its register inverted and takes the register's name
+with ``_n``: ``u_ring.held_settings_n[73]``,
+``u_settings.pending_settings_n[73]`` and
+``u_sequencer.settings_q_n[73]``. The spare instances keep their names.
+
+Lane select
+~~~~~~~~~~~
+
+C0 synthesized B0's 0x80 detector into other logic, so C1 does not
+rebuild it. A0's bit 0 is ``clamp_high | (value_q[0] & ~clamp_low)``,
+and it implies C0's bit 0, so the byte registers take
+``~(~(C0's bit 0 & ~tp_clamp_full) & ~(A0's bit 0))``. NAND2 and NOR2
+come two to a spare cluster, so the four gates of a lane sit close to it.
+``clamp_high`` and ``clamp_low`` also drive the saturation flag, and each
+takes one gate input, on a spare beside ``clamp_high``'s driver. Repair
+renamed ``clamp_low`` in two lanes of C0's netlist, so the ECO finds it
+by its function on the values of ``value_q``, and checks ``clamp_high``
+and C0's bit 0 the same way.
+
+Copies and enables
+~~~~~~~~~~~~~~~~~~
+
+The held and pending settings of C0 have clock gates, so the ECO finds
+``update_accept`` and ``take`` at the enables of the gates that clock
+``u_ring.held_settings`` and ``u_settings.pending_settings``. The
+running settings load through logic, so the ECO finds their enable as the
+net in the input cones of all 73 running settings registers, and reads
+its polarity from one register's cone. No spare flop can join a gated
+clock, so each copy holds its value through its own AO22.
+
+The held copy into the pending copy is part of the held settings'
+crossing. The mode constraints find the held settings by cell name,
+which the spare does not match, so ``constraints/cieza_ce_c1_crossing.sdc``,
+read in both modes after C0's crossing file, finds the flop by its
+output net and bounds the path to one ``clk`` period with no hold check.
+The running copy feeds the lanes like any register and is timed as a
+one-cycle path.
+
 Verification
 ------------
 

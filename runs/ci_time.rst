@@ -109,3 +109,12 @@ no pending row), with an empty build folder and an empty HOME, run here
 with ``CI_THREADS=6`` beside C0's detailed route on 8 threads, passed 19
 of 19 steps in 895 s (A0's placement 586 s, C0's ending 121 s after it);
 ``function_c0_1200`` now passes every bench run at 0.833 ns.
+
+CI's run of the landing of commit 764c76b passed in 1,044 s. A clean
+clone of commit bbcf990 (C1's bench, cases and mask-check test added),
+with the frozen check's except list of C1 copied in because it was not
+yet committed, an empty build folder and an empty HOME, run here with
+``CI_THREADS=6`` beside C1's ECO route in another clone, passed 22 of 22
+steps in 990 s (A0's placement 647 s, C0's ending 132 s after it). C1's
+bench at 1.066 GHz runs beside the placers and adds no time to the
+critical path.

@@ -6,7 +6,7 @@ Release 1.1 adds stepping C0, one database signed off at 1.066 GHz
 keeps A0 and B0 as released at 1.0.1. C0's closure is in
 ``runs/c0_closure.rst``.
 
-Release 1.1 is commit c121d0d, tagged ``v1.1``. A clean clone of it with
+Release 1.1 is commit c121d0d (the repository carries no tags). A clean clone of it with
 an empty build folder built every result and gave SIGNOFF PASS at all four
 levels with ``--release`` (below, "Release run from a clean clone"). The
 commits after it change only ``README.md``, ``doc/`` and ``runs/``.

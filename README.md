@@ -11,13 +11,14 @@ ring on its own 200 MHz clock (`ring_clk`), weights over a 256-bit stream.
 The block holds ten SRAMs and about 56,000 cells with six spatial columns,
 spare cells and full scan.
 
-Three steppings build from this repository:
+Four steppings build from this repository:
 
 | stepping | what it is | sign-off levels |
 |---|---|---|
 | A0 | first silicon at 1.066 GHz | `cieza_ce` |
 | B0 | metal-only respin of A0 from spares: symmetric clamp and a sticky saturation flag read over the ring | `cieza_ce_b0` |
 | C0 | all-layer stepping with B0's function in its RTL, one database signed off at 1.066 GHz and at 1.2 GHz (0.833 ns) | `cieza_ce_c0`, `cieza_ce_c0_1200` |
+| C1 | metal-only respin of C0 from spares: the temporal clamp becomes a layer setting (`tp_clamp_full`, settings bit 73), at both of C0's grades | `cieza_ce_c1`, `cieza_ce_c1_1200` |
 
 <img src="doc/layout_routed.png" width="300" alt="Routed Cieza-CE: the L outline with the pooling unit's notch in the northeast, input buffers and spatial weights on the west edge, frame slots and temporal weights around the inner corner">
 
@@ -94,6 +95,24 @@ figure counts each memory's specified power on top of the kit model's own
   as failed.
 - In the clean clone the lock check had no locked copy beside it to
   compare; `signoff lock` passes in this checkout.
+- C1's running copy of the clamp field clears on the core reset, but no
+  port can show it, because every layer starts by loading that copy. The
+  two mutants of that reset are taken as equivalent on that argument, not
+  on a proof (`runs/c1_mutants.txt`).
+- C1's bench does not time the flag in its own tests (`b0_flag` does, with
+  the field at 0), and no test interrupts a commit of the field at 1 by a
+  ring reset.
+- C1's clock branches are compared with C0's within 1.0 ps. The first
+  comparison, at 0.1 ps, failed on differences of up to 0.7 ps that the
+  ECO's new wires give by coupling; the tree's cells, sinks and chains
+  are equal, as the frozen check also finds.
+- The rule that extracts a stage's parasitics reruns on file dates, and
+  the SPEF carries the date it was written, so on a build folder older
+  than its checkout the extraction runs again and the stages after it
+  follow. In this work C0's repair stage started again that way in this
+  checkout's build folder; it was stopped, and C0's route parasitics and
+  repair database were copied back from release 1.1's clean-clone build,
+  whose databases are byte-equal. A new clone is not affected.
 - The outside delays at 1.2 GHz are not confirmed by the owners of the
   DMA fabric and the pooling unit.
 
@@ -112,12 +131,14 @@ copied into this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run` installs what it needs and runs it): model checks, the bench with coverage and mutants, C0's bench at both periods, the flow through placement for A0 and C0 and the checks of each placed database (`runs/ci_time.rst`) |
+| `make ci` | the test command of CI (`.ci/run` installs what it needs and runs it): model checks and cases, the mask check's own test, the bench with coverage and mutants, C0's bench at both periods, C1's bench at 1.066 GHz, the flow through placement for A0 and C0 and the checks of each placed database (`runs/ci_time.rst`) |
 | `make synth`, `make place`, `make final`, `make views` | A0's flow into `build/cieza_ce/`: synthesis, floorplan with spares and scan, placement, clock tree, routing, threshold swap, fill and GDS, then LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make synth_b0`, `make eco_b0`, `make views_b0`, `make check_masks_b0` | B0: its RTL and synthesis, the ECO from spares on A0's final database, its views, and its GDS against A0's through M1 |
 | `make views_c0` (and `synth_c0`, `place_c0`, `cts_c0`, `grt_c0`, `eco_c0`, `final_c0`) | C0: B0's RTL patched by `eco/c0/rtl.patch`, built by A0's flow with C0's hooks at 1.2 GHz into `build/cieza_ce_c0/`, with a post-route repair stage |
-| `make signoff` | builds A0, B0 and C0, runs the command at all four levels and every own check; `SIGNOFF_FLAGS=--record` or `--release` goes to every run |
-| `make signoff_a0`, `make signoff_b0`, `make signoff_c0` | one stepping of it |
+| `make eco_c1`, `make views_c1`, `make frozen_except_c1`, `make check_masks_c1`, `make paths_c1` | C1: the ECO from spares on C0's final database into `build/cieza_ce_c1/`, its views, the frozen check's except list, its GDS against C0's through M1, and the new paths' slack before and after routing |
+| `make rtl_c1`, `make tb_c1`, `make synth_c1`, `make c1_mutants` | C1's RTL and bench (C0's RTL and `tb/` patched by `eco/c1/`), its synthesis, and the targeted mutants of its new logic (`runs/c1_mutants.txt`) |
+| `make signoff` | builds A0, B0, C0 and C1, runs the command at all six levels and every own check; `SIGNOFF_FLAGS=--record` or `--release` goes to every run |
+| `make signoff_a0`, `make signoff_b0`, `make signoff_c0`, `make signoff_c1` | one stepping of it |
 | `make flag_periods` | the B0 bench's flag test across core periods (`runs/b0_flag_periods.csv`) |
 | `make clock_branches`, `make memory_timing`, `make clamp_slack` | reports: each clock branch's delay and skew, the memories' input and gating slack, the clamp stage's slack |
 | `make picture`, `make picture_c0` | the layout pictures in `doc/` (generated) |
