@@ -67,3 +67,37 @@ cieza_ce_c0_1200,setup_slack_ns,0.006731
 cieza_ce_c0_1200,synth_cells,55878
 cieza_ce_c0_1200,timed_endpoints,37480
 cieza_ce_c0_1200,wire_length_um,450683
+cieza_ce_c1,bench_cycles,148710
+cieza_ce_c1,bench_pass_cycles,18432
+cieza_ce_c1,bench_spatial_columns,6
+cieza_ce_c1,cell_area_um2,9343.68
+cieza_ce_c1,core_area_um2,57849.7
+cieza_ce_c1,die_area_um2,58372.7
+cieza_ce_c1,excepted_endpoints,328
+cieza_ce_c1,exceptions,30
+cieza_ce_c1,hold_slack_ns,0.003256
+cieza_ce_c1,max_delays_ns,3.938
+cieza_ce_c1,pass_cycles_at_eight_columns,13824
+cieza_ce_c1,period_ns,0.938
+cieza_ce_c1,power_mw,72.5935
+cieza_ce_c1,setup_slack_ns,0.111676
+cieza_ce_c1,synth_cells,55859
+cieza_ce_c1,timed_endpoints,37486
+cieza_ce_c1,wire_length_um,451265
+cieza_ce_c1_1200,bench_cycles,148819
+cieza_ce_c1_1200,bench_pass_cycles,18432
+cieza_ce_c1_1200,bench_spatial_columns,6
+cieza_ce_c1_1200,cell_area_um2,9343.68
+cieza_ce_c1_1200,core_area_um2,57849.7
+cieza_ce_c1_1200,die_area_um2,58372.7
+cieza_ce_c1_1200,excepted_endpoints,328
+cieza_ce_c1_1200,exceptions,30
+cieza_ce_c1_1200,hold_slack_ns,0.003256
+cieza_ce_c1_1200,max_delays_ns,3.833
+cieza_ce_c1_1200,pass_cycles_at_eight_columns,13824
+cieza_ce_c1_1200,period_ns,0.833
+cieza_ce_c1_1200,power_mw,81.5275
+cieza_ce_c1_1200,setup_slack_ns,0.006676
+cieza_ce_c1_1200,synth_cells,55859
+cieza_ce_c1_1200,timed_endpoints,37486
+cieza_ce_c1_1200,wire_length_um,451265
