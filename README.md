@@ -26,40 +26,48 @@ The picture shows A0's final database (`make picture`). The purple area
 is the notch held by the pooling unit. C0's final database is in
 `doc/layout_c0_routed.png` (`make picture_c0`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit c121d0d, tagged `v1.1`; later commits change only
-this file, `doc/` and `runs/`. A clean clone of that commit with an empty
-build folder built every result (3 h 34 min here), and `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at all four levels with every
-own check passing. A0's and B0's 17 recorded figures equal release
-1.0.1's. A0's and B0's final DEF and every C0 database came out
-byte-equal to the builds that were recorded. `signoff/pending` is empty.
-The run is in `runs/release_1_1.rst`; the figures below are from it and
-from the own checks and power split of the same databases.
+Release 1.2 is commit e34e0c4; the repository carries no tags, so
+releases are named by their commits (release 1.1 is commit c121d0d).
+It adds stepping C1; later commits change only this file, `doc/` and
+`runs/`. A clone with an empty build folder built every result, moving
+forward to the C1 commits on the way, and `make signoff
+SIGNOFF_FLAGS=--release` at commit e34e0c4 gave SIGNOFF PASS at all six
+levels with every own check passing (93 minutes after the builds;
+`runs/release_1_2.rst`). A0's, B0's and C0's recorded figures equal
+release 1.1's, and A0's and B0's final DEF and netlists and every C0
+database came out byte-equal to release 1.1's builds. C1's figures are
+recorded from its `--record` run in the same clone. `signoff/pending` is
+empty.
 
-| figure | limit, 1.066 GHz (1.2 GHz) | A0 | B0 | C0 at 1.066 GHz | C0 at 1.2 GHz |
-|---|---|---|---|---|---|
-| setup at SS | 0.938 ns (0.833 ns), 28 ps uncertainty | +7.5 ps | +7.5 ps | +111.7 ps | +6.7 ps |
-| hold, worst corner | at least 0 | +3.0 ps at FF | +3.0 ps at FF | +3.3 ps at FF | +3.3 ps at FF |
-| port skew at SS | 46.9 ps (41.7 ps) | 36.0 ps | 36.2 ps | 30.4 ps | 30.4 ps |
-| clock slew at TT | 60 ps | 52.5 ps | 52.5 ps | 56.3 ps | 56.3 ps |
-| worst pin slew at SS | 0.32 ns | 0.286 ns | 0.286 ns | 0.280 ns | 0.280 ns |
-| static IR drop | 2.5% a rail | 0.57% | 0.57% | 0.62% | 0.70% |
-| power on the workload at TT (design's own) | reported | 72.0 mW (21.1) | 72.0 mW (21.1) | 72.6 mW (21.6) | 81.5 mW (24.3) |
-| cells: synthesis, final | about 50,000 | 55,947, 66,709 | no cell added or moved | 55,878, 69,141 | the same database |
-| SLVT share | 32% | 0.7% | 0.7% | 1.1% | 1.1% |
-| spare cells, farthest logic cell | 2 to 3%, 25 um | 2.19%, 21.4 um | spares used | 2.14%, 22.1 um | the same |
-| outline | 58,400 um2 | 58,372.7 um2 | the same | the same | the same |
-| pass time at 16/24/16 | 14,500 cycles at eight columns | 18,432 cycles at six, 13,824 scaled | the same | the same | the same |
+| figure | limit, 1.066 GHz (1.2 GHz) | A0 | B0 | C0 at 1.066 GHz | C0 at 1.2 GHz | C1 at 1.066 GHz | C1 at 1.2 GHz |
+|---|---|---|---|---|---|---|---|
+| setup at SS | 0.938 ns (0.833 ns), 28 ps uncertainty | +7.5 ps | +7.5 ps | +111.7 ps | +6.7 ps | +111.7 ps | +6.7 ps |
+| hold, worst corner | at least 0 | +3.0 ps at FF | +3.0 ps at FF | +3.3 ps at FF | +3.3 ps at FF | +3.3 ps at FF | +3.3 ps at FF |
+| port skew at SS | 46.9 ps (41.7 ps) | 36.0 ps | 36.2 ps | 30.4 ps | 30.4 ps | 30.4 ps | 30.4 ps |
+| clock slew at TT | 60 ps | 52.5 ps | 52.5 ps | 56.3 ps | 56.3 ps | 56.3 ps | 56.3 ps |
+| worst pin slew at SS | 0.32 ns | 0.286 ns | 0.286 ns | 0.280 ns | 0.280 ns | 0.280 ns | 0.280 ns |
+| static IR drop | 2.5% a rail | 0.57% | 0.57% | 0.62% | 0.70% | 0.62% | 0.70% |
+| power on the workload at TT (design's own) | reported | 72.0 mW (21.1) | 72.0 mW (21.1) | 72.6 mW (21.6) | 81.5 mW (24.3) | 72.6 mW (21.6) | 81.5 mW (24.3) |
+| cells: synthesis, final | about 50,000 | 55,947, 66,709 | no cell added or moved | 55,878, 69,141 | the same database | 55,859, no cell added, removed, resized or moved | the same database |
+| SLVT share | 32% | 0.7% | 0.7% | 1.1% | 1.1% | 1.1% | 1.1% |
+| spare cells, farthest logic cell | 2 to 3%, 25 um | 2.19%, 21.4 um | spares used | 2.14%, 22.1 um | the same | 28 used, 1,362 left | the same |
+| ECO gates and flops | under 30 gates a change | - | 24; 25 and 3 | - | - | 25 and 3 | the same |
+| outline | 58,400 um2 | 58,372.7 um2 | the same | the same | the same | the same | the same |
+| pass time at 16/24/16 | 14,500 cycles at eight columns | 18,432 cycles at six, 13,824 scaled | the same | the same | the same | the same | the same |
 
 Every level also passes DRC, LVS, equivalence, crossings, the bench with
 coverage and mutants, and gate-level simulation on both netlists. B0's GDS
-equals A0's on every layer through M1 (`make check_masks_b0`). The power
+equals A0's on every layer through M1 (`make check_masks_b0`), and C1's
+equals C0's (`make check_masks_c1`). C1's new paths keep their slack
+(`runs/c1_eco.rst`): the saturation flag +30.0 ps at 1.2 GHz (C0: +42.1
+ps), the lanes' new bit-0 paths +94.0 ps or more. The power
 figure counts each memory's specified power on top of the kit model's own
 (`runs/release_1_1.rst` splits it). Each level's figures are in
 `runs/signoff.csv`; the closure of each stepping is in
-`runs/closure_*.rst`, `runs/b0_respin.rst` and `runs/c0_closure.rst`.
+`runs/closure_*.rst`, `runs/b0_respin.rst`, `runs/c0_closure.rst` and
+`runs/c1_eco.rst`.
 
 ## Known weaknesses
 
