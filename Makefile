@@ -101,6 +101,7 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 -include flow/c1.mk
 -include flow/c1_signoff.mk
 -include flow/c1_verify.mk
+-include flow/c2.mk
 -include flow/reports.mk
 
 # Checks that run on every landing
