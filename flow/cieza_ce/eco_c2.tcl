@@ -1,0 +1,157 @@
+# Cieza-CE C2 respin
+
+source flow/cieza_ce/setup.tcl
+source flow/common/design.tcl
+set ::clock_tree_built 1
+load_design final
+read_sdc constraints/cieza_ce_c1_crossing.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir
+
+# Take the fillers out, as before C0's detailed route
+remove_fillers
+
+# Spare-cell procedures, the free spares and their crowding
+set eco_name eco_c2
+source flow/cieza_ce/eco_spares.tcl
+
+# Follow a net back through buffers to the cell that makes it
+proc source_cell {net} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set cell [driver $net]
+    if {$cell eq "NULL" || ![string match BUFx* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  error "eco_c2: more than 10 buffers ahead of [$net getName]"
+}
+
+# Input nets of a cell by pin name
+proc input_nets {cell} {
+  set nets [dict create]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Report the worst paths into both registers on placement estimates
+proc report_registers {when} {
+  estimate_parasitics -placement
+  foreach register {u_settings.ack u_ring.request} {
+    set pin [get_pins -of_objects [get_cells [string map {\\ {}} [[rtl_register $register] getName]]] -filter "name == D"]
+    foreach {delay corner} {max slow min fast} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -to $pin] 0]
+      puts [format "eco_c2 paths: %-7s %-15s %-5s %-4s %7.1f ps from %s" $when $register \
+        [expr {$delay eq "max" ? "setup" : "hold"}] $corner [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]]]
+    }
+  }
+}
+report_registers before
+
+# Core side: acknowledge a request in reset without copying it
+# The acknowledge's next state outside reset is C1's, which is 0 in reset,
+# so the new one is core_reset & request_sync | C1's. An AO22 builds it
+# with C1's next state on both inputs of its second pair. The reset copy
+# is the one that C1's cone already reads.
+set ack [rtl_register u_settings.ack]
+set at_ack [center $ack]
+set ack_next [[$ack findITerm D] getNet]
+set request_sync_n [[[rtl_register u_settings.request_sync] findITerm QN] getNet]
+set request_sync {}
+foreach iterm [loads $request_sync_n] {
+  set cell [$iterm getInst]
+  if {[string match INVx* [[$cell getMaster] getName]] && ![regexp {^spare_} [$cell getName]]} {
+    set request_sync [[$cell findITerm Y] getNet]
+  }
+}
+if {$request_sync eq {}} {
+  error "eco_c2: no inverter makes request_sync from [$request_sync_n getName]"
+}
+set reset_stage [rtl_register u_core_reset_sync.second_stage]
+set reset_copy {}
+set pending [list $ack_next]
+set seen {}
+while {[llength $pending] > 0 && $reset_copy eq {}} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$net in $seen} {
+    continue
+  }
+  lappend seen $net
+  if {[source_cell $net] eq $reset_stage} {
+    set reset_copy $net
+    break
+  }
+  set cell [driver $net]
+  if {$cell ne "NULL" && ![string match SDFH* [[$cell getMaster] getName]]} {
+    lappend pending {*}[dict values [input_nets $cell]]
+  }
+}
+if {$reset_copy eq {}} {
+  error "eco_c2: no copy of core_reset in the cone of [$ack_next getName]"
+}
+puts "eco_c2: acknowledge [$ack getName], next state [$ack_next getName], request_sync [$request_sync getName], reset copy [$reset_copy getName]"
+set ack_mix [gate core AO22x $at_ack [list $reset_copy $request_sync $ack_next $ack_next] u_settings.ack_next "acknowledge next state, in reset too"]
+attach [$ack findITerm D] $ack_mix
+
+# Ring side: keep the request through a ring reset
+# C1's next state is update_accept | request & ~ack_sync & ~ring_reset,
+# whose last product comes from an AND2 of ack_sync's inverted output and
+# the inverted ring reset. That input of the gate moves to ack_sync's
+# output, and the AND2 is left without a load.
+set request [rtl_register u_ring.request]
+set ack_sync_n [[[rtl_register u_ring.ack_sync] findITerm QN] getNet]
+set ring_stage [rtl_register u_ring.u_ring_reset_sync.second_stage]
+set request_cell [source_cell [[$request findITerm D] getNet]]
+set moved {}
+dict for {pin net} [input_nets $request_cell] {
+  set cell [driver $net]
+  if {$cell eq "NULL" || ![string match AND2x* [[$cell getMaster] getName]]} {
+    continue
+  }
+  set inputs [dict values [input_nets $cell]]
+  if {[llength $inputs] != 2 || $ack_sync_n ni $inputs} {
+    continue
+  }
+  set other [lindex $inputs [expr {1 - [lsearch $inputs $ack_sync_n]}]]
+  set other_cell [source_cell $other]
+  if {$other_cell ne "NULL" && [string match INVx* [[$other_cell getMaster] getName]]
+      && [source_cell [[$other_cell findITerm A] getNet]] eq $ring_stage} {
+    set moved [list $pin $net $cell]
+  }
+}
+if {$moved eq {}} {
+  error "eco_c2: no input of [$request_cell getName] is ack_sync's output gated by the ring reset"
+}
+lassign $moved pin net cell
+attach [$request_cell findITerm $pin] $ack_sync_n
+if {[llength [loads $net]] == 0} {
+  puts "eco_c2: [$cell getName] ([[$cell getMaster] getName]) now drives nothing"
+}
+puts "eco_c2: request [$request getName], [$request_cell getName]/$pin moved from [$net getName] to [$ack_sync_n getName]"
+
+report_registers after
+
+# Report the spares used
+set gate_limit 30
+foreach entry $used {
+  lassign $entry part role name master gap
+  puts [format "eco_c2: %-5s %-18s %-22s %5.1f um  %s" $part $name $master $gap $role]
+}
+puts "eco_c2: [llength $used] gates from spares and one pin moved, under $gate_limit gates allowed"
+if {[llength $used] >= $gate_limit} {
+  error "eco_c2: the change needs [llength $used] gates, fewer than $gate_limit allowed"
+}
+puts "eco_c2: [dict size $touched] nets touched"
+
+# Keep C1's vias that leave their pin, and unroute the touched nets
+unroute_touched $eco_dir
+
+write_patched $eco_dir
