@@ -145,7 +145,8 @@ commit 08fd4c1.
        settle in the core first.
      - ``+test=handshake`` (a core reset in each cycle of the handshake,
        a commit open across a core reset), ``+test=resets``
-     - passes at 77f42ff
+     - passes at 77f42ff; the rule holds in A0 to C1 and is replaced in
+       C2 (R25)
    * - S2
      - The core copied layer 2's settings and acknowledged, and the commit
        of layer 3's settings was then copied over them before the layer
@@ -495,3 +496,125 @@ plan of Cieza-CE specification.
        routing, at both grades
      - flag register at 1.2 GHz +30.0 ps after routing (C0: +42.1 ps),
        the worst new path in the lanes +94.0 ps (``runs/c1_eco.rst``)
+
+Release 1.3 plan review
+-----------------------
+
+Stepping C2 mends the settings handshake at both resets. Rows R25 to R29
+are the faults that led to it, each with a case worked through the RTL of
+A0 to C1. The C2 plan and its RTL were then reviewed in the same way as
+before, by a reviewer who had no part in them, and rows R30 to R32 come
+from that review. C2's bench runs are named by their plusargs in
+``design_c2.json``; each new test fails on C1's RTL and passes on C2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 24 20 14
+
+   * - row
+     - failing case
+     - severity
+     - outcome
+     - covered by
+     - status
+   * - R25
+     - ``rst_n`` falls two ``clk`` cycles before the update edge of
+       settings A, for the minimum length. The request stayed high
+       through the reset, the core took A at its first edge out of reset,
+       and the documented recovery (commit A again, then B) ran A twice
+       and B with A's second copy's channel count.
+     - serious
+     - In reset the core acknowledges the synchronized request without a
+       copy, and out of reset the acknowledge stays high until the
+       request falls, so a core reset drops every commit that it meets.
+       The window near the rise of ``rst_n`` is stated (R30).
+     - ``c2_reset_commit`` (two layers of 8 and 16 channels after the
+       recovery), ``handshake`` (a core reset at each ``clk`` offset from
+       -6 to 40 of the update edge)
+     - fails on C1's RTL, passes on C2's
+   * - R26
+     - The ring segment powers up with its request high and both keep
+       bits set, and only ``rst_n`` is applied, or ``ring_clk`` starts
+       after ``rst_n`` rises. The core took the power-up settings, a
+       layer started on unwritten weights and closed ``wgt_ready``.
+     - serious
+     - As R25: the request is acknowledged without a copy and closes when
+       the ring side sees the acknowledge.
+     - ``c2_power_up`` (three variants, ``wgt_ready`` high through a load
+       offered with no commit)
+     - fails on C1's RTL, passes on C2's
+   * - R27
+     - A core reset reaches the logic after the core has copied a commit
+       and before the ring side has seen the acknowledge. The copy was
+       cleared and taken again after the reset; one cycle later it was
+       lost.
+     - serious
+     - The acknowledge stays high through the reset and after it until
+       the request falls, so the commit is dropped at every offset.
+     - ``c2_full_core`` (a core reset at each ``clk`` edge of the
+       handshake with the pending register full), ``handshake``
+     - fails on C1's RTL, passes on C2's
+   * - R28
+     - A ring reset a third of a ring cycle after an update, with the
+       core idle: the core had copied and applied the commit, so
+       ``pending_full`` read 0, software committed again and the layer
+       ran twice. With a layer running and a commit pending, a ring reset
+       dropped the open third commit while ``pending_full`` read 1.
+     - serious
+     - A ring reset keeps the request, and ``commit_open`` reads 1 until
+       the core has taken the commit.
+     - ``c2_ring_resets`` (a ring reset at each ``ring_clk`` offset with
+       the core idle and with the pending register full),
+       ``c2_first_update``
+     - fails on C1's RTL, passes on C2's
+   * - R29
+     - The shift constraints hold ``scan_en`` at 1 and the functional
+       ones at 0, so no mode timed the path from the pin to the SE and
+       test-enable pins.
+     - minor
+     - C2's shift mode removes that value
+       (``constraints/cieza_ce_c2_shift.sdc``) and times ``scan_en``
+       with the 3 ns outside delay at SS and FF. The settle time is in
+       Cieza-CE integration notes, Scan.
+     - sign-off slack in shift at both corners
+     - see ``runs/c2_eco.rst``
+   * - R30
+     - An update in the last two ``clk`` periods before ``rst_n`` rises
+       was taken while the plan said it was dropped, and the recovery
+       then ran it twice.
+     - serious
+     - The window is stated in Cieza-CE interface, Resets: dropped more
+       than two ``clk`` periods before the rise, taken more than one
+       after, either in between, and no update is made in it.
+       Acknowledging in every cycle of the reset would close the window
+       but refuse the first update after the reset for three ring cycles,
+       which the interface promises to take.
+     - ``c2_boundary`` (the rise of ``rst_n`` in quarter-period steps
+       around an update edge)
+     - dropped from three ``clk`` edges before the core leaves reset,
+       taken up to two, at both periods
+   * - R31
+     - An update made while the core is in reset is accepted and dropped,
+       ``commit_open`` falls as for a taken commit, and no status shows
+       the reset. After power-up with the ring released first, a commit
+       made before ``rst_n`` rises is lost and no layer starts.
+     - serious
+     - The interface and the integration notes state that every commit
+       made in a core reset is dropped and that the first commit comes
+       after the rise of ``rst_n``.
+     - ``c2_reset_commit``, ``c2_first_update``, ``c1_resets`` (its last
+       case)
+     - passes on C2's RTL
+   * - R32
+     - Both resets together: the first update is refused by the ring
+       reset's settle count. After a ring reset, ``pending_full`` and
+       ``layer_running`` read 0 for a layer that waits for its weights.
+       The ring side's synchronized acknowledge can stay high for three
+       ring cycles after a minimum-length core reset.
+     - minor
+     - The interface states the settle count with both resets, says that
+       every commit has been taken once ``commit_open`` reads 0, and
+       states the three cycles.
+     - ``c2_first_update`` (both resets with the pending register full)
+     - passes on C2's RTL
+

@@ -205,7 +205,9 @@ Clocks and resets
    * - ``ring_clk``
      - 5.0 ns (200 MHz) in ``func``, asynchronous to ``clk``, 10 ns in
        ``shift``
-     - the same uncertainty
+     - the same uncertainty. It may stop between ring accesses, but must
+       run while either reset is low, because both minimum lengths count
+       its periods
    * - ``rst_n``
      - active low, at least 4 ``ring_clk`` plus 4 ``clk`` periods
        (23.75 ns, 26 ``clk`` cycles, at the nominal clocks)
@@ -221,12 +223,24 @@ Each reset enters a two-flop synchronizer in its own domain, and the wire
 from its pin to the first stage is held to one ``clk`` period (3 ns in
 ``shift``) with no hold check. Each reset may be used alone, and the other
 domain keeps running. What each reset clears is in Cieza-CE interface,
-Resets. After a core reset you commit the layer settings again before the
-next layer. The weights in memory are kept, but a layer that does not
-keep them waits for a new load.
+Resets. From the C2 stepping on, a core reset drops every commit that it
+meets and a ring reset keeps every accepted one, so after a core reset
+you wait until ``commit_open`` reads 0 and commit the layer settings
+again before the next layer, and after a ring reset you wait until
+``commit_open`` reads 0 as after any update. The two resets need no
+order at power-up, but the first commit must come more than one ``clk``
+period after ``rst_n`` has risen, since the core drops every commit made
+while it is in reset and the ring shows no sign of it. The weights in memory are kept, but a layer that does
+not keep them waits for a new load.
+
+Steppings A0 to C1 take a request that is still high when the core reset
+ends and drop an open request at a ring reset (Cieza-CE interface, C2
+stepping). With them, reset neither domain while ``commit_open`` reads 1,
+make no update while the core is in reset, and at power-up release
+``ring_rst_n``, with ``ring_clk`` running, before ``rst_n`` rises.
 
 The functional constraints hold ``scan_en`` at 0, so no path from it is
-timed in ``func``.
+timed in ``func``. Its timing in ``shift`` is in Scan.
 
 Port timing
 -----------
@@ -554,6 +568,23 @@ lengths are C0's; each chain's inversion count is unchanged as well.
 
 Software must write bit 73 of the settings on every commit. A commit
 with bit 73 at 0 runs as C0 and B0 do.
+
+Applying C2
+-----------
+
+C2 is a metal-only respin of the routed C1 database that mends the
+settings handshake at both resets (Cieza-CE interface, Resets and C2
+stepping). It changes no pin, layer through M1, crossing constraint or
+scan chain of C1, so C1's abstract, constraints and chain table hold, and
+you take all of C2's views as for C1. Software written for C1 runs
+unchanged, and after a core reset it must commit again, as it had to
+before.
+
+To build C2 from a checkout, ``make eco_c2``, ``make views_c2``,
+``make frozen_except_c2`` and ``make signoff_c2`` do for C2 what the C1
+targets do for C1, on C1's final database into ``build/cieza_ce_c2/``.
+C2's shift constraints in the views (``cieza_ce_shift_1066.sdc`` and
+``cieza_ce_shift_1200.sdc``) also time ``scan_en`` (see Scan).
 
 What has been run
 -----------------

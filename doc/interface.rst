@@ -88,7 +88,9 @@ any time.
    * - ``ring_clk``
      - in
      -
-     - register ring clock, 200 MHz, asynchronous to ``clk``
+     - register ring clock, 200 MHz, asynchronous to ``clk``. It may stop
+       between ring accesses, but must run while either reset is low,
+       because both minimum lengths count its periods
    * - ``ring_rst_n``
      - in
      - async
@@ -126,8 +128,10 @@ any time.
      - both
      - scan chain outputs
 
-Each stream uses the usual valid/ready rules. A source must hold its beat
-until it is taken, and ``act_ready``, ``wgt_ready`` and ``out_valid`` are
+Each stream uses the usual valid/ready rules. Out of reset, ``wgt_ready``
+is high whenever no layer runs, and ``act_ready`` is low only while both
+input buffers are full and the input skid holds two beats. A source must
+hold its beat until it is taken, and ``act_ready``, ``wgt_ready`` and ``out_valid`` are
 registered, so a ready can fall while valid is low. Every output is driven
 from a register, gated only by the reset synchronizer of its domain.
 
@@ -143,7 +147,9 @@ from 0 to 179. The halo is part of the data, so you send zeros where the
 tile touches the picture edge. ``act_last`` must be high on beat 179 and
 low on the other beats. The block always counts 180 beats a frame. An
 ``act_last`` on any other beat, or a beat 179 without it, sets the sticky
-``framing_error`` status bit and changes nothing else.
+``framing_error`` status bit and changes nothing else. The bit is set
+when the input reader writes that beat into an input buffer, so while both
+input buffers are full it waits with the beat in the input skid.
 
 The frames of a tile follow each other, tile after tile, with no gap or
 marker. The sequencer counts ``tile_frames`` frames a tile and
@@ -155,7 +161,9 @@ Output frames
 
 Each input frame gives one output frame of 128 beats, pixel (*r*, *c*) of
 the 8 x 16 tile at beat 16\ *r* + *c*. Channels from ``out_channels`` to
-15 are zero. ``out_last`` is high on beat 127.
+15 are zero. ``out_last`` is high on beat 127. While ``out_ready`` is high,
+beat *n* of a frame is offered at most 36\ *G*\ (*n* + 2) + 40 ``clk``
+cycles after the frame starts (Layers), with *G* as in Spatial weights.
 
 Arithmetic
 ~~~~~~~~~~
@@ -249,8 +257,9 @@ shifts. At each rising edge of ``ring_clk``:
    * - inputs
      - effect on the segment
    * - ``ring_capture`` high
-     - bits 72 to 0 take the held settings, bits 77 to 73 the status;
-       ``ring_shift`` is ignored at this edge
+     - bits 72 to 0 take the held settings, which are undefined until the
+       first accepted update, and bits 77 to 73 the status; ``ring_shift``
+       is ignored at this edge
    * - ``ring_shift`` high, ``ring_capture`` low
      - bit 77 takes ``ring_in``, bit *b* takes bit *b* + 1
    * - both low
@@ -339,18 +348,18 @@ Committing settings
 A commit crosses to the core with a four-phase request and acknowledge.
 The held settings stay unchanged while the commit is open, and the core
 copies them into its pending register only when that register is empty.
-The commit closes once the core has copied the settings and the ring side
-has seen the acknowledge rise and fall again. ``commit_open`` covers the
+The commit closes once the core has copied the settings, or dropped them
+in a core reset (Resets), and the ring side has seen the acknowledge rise
+and fall again. ``commit_open`` covers the
 whole handshake, so you poll it before the next ``ring_update``.
 
 The core applies the pending settings only when it is idle, with no layer
 running and none waiting for its weights. A commit made while a layer
-runs or waits for its weights therefore stays pending for the layer after
-it. A commit made while a layer
-runs is held in the pending register for the next layer; a third commit
-stays open on the ring side, with ``commit_open`` high, until the pending
-register has been applied and is free again. Settings therefore apply in
-commit order, and none is lost or merged.
+runs or waits for its weights therefore stays in the pending register
+for the layer after it, and a further commit stays open on the ring side,
+with ``commit_open`` high, until the pending register has been applied
+and is free again. Settings therefore apply in
+commit order, and none is lost or merged outside a core reset.
 
 Layers
 ~~~~~~
@@ -363,8 +372,11 @@ A layer starts when all of these hold:
    started (or since the core reset);
 3. no weight load is in progress.
 
-While the layer runs, ``wgt_ready`` is low, the frames are processed in
-order, and each frame starts once its 180 beats have arrived. The layer
+The layer starts, and ``wgt_ready`` falls, at most two ``clk`` edges after
+the last of them holds (for a load, after the edge at which its
+``wgt_last`` beat is taken). While the layer runs, ``wgt_ready`` is low,
+the frames are processed in order, and a frame starts once its 180 beats
+have arrived and the spatial array has finished the frame before it. The layer
 ends when its last frame has drained through the temporal array. Its
 output beats may still wait at the output port. The next layer then
 waits for its own settings and weights as above.
@@ -408,7 +420,9 @@ synchronizer output gates ``act_ready``, ``wgt_ready`` and ``out_valid``
 (core) and ``ring_out`` and the ring controls (ring) directly, so these
 ports fall in the first cycle in which the logic is in reset, two clock
 edges after the reset input falls. Nothing is accepted from then until the
-reset has ended.
+reset has ended. ``act_ready`` and ``wgt_ready`` are high again in the
+first cycle after the logic leaves reset, two ``clk`` edges after
+``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -421,25 +435,65 @@ reset has ended.
      - 4 ``ring_clk`` periods plus 4 ``clk`` periods (26 ``clk`` cycles at
        the nominal clocks)
      - clears the core: layer state, running and pending settings, input
-       buffers, frames in flight, the output stream and ``framing_error``.
-       Weight memory contents are kept, but loads count again from zero.
-       The ring segment keeps running.
+       buffers, frames in flight, the output stream and ``framing_error``,
+       and drops every commit that it meets. Weight memory contents are
+       kept, but loads count again from zero. The next activation beat
+       taken is beat 0 of a frame and the next weight beat is the first
+       beat of a load, so both sources start again at a frame and a load.
+       A weight beat taken at the edge at which the logic enters reset is
+       not written. The ring segment keeps running.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` periods
-     - clears the ring segment and drops an open commit. The held settings
-       are kept. The core keeps its running and pending settings and goes
-       on with its layer.
+     - clears the ring segment's shift register. The held settings and an
+       open commit are kept. The core keeps its running and pending
+       settings and goes on with its layer.
 
-The core reset is long enough for the acknowledge to reach the ring side
-and for the request to settle in the core before the reset ends. A
-request that is still open when the core reset ends counts as a new
-request: the core copies the held settings and acknowledges them. After
-a ring reset, ``ring_update`` is refused for 4 ``ring_clk`` cycles and
-then until the synchronized acknowledge is low, so the held settings
-cannot change while the core may still copy them. A commit that a ring
-reset interrupts is either taken by the core or dropped; you read
-``pending_full`` to tell which. After a core reset you commit the
-settings again before the next layer.
+While the core is in reset it acknowledges a request without copying the
+held settings. A commit that the core has taken, pending or running, is
+cleared with the rest of the core, and a commit accepted while the core
+is in reset is closed on the ring side without a copy. Such a commit
+looks on the ring like one that the core has taken: ``commit_open``
+falls as usual, and no status bit shows the core's reset. The edge of the
+``ring_update`` against the rise of ``rst_n`` decides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - ``ring_update`` edge
+     - commit
+   * - more than two ``clk`` periods before ``rst_n`` rises
+     - dropped
+   * - from two ``clk`` periods before to one after
+     - dropped or taken, as the synchronizers resolve
+   * - more than one ``clk`` period after ``rst_n`` rises
+     - taken
+
+No layer starts after a core reset until you commit. You therefore make
+no update from the start of a core reset until more than one ``clk``
+period after ``rst_n`` has risen, then wait until ``commit_open`` reads
+0 and commit the settings again before the next layer, and that commit
+runs exactly once. An update in the first ``ring_clk`` cycle after that is
+accepted and taken, unless a commit that the reset dropped is still
+closing: ``commit_open`` can read 1 for up to three ``ring_clk`` cycles
+after the core leaves reset.
+
+A ring reset keeps every accepted commit. The request stays open until the
+core has taken it, and ``commit_open`` reads 1 until the handshake has
+ended, so after a ring reset you poll ``commit_open`` as after any update.
+Once it reads 0, every commit accepted before the reset has been taken
+and runs once, in commit order. ``ring_update`` is refused at the first
+six ``ring_clk`` edges after ``ring_rst_n`` rises (seven when the
+synchronizer misses the rise), that is in the 4 cycles after the ring
+logic leaves reset, and then while ``commit_open`` is high.
+
+Both resets together act as the core reset alone, with the ring reset's
+refusal on top. The ring side keeps an open commit, the core drops it, and
+the first update is accepted once the ring reset's 4 cycles have passed.
+
+These rules hold from the C2 stepping on. Steppings A0 to C1 follow an
+earlier rule, under which you cannot always tell whether a commit
+survived a reset (C2 stepping).
 
 B0 stepping
 -----------
@@ -560,7 +614,43 @@ only the layers after it.
        settings) until a commit is applied
    * - ring reset alone
      - unchanged. The core keeps its pending and running settings with
-       their clamp fields, and a commit that the ring reset interrupts is
-       taken whole or dropped, as in Resets
+       their clamp fields, and a commit that the ring reset meets keeps
+       its own field, whether it runs (C2) or is dropped (C1, see C2
+       stepping)
    * - both resets
      - as for the core reset alone
+
+C2 stepping
+-----------
+
+The C2 stepping is C1 with the settings handshake at both resets as
+Resets describes. Ports, timing, speed grades, settings, status bits and
+cycle counts are C1's, so a commit that meets no reset behaves as in C1.
+
+Steppings A0 to C1 differ in two cases, in which software cannot tell
+from the status whether a commit will run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - event
+     - A0 to C1
+     - C2
+   * - ring reset while a commit is open
+     - the request is dropped. The core may already have copied the
+       settings, and ``pending_full`` does not always show it
+     - the commit stays open until the core takes it
+   * - request still high when a core reset ends: an update during the
+       reset, a commit that the core copied just before it, or the
+       request flop's power-up state
+     - taken as a new commit, so a commit made again after the reset can
+       run twice, and a power-up state can start a layer on its own
+     - dropped, except for an update in the last two ``clk`` periods
+       before ``rst_n`` rises (Resets)
+
+With A0 to C1 you avoid both cases by never resetting one domain while
+``commit_open`` reads 1, by making no update while the core is in reset,
+and by releasing ``ring_rst_n`` with ``ring_clk`` running before
+``rst_n`` rises after power-up, which clears the request before the core
+leaves reset.

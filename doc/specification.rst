@@ -575,9 +575,11 @@ from the synchronizers and the settings handshake. A two-flop
 synchronizer passes a new level within about two periods of its own
 clock.
 
-The core reset must last until the ring side has answered the cleared
-acknowledge and the request has settled in the core, so that a request
-still high at the end is a real one (see Settings crossing):
+The core reset must last until a commit that was open when it began has
+been dropped and its request has fallen in the core, so that the core
+side of the handshake is idle when the logic leaves reset (see Settings
+crossing). The ring side's synchronized acknowledge can still be high for
+up to three ``ring_clk`` cycles after that.
 
 .. list-table::
    :header-rows: 1
@@ -585,26 +587,27 @@ still high at the end is a real one (see Settings crossing):
 
    * - step
      - worst time
-   * - reset reaches the logic, the next edge clears the acknowledge
+   * - reset reaches the logic, the next edge raises the acknowledge
      - 3 ``clk`` periods
    * - the acknowledge passes the ring synchronizer, the next edge drops the request
      - 3 ``ring_clk`` periods
-   * - the request passes the core synchronizer
-     - 2 ``clk`` periods
+   * - the fall of the request passes the core synchronizer
+     - 3 ``clk`` periods
    * - the logic leaves reset two edges after ``rst_n`` rises
      - less 2 ``clk`` periods
-   * - sum, with one period of each clock added for metastability and
-       margin
+   * - sum, with one ``ring_clk`` period added for margin
      - 4 ``ring_clk`` + 4 ``clk`` periods
 
 At the nominal clocks this is 4 x 5.0 + 4 x 0.938 = 23.75 ns, or 26
-``clk`` cycles.
+``clk`` cycles. A shorter reset drops such a commit too, because the core
+keeps its acknowledge high after the reset until the request falls, but
+the handshake then ends after the reset.
 
 The ring reset needs 4 ``ring_clk`` periods. A low level of that length
 is caught cleanly by at least three edges of the two-flop synchronizer,
 which holds ``ring_reset`` for at least one edge of the synchronous clear.
-The handshake after a ring reset is covered by the settle count, not by
-the length.
+The ring reset clears no part of the handshake, so nothing else sets its
+length.
 
 A reset of one domain alone leaves the other running. The weight memory
 contents survive a core reset, but loads count again from zero.
@@ -645,23 +648,30 @@ constraints).
 
 Resets meet the handshake in three ways:
 
-* A core reset clears the acknowledge and ``pending_full``. A request
-  still high when it ends is taken as a new request, copied and
-  acknowledged, so a commit that the reset interrupted still completes
-  and the ring side cannot wait for ever. The reset length above makes sure
-  that the request the core sees then is the ring side's real level.
-* A ring reset drops the request and restarts the settle counter, but the
-  held settings are not reset. The core, which may still see the old
-  request for up to 2 ``clk`` periods, can therefore copy them only whole.
+* A core reset clears ``pending_full``, and while the core is in reset its
+  acknowledge follows the synchronized request, so the core acknowledges
+  a request without copying it. A commit that the core had taken is
+  cleared, and one whose request reaches the core during the reset is
+  closed on the ring side without a copy. Out of reset the acknowledge
+  stays high until the request falls, and a take needs it low, so a
+  request that the synchronizer showed at the last edge in reset is never
+  taken. A request first shown at the synchronizer's output after the
+  reset is taken, which is the case for an update up to two ``clk``
+  periods before ``rst_n`` rises (Cieza-CE interface, Resets gives the
+  window). The ring side never waits for ever.
+* A ring reset clears the shift register and restarts the settle counter.
+  Neither the held settings nor the request is reset, and the acknowledge
+  synchronizer keeps running, so an open commit completes as if the reset
+  had not come, and ``commit_open`` stays high until it has.
 * After a ring reset, ``ring_update`` is refused for 4 ``ring_clk``
-  cycles and then while the synchronized acknowledge is high. The settle
-  counter is held at 4 through the ring reset, so it refuses the update in
-  cycles 1 to 4 after the reset ends. An
-  acknowledge raised for the old request rises within one ``ring_clk``
-  period of the request's fall and passes the ring synchronizer within
-  the next two, plus one for a missed edge, which gives the count of 4.
-  The count starts only when the ring reset ends, later than the fall.
-  The held settings therefore never change while the core can copy them.
+  cycles and then while ``commit_open`` is high. The settle counter is
+  held at 4 through the ring reset, so it refuses the update in cycles 1
+  to 4 after the ring logic leaves reset, which are the first six
+  ``ring_clk`` edges after ``ring_rst_n`` rises (seven when the
+  synchronizer misses the rise). The acknowledge synchronizer has no reset,
+  and after power-up it can hold a stale level that would close a new
+  request early; two edges flush it, and the count allows one more for a
+  missed edge and one for margin.
 
 Timing constraints
 ------------------
@@ -1263,6 +1273,88 @@ read in both modes after C0's crossing file, finds the flop by its
 output net and bounds the path to one ``clk`` period with no hold check.
 The running copy feeds the lanes like any register and is timed as a
 one-cycle path.
+
+C2 stepping
+-----------
+
+C2 mends the settings handshake at both resets (Cieza-CE interface,
+Resets and C2 stepping). It is a metal-only respin of C1's routed
+database under the same rules as C1, and one C2 database signs off at
+both grades (``cieza_ce_c2`` and ``cieza_ce_c2_1200``). C2's RTL is C1's
+with ``eco/c2/rtl.patch`` (``make rtl_c2``), and its bench is C1's with
+``eco/c2/tb.patch`` (``make tb_c2``), each applied to a copy in
+``build/cieza_ce_c2/``. The ECO is ``flow/cieza_ce/eco_c2.tcl`` on
+``build/cieza_ce_c1/final`` (``make eco_c2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 34 16
+
+   * - part
+     - RTL
+     - logic in the netlist
+     - size (ECO report)
+   * - core acknowledge
+     - in reset, ``ack`` takes ``request_sync``
+     - C1's next state of ``ack`` is 0 in reset, so the new one is
+       ``core_reset & request_sync`` or C1's. An AO22 beside the
+       acknowledge flop builds it, with C1's next state on both inputs of
+       its second pair and the reset copy that C1's cone reads
+     - 1 gate (AO22)
+   * - ring request
+     - ``request`` has no reset
+     - C1's next state is ``update_accept | request & ~ack_sync &
+       ~ring_reset``, whose last product comes from an AND2 of
+       ``ack_sync``'s inverted output and the inverted ring reset. That
+       input of the AO21 moves to ``ack_sync``'s inverted output, and the
+       AND2 is left without a load
+     - one pin moved
+
+Both changes stay inside one clock domain each, so the crossing
+constraints of C1 hold unchanged.
+
+C2's bench adds these tests to C1's runs (``design_c2.json``), and runs
+``handshake`` and the last case of ``c1_resets`` by the new rule. Each
+fails on C1's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - what it does
+   * - ``c2_reset_commit``
+     - an update two ``clk`` cycles after ``rst_n`` falls, a reset of the
+       minimum length, then the recovery and two layers of 8 and 16
+       intermediate channels, each checked against its own settings
+   * - ``c2_power_up``
+     - a request high with random held settings while the core is in
+       reset, with ``ring_clk`` running, and stopped until ``rst_n`` has
+       risen: no layer starts and ``wgt_ready`` stays high through a load
+       offered with no commit
+   * - ``c2_full_core``
+     - a core reset at each ``clk`` edge of the handshake with a layer
+       waiting, a commit pending and one open; every dropped layer runs
+       once later
+   * - ``c2_ring_resets``
+     - a ring reset at each ``ring_clk`` offset of the handshake with the
+       core idle and with the pending register full, and the first update
+       once ``commit_open`` reads 0
+   * - ``c2_first_update``
+     - an update at the first ring edge after the core leaves reset, after
+       a core reset that dropped a full register, after a ring reset and
+       after both
+   * - ``c2_boundary``
+     - the rise of ``rst_n`` in quarter-period steps around an update
+       edge, against the window of Cieza-CE interface, Resets
+
+C2's shift mode also times ``scan_en``. The mode constraints hold
+``scan_en`` at 1, which leaves no path from it, so
+``constraints/cieza_ce_c2_shift.sdc``, read last in C2's shift mode,
+removes that value. The 3 ns outside delay of Cieza-CE integration notes,
+Port timing, then bounds the buffer tree from the pin to every scan
+flop's SE pin and every clock gate's test enable, at SS and FF, and the
+functional paths are timed at the shift clock as well.
 
 Verification
 ------------
