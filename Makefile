@@ -108,13 +108,14 @@ $(eval $(call openroad_stage,place,$(BUILD_DIR)/floorplan/$(TOP).odb,flow/cieza_
 ci:
 	scripts/ci.sh
 
-# Whole sign-off from a clean checkout, A0, B0, and C0 and C1 at both grades
+# Whole sign-off from a clean checkout, A0, B0, and C0, C1 and C2 at both
+# grades
 # The builds come first, one after the other: A0's flow to its GDS and
-# views, B0's ECO on A0's final database with its views, C0's flow, and
-# C1's ECO on C0's final database with its views. The command then runs
-# on A0 and B0 side by side, on C0 at both grades side by side, and on C1
-# likewise (each run takes about 15 GB), and the project's own checks
-# follow. Every part runs even when one before it failed, so that
+# views, B0's ECO on A0's final database with its views, C0's flow, C1's
+# ECO on C0's final database and C2's on C1's, with their views. The
+# command then runs on A0 and B0 side by side, and on C0, C1 and C2 at
+# both grades side by side (each run takes about 15 GB), and the
+# project's own checks follow. Every part runs even when one before it failed, so that
 # one run reports all, and the target fails when any part failed.
 # SIGNOFF_FLAGS passes --record or --release to every run of the command.
 SIGNOFF_FLAGS ?=
@@ -136,8 +137,13 @@ signoff:
 	else \
 	  echo "signoff: C1 not built, since C0 has no final database"; failed="$$failed C1-build"; \
 	fi; \
+	if [ -f $(C1_DIR)/final/$(TOP).odb ]; then \
+	  $(MAKE) synth_c2 tb_c2 views_c2 frozen_except_c2 || failed="$$failed C2-build"; \
+	else \
+	  echo "signoff: C2 not built, since C1 has no final database"; failed="$$failed C2-build"; \
+	fi; \
 	mkdir -p build/signoff; \
-	for pair in "$(TOP) $(TOP)_b0" "$(TOP)_c0 $(TOP)_c0_1200" "$(TOP)_c1 $(TOP)_c1_1200"; do \
+	for pair in "$(TOP) $(TOP)_b0" "$(TOP)_c0 $(TOP)_c0_1200" "$(TOP)_c1 $(TOP)_c1_1200" "$(TOP)_c2 $(TOP)_c2_1200"; do \
 	  runs=; \
 	  for level in $$pair; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level \
@@ -146,9 +152,9 @@ signoff:
 	  for run in $$runs; do wait $${run%%:*} || failed="$$failed $${run#*:}"; done; \
 	  for level in $$pair; do cat build/signoff/$$level.log; done; \
 	done; \
-	$(MAKE) -k checks_a0 checks_b0 checks_c0 checks_c1 || failed="$$failed own-checks"; \
+	$(MAKE) -k checks_a0 checks_b0 checks_c0 checks_c1 checks_c2 || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: A0, B0, C0 and C1 at both grades pass, the command's runs and the own checks"
+	echo "signoff: A0, B0, and C0, C1 and C2 at both grades pass, the command's runs and the own checks"
 
 # A0's own checks on its final database
 checks_a0:

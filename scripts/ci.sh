@@ -54,9 +54,10 @@ finish() {
     return $status
 }
 
-# Patch the C0 RTL for the C0 steps below, and C1's RTL and bench
+# Patch the C0 RTL for the C0 steps below, and C1's and C2's RTL and bench
 step rtl_c0 make rtl_c0
 step rtl_c1 make rtl_c1 tb_c1
+step rtl_c2 make rtl_c2 tb_c2
 
 # Run the bench, coverage, mutants and the four-state simulation beside
 # the build through placement. They use other cores than the placer's
@@ -91,6 +92,10 @@ four_state_c0_pid=$!
 verdict build/ci/function_c1.log run signoff/cieza_ce_c1.toml \
     --only design,bench -j 4 --out build/ci/function_c1 >/dev/null 2>&1 &
 function_c1_pid=$!
+# C2's bench on its RTL at 1.066 GHz
+verdict build/ci/function_c2.log run signoff/cieza_ce_c2.toml \
+    --only design,bench -j 4 --out build/ci/function_c2 >/dev/null 2>&1 &
+function_c2_pid=$!
 
 step place make place THREADS="$threads"
 step function finish "$function_pid" build/ci/function.log
@@ -100,6 +105,7 @@ step function_c0 finish "$function_c0_pid" build/ci/function_c0.log
 step function_c0_1200 finish "$function_c0_1200_pid" build/ci/function_c0_1200.log
 step four_state_c0 finish "$four_state_c0_pid" build/ci/four_state_c0.log
 step function_c1 finish "$function_c1_pid" build/ci/function_c1.log
+step function_c2 finish "$function_c2_pid" build/ci/function_c2.log
 step place_c0 finish "$place_c0_pid" build/ci/place_c0.log
 
 # Hold the placed design to its constraints and floorplan, and shift the

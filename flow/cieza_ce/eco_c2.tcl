@@ -104,38 +104,42 @@ attach [$ack findITerm D] $ack_mix
 # Ring side: keep the request through a ring reset
 # C1's next state is update_accept | request & ~ack_sync & ~ring_reset,
 # whose last product comes from an AND2 of ack_sync's inverted output and
-# the inverted ring reset. That input of the gate moves to ack_sync's
-# output, and the AND2 is left without a load.
+# the inverted ring reset. The AND2's reset input moves to a constant 1,
+# the output of a spare inverter whose input stays on its tie net. Moving
+# the AO21's input to ack_sync's output instead rerouted that net, whose
+# new pin access broke a corner spacing rule against the request flop's
+# held wire at every attempt.
 set request [rtl_register u_ring.request]
 set ack_sync_n [[[rtl_register u_ring.ack_sync] findITerm QN] getNet]
 set ring_stage [rtl_register u_ring.u_ring_reset_sync.second_stage]
 set request_cell [source_cell [[$request findITerm D] getNet]]
-set moved {}
+set gated {}
 dict for {pin net} [input_nets $request_cell] {
   set cell [driver $net]
   if {$cell eq "NULL" || ![string match AND2x* [[$cell getMaster] getName]]} {
     continue
   }
-  set inputs [dict values [input_nets $cell]]
-  if {[llength $inputs] != 2 || $ack_sync_n ni $inputs} {
+  set inputs [input_nets $cell]
+  if {[llength [dict keys $inputs]] != 2 || $ack_sync_n ni [dict values $inputs]} {
     continue
   }
-  set other [lindex $inputs [expr {1 - [lsearch $inputs $ack_sync_n]}]]
-  set other_cell [source_cell $other]
-  if {$other_cell ne "NULL" && [string match INVx* [[$other_cell getMaster] getName]]
-      && [source_cell [[$other_cell findITerm A] getNet]] eq $ring_stage} {
-    set moved [list $pin $net $cell]
+  dict for {and_pin other} $inputs {
+    set other_cell [source_cell $other]
+    if {$other ne $ack_sync_n && $other_cell ne "NULL" && [string match INVx* [[$other_cell getMaster] getName]]
+        && [source_cell [[$other_cell findITerm A] getNet]] eq $ring_stage} {
+      set gated [list $cell $and_pin $other]
+    }
   }
 }
-if {$moved eq {}} {
+if {$gated eq {}} {
   error "eco_c2: no input of [$request_cell getName] is ack_sync's output gated by the ring reset"
 }
-lassign $moved pin net cell
-attach [$request_cell findITerm $pin] $ack_sync_n
-if {[llength [loads $net]] == 0} {
-  puts "eco_c2: [$cell getName] ([[$cell getMaster] getName]) now drives nothing"
-}
-puts "eco_c2: request [$request getName], [$request_cell getName]/$pin moved from [$net getName] to [$ack_sync_n getName]"
+lassign $gated and_cell and_pin reset_net
+set high_inv [take_spare ring INVx [center $and_cell] "constant 1 for the request's reset input"]
+set high [odb::dbNet_create $block u_ring.request_reset_off]
+attach [$high_inv findITerm Y] $high
+attach [$and_cell findITerm $and_pin] $high
+puts "eco_c2: request [$request getName], [$and_cell getName]/$and_pin moved from [$reset_net getName] to [$high getName], driven by [$high_inv getName] from its tie net"
 
 report_registers after
 
@@ -145,7 +149,7 @@ foreach entry $used {
   lassign $entry part role name master gap
   puts [format "eco_c2: %-5s %-18s %-22s %5.1f um  %s" $part $name $master $gap $role]
 }
-puts "eco_c2: [llength $used] gates from spares and one pin moved, under $gate_limit gates allowed"
+puts "eco_c2: [llength $used] gates from spares, under $gate_limit allowed"
 if {[llength $used] >= $gate_limit} {
   error "eco_c2: the change needs [llength $used] gates, fewer than $gate_limit allowed"
 }
