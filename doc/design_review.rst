@@ -504,7 +504,8 @@ Stepping C2 mends the settings handshake at both resets. Rows R25 to R29
 are the faults that led to it, each with a case worked through the RTL of
 A0 to C1. The C2 plan and its RTL were then reviewed in the same way as
 before, by a reviewer who had no part in them, and rows R30 to R32 come
-from that review. C2's bench runs are named by their plusargs in
+from that review. Row R33 came from C2's own checks after the review,
+and its fix also closes R30 and R31. C2's bench runs are named by their plusargs in
 ``design_c2.json``; each new test fails on C1's RTL and passes on C2's.
 
 .. list-table::
@@ -524,10 +525,9 @@ from that review. C2's bench runs are named by their plusargs in
        and the documented recovery (commit A again, then B) ran A twice
        and B with A's second copy's channel count.
      - serious
-     - In reset the core acknowledges the synchronized request without a
-       copy, and out of reset the acknowledge stays high until the
-       request falls, so a core reset drops every commit that it meets.
-       The window near the rise of ``rst_n`` is stated (R30).
+     - In reset the core holds its acknowledge high without a copy, and
+       out of reset the acknowledge stays high until the request falls,
+       so a core reset drops every commit that it meets (R30, R33).
      - ``c2_reset_commit`` (two layers of 8 and 16 channels after the
        recovery), ``handshake`` (a core reset at each ``clk`` offset from
        -6 to 40 of the update edge)
@@ -583,38 +583,45 @@ from that review. C2's bench runs are named by their plusargs in
        was taken while the plan said it was dropped, and the recovery
        then ran it twice.
      - serious
-     - The window is stated in Cieza-CE interface, Resets: dropped more
-       than two ``clk`` periods before the rise, taken more than one
-       after, either in between, and no update is made in it.
-       Acknowledging in every cycle of the reset would close the window
-       but refuse the first update after the reset for three ring cycles,
-       which the interface promises to take.
+     - The core holds its acknowledge high in reset, so the ring side
+       refuses updates from at most three ``ring_clk`` cycles after the
+       core enters reset until the acknowledge has fallen after it, and
+       no accepted commit can go either way. The first update after a
+       core reset is refused until ``commit_open`` reads 0.
      - ``c2_boundary`` (the rise of ``rst_n`` in quarter-period steps
        around an update edge)
-     - dropped from three ``clk`` edges before the core leaves reset,
-       taken up to two, at both periods
+     - passes on C2's RTL, fails on C1's
    * - R31
-     - An update made while the core is in reset is accepted and dropped,
-       ``commit_open`` falls as for a taken commit, and no status shows
-       the reset. After power-up with the ring released first, a commit
-       made before ``rst_n`` rises is lost and no layer starts.
+     - An update made while the core is in reset was accepted and
+       dropped, ``commit_open`` fell as for a taken commit, and no status
+       showed the reset. After power-up with the ring released first, a
+       commit made before ``rst_n`` rose was lost and no layer started.
      - serious
-     - The interface and the integration notes state that every commit
-       made in a core reset is dropped and that the first commit comes
-       after the rise of ``rst_n``.
-     - ``c2_reset_commit``, ``c2_first_update``, ``c1_resets`` (its last
-       case)
-     - passes on C2's RTL
+     - As R30: ``commit_open`` reads 1 through the core reset, so such an
+       update is refused. One accepted in the reset's first ring cycles
+       is dropped, as every commit that a reset meets.
+     - ``c2_first_update``, ``handshake``, ``c1_resets`` (its last case)
+     - passes on C2's RTL, fails on C1's
    * - R32
      - Both resets together: the first update is refused by the ring
        reset's settle count. After a ring reset, ``pending_full`` and
        ``layer_running`` read 0 for a layer that waits for its weights.
-       The ring side's synchronized acknowledge can stay high for three
-       ring cycles after a minimum-length core reset.
+       The ring side's synchronized acknowledge stays high for some ring
+       cycles after a core reset.
      - minor
      - The interface states the settle count with both resets, says that
-       every commit has been taken once ``commit_open`` reads 0, and
-       states the three cycles.
+       every commit has been taken once ``commit_open`` reads 0, and gives
+       the refusal after a core reset.
      - ``c2_first_update`` (both resets with the pending register full)
      - passes on C2's RTL
-
+   * - R33
+     - Found by C2's own four-state check, not by the review. With the
+       request kept through a ring reset and the acknowledge following
+       the synchronized request in reset, a request that powers up
+       unknown stayed unknown, and with it ``commit_open`` and
+       ``ring_out``, so a chip-level simulation could not commit.
+     - serious
+     - The acknowledge held high in reset (R30) closes the request during
+       the core reset, which makes it known.
+     - the four-state simulation of C2 (``make checks_c2``)
+     - passes on C2's RTL

@@ -228,9 +228,8 @@ meets and a ring reset keeps every accepted one, so after a core reset
 you wait until ``commit_open`` reads 0 and commit the layer settings
 again before the next layer, and after a ring reset you wait until
 ``commit_open`` reads 0 as after any update. The two resets need no
-order at power-up, but the first commit must come more than one ``clk``
-period after ``rst_n`` has risen, since the core drops every commit made
-while it is in reset and the ring shows no sign of it. The weights in memory are kept, but a layer that does
+order at power-up. You make the first commit once ``commit_open`` reads 0
+after both have been released. The weights in memory are kept, but a layer that does
 not keep them waits for a new load.
 
 Steppings A0 to C1 take a request that is still high when the core reset
@@ -384,6 +383,20 @@ by clock leaf and may move its first and last flop to flops of the same
 chain whose clocks arrive near the mean, since the chain ends are port
 registers. No later stage adds or removes a flop. B0's new flops are
 spares that were in the chains from A0, so B0 has the same chains.
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of
+every clock gate, 8,696 pins, through a buffer tree that reaches its last
+pin 2.07 ns after the port at SS. C2's shift constraints time it from the
+3.0 ns outside delay of Port timing. Its setup passes with 4.68 ns at SS,
+so the block needs 2.32 ns of the 10 ns shift period, and a change of
+``scan_en`` must reach the pin at least 2.32 ns before the next clock
+edge, counted from the mean clock arrival at the registers. Hold does not
+pass: 164 SE pins in front of the spatial requantizer, whose registers
+are clocked late, need ``scan_en`` to stay unchanged for 0.16 ns after a
+clock edge at SS (0.09 ns at FF), against the minimum outside delay of 0.
+Change ``scan_en`` only with the clocks stopped, or at least 0.16 ns after
+an edge, until a stepping repairs the tree. The figures are from C2's
+sign-off runs at both grades, and steppings A0 to C1 have the same tree.
 
 Power
 -----

@@ -448,35 +448,22 @@ first cycle after the logic leaves reset, two ``clk`` edges after
        open commit are kept. The core keeps its running and pending
        settings and goes on with its layer.
 
-While the core is in reset it acknowledges a request without copying the
-held settings. A commit that the core has taken, pending or running, is
-cleared with the rest of the core, and a commit accepted while the core
-is in reset is closed on the ring side without a copy. Such a commit
-looks on the ring like one that the core has taken: ``commit_open``
-falls as usual, and no status bit shows the core's reset. The edge of the
-``ring_update`` against the rise of ``rst_n`` decides:
+While the core is in reset it holds its acknowledge high. A commit that
+the core has taken, pending or running, is cleared with the rest of the
+core, and a commit that is open when the reset comes, or that the ring
+side accepts before the acknowledge has crossed, is closed without a
+copy. The acknowledge makes ``commit_open`` read 1, and ``ring_update`` is
+refused, from at most three ``ring_clk`` cycles after the core enters
+reset until at most three ``ring_clk`` cycles after it leaves reset. After
+the reset an update is refused at the first two rising edges of
+``ring_clk``, may be refused at the third and is accepted from the
+fourth, when no commit is open. Every commit accepted before the core leaves reset is therefore
+dropped, and every commit accepted after it is taken and runs once.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 55 45
-
-   * - ``ring_update`` edge
-     - commit
-   * - more than two ``clk`` periods before ``rst_n`` rises
-     - dropped
-   * - from two ``clk`` periods before to one after
-     - dropped or taken, as the synchronizers resolve
-   * - more than one ``clk`` period after ``rst_n`` rises
-     - taken
-
-No layer starts after a core reset until you commit. You therefore make
-no update from the start of a core reset until more than one ``clk``
-period after ``rst_n`` has risen, then wait until ``commit_open`` reads
-0 and commit the settings again before the next layer, and that commit
-runs exactly once. An update in the first ``ring_clk`` cycle after that is
-accepted and taken, unless a commit that the reset dropped is still
-closing: ``commit_open`` can read 1 for up to three ``ring_clk`` cycles
-after the core leaves reset.
+No layer starts after a core reset until you commit. You therefore wait
+until ``commit_open`` reads 0 after a core reset and commit the settings
+again before the next layer, and that commit runs exactly once. An update
+made while ``commit_open`` still reads 1 is refused, as at any other time.
 
 A ring reset keeps every accepted commit. The request stays open until the
 core has taken it, and ``commit_open`` reads 1 until the handshake has
@@ -488,8 +475,8 @@ synchronizer misses the rise), that is in the 4 cycles after the ring
 logic leaves reset, and then while ``commit_open`` is high.
 
 Both resets together act as the core reset alone, with the ring reset's
-refusal on top. The ring side keeps an open commit, the core drops it, and
-the first update is accepted once the ring reset's 4 cycles have passed.
+refusal on top. The ring side keeps an open commit, and the core drops
+it.
 
 These rules hold from the C2 stepping on. Steppings A0 to C1 follow an
 earlier rule, under which you cannot always tell whether a commit
@@ -646,8 +633,7 @@ from the status whether a commit will run:
        request flop's power-up state
      - taken as a new commit, so a commit made again after the reset can
        run twice, and a power-up state can start a layer on its own
-     - dropped, except for an update in the last two ``clk`` periods
-       before ``rst_n`` rises (Resets)
+     - dropped
 
 With A0 to C1 you avoid both cases by never resetting one domain while
 ``commit_open`` reads 1, by making no update while the core is in reset,

@@ -648,17 +648,17 @@ constraints).
 
 Resets meet the handshake in three ways:
 
-* A core reset clears ``pending_full``, and while the core is in reset its
-  acknowledge follows the synchronized request, so the core acknowledges
-  a request without copying it. A commit that the core had taken is
-  cleared, and one whose request reaches the core during the reset is
+* A core reset clears ``pending_full`` and holds the acknowledge high, so
+  the core acknowledges any request without copying it. A commit that the
+  core had taken is cleared, and one whose request is open in the reset is
   closed on the ring side without a copy. Out of reset the acknowledge
-  stays high until the request falls, and a take needs it low, so a
-  request that the synchronizer showed at the last edge in reset is never
-  taken. A request first shown at the synchronizer's output after the
-  reset is taken, which is the case for an update up to two ``clk``
-  periods before ``rst_n`` rises (Cieza-CE interface, Resets gives the
-  window). The ring side never waits for ever.
+  stays high until the synchronized request is low, and a take needs it
+  low, so no request that rose before the core left reset is ever taken.
+  The ring side sees the acknowledge as an open commit and refuses
+  updates until it has fallen again, so every update that it accepts
+  after that is taken. A request with an unknown power-up value is
+  dropped the same way, which leaves no register of the handshake unknown
+  after a core reset with ``ring_clk`` running.
 * A ring reset clears the shift register and restarts the settle counter.
   Neither the held settings nor the request is reset, and the acknowledge
   synchronizer keeps running, so an open commit completes as if the reset
@@ -1295,20 +1295,20 @@ with ``eco/c2/rtl.patch`` (``make rtl_c2``), and its bench is C1's with
      - logic in the netlist
      - size (ECO report)
    * - core acknowledge
-     - in reset, ``ack`` takes ``request_sync``
+     - in reset, ``ack`` is held at 1
      - C1's next state of ``ack`` is 0 in reset, so the new one is
-       ``core_reset & request_sync`` or C1's. An AO22 beside the
-       acknowledge flop builds it, with C1's next state on both inputs of
-       its second pair and the reset copy that C1's cone reads
+       ``core_reset`` or C1's. An AO22 beside the acknowledge flop builds
+       it, with the reset copy that C1's cone reads on both inputs of one
+       pair and C1's next state on both of the other
      - 1 gate (AO22)
    * - ring request
      - ``request`` has no reset
      - C1's next state is ``update_accept | request & ~ack_sync &
        ~ring_reset``, whose last product comes from an AND2 of
-       ``ack_sync``'s inverted output and the inverted ring reset. That
-       input of the AO21 moves to ``ack_sync``'s inverted output, and the
-       AND2 is left without a load
-     - one pin moved
+       ``ack_sync``'s inverted output and the inverted ring reset. The
+       AND2's reset input moves to a constant 1 (``u_ring.request_reset_off``),
+       the output of a spare inverter whose input stays on its tie net
+     - 1 gate (INV)
 
 Both changes stay inside one clock domain each, so the crossing
 constraints of C1 hold unchanged.
@@ -1341,12 +1341,14 @@ fails on C1's RTL.
        core idle and with the pending register full, and the first update
        once ``commit_open`` reads 0
    * - ``c2_first_update``
-     - an update at the first ring edge after the core leaves reset, after
-       a core reset that dropped a full register, after a ring reset and
-       after both
+     - an update at the first ring edge after the core leaves reset is
+       refused, alone and after a reset that dropped a full register, and
+       the first update accepted after ``commit_open`` falls runs; the
+       same after a ring reset and after both resets
    * - ``c2_boundary``
      - the rise of ``rst_n`` in quarter-period steps around an update
-       edge, against the window of Cieza-CE interface, Resets
+       edge: every update accepted before the core leaves reset is
+       dropped, and the first one accepted after it runs
 
 C2's shift mode also times ``scan_en``. The mode constraints hold
 ``scan_en`` at 1, which leaves no path from it, so

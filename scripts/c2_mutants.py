@@ -8,12 +8,17 @@ from c1_mutants import Mutant, main
 SETTINGS = "cieza_settings_sync.sv"
 RING = "cieza_ring_segment.sv"
 
-ACK_RESET = "ack <= request_sync;"
 ACK_BRANCHES = """\
     if (core_reset)
-      ack <= request_sync;
+      ack <= 1'b1;
     else if (take)
 """
+
+
+def ack_in_reset(value):
+    return f"    if (core_reset)\n      ack <= {value};\n    else if (take)\n"
+
+
 TAKE = "assign take = request_sync & ~ack & ~pending_full & ~core_reset;"
 REQUEST_RAISE = """\
     if (update_accept)
@@ -38,11 +43,10 @@ SETTLE_COVERS = ("the settle count holds commit_open at 1 and refuses ring_updat
                  "acknowledge falls within three clk cycles and has left its synchronizer two ring edges later, "
                  "before the settle count ends, so commit_open and every status bit read as before")
 MUTANTS = [
-    Mutant("ack_reset_cleared", "acknowledge", SETTINGS, ACK_RESET, "ack <= 1'b0;"),
-    Mutant("ack_reset_set", "acknowledge", SETTINGS, ACK_RESET, "ack <= 1'b1;"),
-    Mutant("ack_reset_inverted", "acknowledge", SETTINGS, ACK_RESET, "ack <= ~request_sync;"),
-    Mutant("ack_reset_unsynchronized", "acknowledge", SETTINGS, ACK_RESET, "ack <= request;"),
-    Mutant("ack_reset_sticky", "acknowledge", SETTINGS, ACK_RESET, "ack <= ack | request_sync;"),
+    Mutant("ack_reset_cleared", "acknowledge", SETTINGS, ACK_BRANCHES, ack_in_reset("1'b0")),
+    Mutant("ack_reset_follows_request", "acknowledge", SETTINGS, ACK_BRANCHES, ack_in_reset("request_sync")),
+    Mutant("ack_reset_unsynchronized", "acknowledge", SETTINGS, ACK_BRANCHES, ack_in_reset("request")),
+    Mutant("ack_reset_held", "acknowledge", SETTINGS, ACK_BRANCHES, ack_in_reset("ack")),
     Mutant("ack_reset_removed", "acknowledge", SETTINGS, ACK_BRANCHES, "    if (take)\n"),
     Mutant("take_in_reset", "acknowledge", SETTINGS,
            TAKE, "assign take = request_sync & ~ack & ~pending_full;", TAKE_UNREAD),

@@ -76,11 +76,13 @@ from = ["u_ring.held_settings*", "u_ring.held_settings_n[73]"]
 reason = "held stable while the request is open; the core copies them, the clamp bit too, once its request synchronizer is high"
 
 # Asynchronous reset inputs
+# C2's shift mode leaves scan_en free, so the functional inputs of the
+# synchronizers' first stages are traced in that mode too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "each reset enters a two-flop synchronizer in its own domain"
+modes = ["func", "shift"]
+reason = "each reset enters a two-flop synchronizer in its own domain, in both modes"
 
 # The grade's limits set the workload at 0.833 ns and its mode
 

@@ -30,16 +30,17 @@
        request <= 1'b0;
 --- a/cieza_settings_sync.sv
 +++ b/cieza_settings_sync.sv
-@@ -31,9 +31,11 @@
+@@ -31,9 +31,12 @@
    end
  
    // Acknowledge until the request drops
-+  // In reset the core acknowledges a request without copying it, so that the
-+  // reset drops every commit that it meets and the ring side still closes it.
++  // The acknowledge is held high in reset, so the core drops every commit
++  // that the reset meets, the ring side refuses updates meanwhile, and a
++  // request left high from power-up is closed without a copy.
    always_ff @(posedge clk) begin
      if (core_reset)
 -      ack <= 1'b0;
-+      ack <= request_sync;
++      ack <= 1'b1;
      else if (take)
        ack <= 1'b1;
      else if (!request_sync)

@@ -14,20 +14,22 @@
  
    // Temporal clamp of B0
    localparam int RESULT_LOW = -127;
-@@ -1212,17 +1212,19 @@
+@@ -1212,17 +1212,20 @@
      plan_add(symmetric_kept, 0, 0, 1'b0);
      c1_run("tp_clamp_full 0 after both resets");
  
 -    // A tp_clamp_full 1 commit open across a core reset is taken after it
-+    // A tp_clamp_full 1 commit made in a core reset is dropped, and the
-+    // same commit made after the reset runs with A0's clamp
++    // A tp_clamp_full 1 commit attempted in a core reset never runs, and
++    // the same commit made after the reset runs with A0's clamp
      core_reset_begin(start);
      plan_clear();
      flag_model = 1'b0;
      plan_add(full_kept, 0, 0, 1'b0);
-     commit_item(0);
+-    commit_item(0);
 -    expect_status(1, 0, 0, "tp_clamp_full 1 commit open while the core is in reset");
-+    wait_status(73, 1'b0, 4, "tp_clamp_full 1 commit made while the core is in reset");
++    // Flip one bit so that the held settings show whether the update was accepted
++    commit_in_reset(item_settings[0] ^ 73'd1, item_clamp_full[0], "tp_clamp_full 1 commit attempted while the core is in reset");
++    expect_status(1, 0, 0, "core still in reset after the tp_clamp_full 1 attempt");
      core_reset_end(start, core_reset_length());
 -    plan_run("tp_clamp_full 1 commit open across a core reset", 1'b0);
 +    core_reset_recovery("tp_clamp_full 1 commit dropped in a core reset");
@@ -38,7 +40,7 @@
    endtask
  
    // A commit held behind a pending one
-@@ -1254,6 +1256,601 @@
+@@ -1254,6 +1257,696 @@
      expect_flag(1'b1, "after the clamp settings 1, 0 and 1");
    endtask
  
@@ -193,20 +195,29 @@
 +  endtask
 +
 +  // Request high from power-up
-+  // The bench cannot set flops inside the block, so an update accepted
-+  // while the core is in reset, with ring_clk stopped at its next falling
-+  // edge, stands for a ring segment that powers up with its request high.
++  // The bench cannot set flops inside the block, so an update accepted in
++  // the first clk cycles of a core reset, with ring_clk stopped at its next
++  // falling edge, stands for a ring segment that powers up with its request
++  // high. The update must come before the acknowledge has crossed, which
++  // would refuse it.
 +  // No layer may start, wgt_ready must stay high while a load is offered,
 +  // and the layer committed after the load must run with it.
 +  task automatic power_up_request(input string what, input logic [72:0] settings, input bit ring_late, input int layer);
 +    realtime start;
-+    core_reset_begin(start);
-+    plan_clear();
++    realtime due;
 +    ring_acquire();
 +    ring_load(settings, 1'b0, what);
-+    ring_update_due(settings);
++    due = update_due();
++    fork
++      ring_update_due(settings);
++      core_reset_from(due, -2.0 * clk_period, start);
++    join
 +    ring_clock_on = 1'b0;
 +    ring_release();
++    while (!core_in_reset) begin
++      core_point();
++    end
++    plan_clear();
 +    wait_cycles(20);
 +    if (ring_late) begin
 +      // Raise rst_n with the ring clock stopped and the ring reset low
@@ -447,14 +458,15 @@
 +  endtask
 +
 +  // First update after each reset
-+  // After a core reset the update comes in the first ring cycle after the
-+  // core leaves reset, once with nothing open and once after a reset that
-+  // dropped a full register and an open commit. After a ring reset alone or
-+  // both resets it is the first update offered once commit_open reads 0.
-+  // Each must be taken and its layer run.
++  // After a core reset an update in the first ring cycle after the core
++  // leaves reset is refused, because commit_open still reads 1, once with
++  // nothing open and once after a reset that dropped a full register and
++  // an open commit. After any reset the first update offered once
++  // commit_open reads 0 is taken, and its layer must run.
 +  task automatic update_as_core_leaves(input logic [72:0] settings, input realtime start, input string what);
 +    realtime leave_at;
 +    realtime due;
++    logic [77:0] word;
 +
 +    // Raise rst_n where no ring edge comes within half a clk period after the core leaves reset
 +    forever begin
@@ -484,9 +496,20 @@
 +    end
 +    #(RING_PERIOD / 4.0);
 +    ring_update = 1'b0;
-+    held_model = settings;
-+    held_known = 1'b1;
 +    note($sformatf("%s: update edge %0.3f ns after the core left reset", what, update_at - leave_at));
++
++    // Capture at the next edge, which must still read commit_open 1
++    held_known = 1'b0;
++    ring_capture_exchange('0, word);
++    held_known = 1'b1;
++    if (word[73] !== 1'b1) begin
++      fail({what, ": commit_open reads 0 at the second ring edge after the core left reset"});
++    end
++    if (word[72:0] !== held_model) begin
++      fail($sformatf("%s: update at the first ring edge after the core left reset was accepted, held settings %019h",
++                     what, word[72:0]));
++    end
++    note({what, ": update refused, commit_open still 1"});
 +  endtask
 +
 +  task automatic run_first_update(input int layer, input string what);
@@ -508,24 +531,35 @@
 +    plan_clear();
 +    update_as_core_leaves(layer_settings[trial_layers[1]], start, "core reset alone");
 +    ring_release();
++    wait_status(73, 1'b0, 20, "core reset alone");
++    ring_commit_first(layer_settings[trial_layers[1]], "first update after a core reset alone");
 +    run_first_update(trial_layers[1], "first update after a core reset alone");
 +
 +    // Core reset that drops a full register and an open commit
-+    // The reset is held until the open commit has closed, which the core's
-+    // acknowledge in reset allows.
++    // commit_open reads 1 through the reset, so the settings are shifted in
++    // without waiting for it. The last commit was layer 2's, so layer 0's
++    // settings show whether the update was taken.
 +    plan_rotation(0);
 +    commit_two(0);
 +    commit_item(2);
 +    expect_status(1, 1, 1, "third commit open behind the pending one");
 +    core_reset_begin(start);
 +    plan_clear();
-+    wait_status(73, 1'b0, 4, "open commit in a core reset");
-+    expect_status(0, 0, 0, "full register and open commit dropped in the core reset");
++    wait_status(74, 1'b0, 4, "pending register in a core reset");
++    expect_status(1, 0, 0, "full register and open commit dropped in the core reset");
 +    ring_acquire();
-+    ring_load(layer_settings[trial_layers[2]], 1'b0, "update as the core leaves reset");
-+    update_as_core_leaves(layer_settings[trial_layers[2]], start, "core reset with the register full");
++    begin
++      logic [77:0] word;
++      ring_capture_exchange({4'(random_word()), 1'b0, layer_settings[trial_layers[0]]}, word);
++      if (word[73] !== 1'b1) begin
++        fail("commit_open reads 0 while the core is in reset");
++      end
++    end
++    update_as_core_leaves(layer_settings[trial_layers[0]], start, "core reset with the register full");
 +    ring_release();
-+    run_first_update(trial_layers[2], "first update after a core reset that dropped three commits");
++    wait_status(73, 1'b0, 20, "core reset with the register full");
++    ring_commit_first(layer_settings[trial_layers[0]], "first update after a core reset that dropped three commits");
++    run_first_update(trial_layers[0], "first update after a core reset that dropped three commits");
 +
 +    // Ring reset alone with nothing open
 +    ring_acquire();
@@ -560,87 +594,150 @@
 +    run_first_update(trial_layers[1], "first update after both resets");
 +  endtask
 +
-+  // Boundary of the drop at the end of a core reset
-+  // rst_n rises at steps of a quarter clk period around an update edge, so
-+  // the core leaves reset from before the update edge to after its request
-+  // has passed the synchronizer. Each trial prints how many clk edges the
-+  // update edge comes before the edge at which the core leaves reset, and
-+  // whether the commit was dropped or taken. A commit taken runs its layer
-+  // where the boundary lies.
++  // Refusal at the end of a core reset
++  // rst_n rises at steps of a quarter clk period, from five ring periods
++  // before an update edge to four clk periods after it, so the update comes
++  // from the reset itself to several ring edges after the core has left
++  // it. An update accepted in the reset must be dropped, and one refused
++  // must leave the held settings. Each trial prints the ring edge after the
++  // core left reset that carried the update. Updates must be refused up to
++  // some time and accepted after it, and every update accepted after
++  // the reset, whether the trial's own or the recovery commit, must be
++  // taken. The layer runs once for each edge count seen.
 +  task automatic test_c2_boundary();
-+    logic [72:0] settings;
-+    int taken_most;
-+    int dropped_least;
++    int refused_most;
++    int accepted_least;
++    real refused_latest;
++    real accepted_earliest;
++    int refused_trials;
++    int dropped_trials;
++    int last_run_edges;
++    int first_step;
 +    start_trials();
-+    settings = layer_settings[trial_layers[0]];
-+    taken_most = -99;
-+    dropped_least = 99;
-+    for (int step = -12; step <= 16; step++) begin
++    refused_most = -99;
++    accepted_least = 99;
++    refused_latest = -1.0e9;
++    accepted_earliest = 1.0e9;
++    refused_trials = 0;
++    dropped_trials = 0;
++    last_run_edges = -99;
++    first_step = -int'($ceil(5.0 * RING_PERIOD / (clk_period / 4.0)));
++    for (int step = first_step; step <= 16; step++) begin
 +      realtime start;
 +      realtime due;
 +      realtime leave_at;
-+      longint rise_cycle;
-+      longint leave_cycle;
-+      logic [77:0] word;
++      int layer;
 +      int edges;
-+      bit taken;
++      bit in_reset;
++      bit accepted;
++      string what;
 +      progress_cycle = cycle;
++      layer = (held_model === layer_settings[trial_layers[1]]) ? 2 : 1;
++      ring_acquire();
++      ring_load(layer_settings[trial_layers[layer]], 1'b0, "boundary trial");
 +      core_reset_begin(start);
 +      plan_clear();
-+      ring_acquire();
-+      ring_load(settings, 1'b0, "boundary trial");
-+      due = update_due();
++      due = ring_edge_after(start + core_reset_length() + 6.0 * RING_PERIOD, 1);
 +      fork
-+        ring_update_due(settings);
++        begin
++          logic seen;
++          while (ring_edge_after($realtime, 1) < due - 0.001) begin
++            ring_tick(1'b0, 1'b0, 1'b0, 1'b0, seen);
++          end
++          ring_tick(1'b0, 1'b0, 1'b1, 1'b0, seen);
++          update_at = $realtime - RING_PERIOD / 4.0;
++          update_cycle = cycle;
++          ring_update = 1'b0;
++        end
 +        begin
 +          #(due + step * clk_period / 4.0 - $realtime);
 +          rst_n = 1'b1;
-+          rise_cycle = cycle;
 +          framing_expect = 0;
 +          while (core_in_reset) begin
 +            core_point();
 +          end
-+          leave_cycle = cycle;
 +          leave_at = $realtime - clk_period / 4.0;
 +        end
 +      join
++      if (update_at < due - 0.001 || update_at > due + 0.001) begin
++        fail($sformatf("update edge at %0.3f ns, expected at %0.3f ns", update_at, due));
++      end
++      in_reset = update_at < leave_at;
++      edges = in_reset ? 0 : int'((update_at - ring_edge_after(leave_at, 1)) / RING_PERIOD) + 1;
++      what = in_reset ? $sformatf("rst_n %0d quarter clk periods from the update edge, update in the reset", step)
++                      : $sformatf("rst_n %0d quarter clk periods from the update edge, update at ring edge %0d after the core left reset",
++                                  step, edges);
++      update_outcome(layer_settings[trial_layers[layer]], what, accepted);
 +      ring_release();
-+      edges = int'(leave_cycle - update_cycle);
-+      wait_status(73, 1'b0, 20, "boundary trial");
-+      ring_status(word);
-+      if (word[74]) begin
-+        fail("pending_full high on an idle core after a boundary trial");
++
++      // Judge the outcome
++      if (accepted && in_reset) begin
++        core_reset_recovery({what, ": accepted in the reset"});
++        dropped_trials++;
++        note({what, ": accepted and dropped"});
++      end else if (accepted) begin
++        wait_status(73, 1'b0, 20, what);
++        expect_status(0, 0, 1, {what, ": accepted"});
++        if (edges < accepted_least) begin
++          accepted_least = edges;
++        end
++        if (update_at - leave_at < accepted_earliest) begin
++          accepted_earliest = update_at - leave_at;
++        end
++        note({what, ": accepted and taken"});
++      end else begin
++        core_reset_recovery({what, ": refused"});
++        if (!in_reset) begin
++          refused_trials++;
++          if (edges > refused_most) begin
++            refused_most = edges;
++          end
++          if (update_at - leave_at > refused_latest) begin
++            refused_latest = update_at - leave_at;
++          end
++        end
++        note({what, ": refused, committed again once commit_open read 0"});
++        ring_commit_first(layer_settings[trial_layers[layer]], {what, ": recovery commit"});
++        wait_status(73, 1'b0, 20, what);
++        expect_status(0, 0, 1, {what, ": recovery commit"});
 +      end
-+      taken = word[75];
-+      note($sformatf("update edge %0d clk edges (%0.2f clk periods) before the core left reset, %0d before rst_n rose: %s",
-+                     edges, (leave_at - update_at) / clk_period, int'(rise_cycle - update_cycle),
-+                     taken ? "taken" : "dropped"));
-+      if (taken && edges > taken_most) begin
-+        taken_most = edges;
-+      end
-+      if (!taken && edges < dropped_least) begin
-+        dropped_least = edges;
-+      end
-+      if (taken && edges == 2) begin
-+        plan_add(trial_layers[0], 0, 0, 1'b0);
-+        plan_run("layer of a commit taken at the boundary", 1'b0);
++
++      // Run the layer taken, once for each edge count
++      if (edges != last_run_edges && !(accepted && in_reset)) begin
++        plan_add(trial_layers[layer], 0, 0, 1'b0);
++        plan_run($sformatf("layer taken after an update at ring edge %0d", edges), 1'b0);
++        last_run_edges = edges;
 +      end
 +    end
-+    note($sformatf("boundary: taken up to %0d clk edges before the core leaves reset, dropped from %0d",
-+                   taken_most, dropped_least));
-+    if (taken_most >= dropped_least) begin
-+      fail("the drop at the end of a core reset has no single boundary");
++
++    // Check the measured refusal
++    // Edge 3 can go either way with the phase of ring_clk, so the single
++    // boundary is checked in time from the core leaving reset.
++    note($sformatf("boundary: ring_update refused up to ring edge %0d after the core leaves reset and accepted from edge %0d",
++                   refused_most, accepted_least));
++    note($sformatf("boundary: refused up to %0.3f ns and accepted from %0.3f ns after the core leaves reset; %0d updates accepted in the reset and dropped",
++                   refused_latest, accepted_earliest, dropped_trials));
++    if (refused_trials == 0) begin
++      fail("no update came after the core left reset while commit_open still read 1");
 +    end
-+    if (dropped_least != 3 || taken_most != 2) begin
-+      fail($sformatf("commits taken up to %0d and dropped from %0d clk edges before the core leaves reset, expected 2 and 3",
-+                     taken_most, dropped_least));
++    if (accepted_least == 99) begin
++      fail("no update was accepted after the core left reset");
++    end
++    if (refused_latest >= accepted_earliest) begin
++      fail("the refusal after a core reset has no single boundary in time");
++    end
++    if (accepted_least < 2) begin
++      fail("ring_update accepted at the first ring edge after the core left reset");
++    end
++    if (refused_most > 3) begin
++      fail($sformatf("ring_update refused up to ring edge %0d after the core leaves reset, more than three", refused_most));
 +    end
 +  endtask
 +
    // Reset both domains and empty the case store before the next test of a run
    task automatic start_next();
      realtime start;
-@@ -1296,6 +1893,12 @@
+@@ -1296,6 +1989,12 @@
        "c1_switch": test_c1_switch();
        "c1_resets": test_c1_resets();
        "c1_ahead": test_c1_ahead();
@@ -675,7 +772,7 @@
      end
    end
  
-@@ -1064,6 +1071,66 @@
+@@ -1064,6 +1071,110 @@
      ring_rst_n = 1'b1;
    endtask
  
@@ -731,6 +828,50 @@
 +    start = $realtime;
 +  endtask
 +
++  // Read back whether an update was accepted
++  // The held settings show it, so settings must differ from the last
++  // commit. The ring must be acquired.
++  task automatic update_outcome(input logic [72:0] settings, input string what, output bit accepted);
++    logic [77:0] word;
++    if (settings === held_model) begin
++      fail({what, ": trial settings equal the last commit"});
++    end
++    held_known = 1'b0;
++    ring_capture_exchange('0, word);
++    held_known = 1'b1;
++    if (word[72:0] === settings) begin
++      accepted = 1'b1;
++      held_model = settings;
++    end else if (word[72:0] === held_model) begin
++      accepted = 1'b0;
++    end else begin
++      fail($sformatf("%s: held settings %019h are neither the update's nor the last commit's", what, word[72:0]));
++    end
++  endtask
++
++  // Commit attempted while the core is in reset
++  // The capture may still read commit_open 0, but the update edge comes a
++  // whole segment later. Either the update is refused, or it is accepted
++  // and the core drops it. Both are allowed, and nothing may run.
++  task automatic commit_in_reset(input logic [72:0] settings, input bit clamp_full, input string what);
++    logic [77:0] word;
++    logic [4:0] status_bits;
++    logic seen;
++    bit accepted;
++    ring_acquire();
++    status_bits = 5'(random_word());
++    status_bits[0] = clamp_full;
++    ring_capture_exchange({status_bits, settings}, word);
++    ring_tick(1'b0, 1'b0, 1'b1, 1'b0, seen);
++    if (!core_in_reset) begin
++      fail({what, ": core left reset before the update edge"});
++    end
++    update_outcome(settings, what, accepted);
++    ring_release();
++    note($sformatf("%s: capture read commit_open %0d, update %s", what, word[73],
++                   accepted ? "accepted" : "refused"));
++  endtask
++
 +  // Documented recovery after a core reset
 +  // commit_open must fall, and no layer may run, wait or be pending until
 +  // software commits again.
@@ -742,7 +883,7 @@
    // Run the plan to its end
    task automatic commit_item(input int item);
      ring_commit(item_settings[item], item_clamp_full[item]);
-@@ -1590,11 +1657,13 @@
+@@ -1590,11 +1701,13 @@
    endtask
  
    // Resets during the settings handshake
@@ -757,7 +898,7 @@
      load_case("short", short_case);
      keep_settings = with_keep(layer_settings[short_case]);
  
-@@ -1605,76 +1674,62 @@
+@@ -1605,76 +1718,65 @@
      held_known = 1'b1;
  
      // Core reset at each core cycle of the handshake
@@ -841,24 +982,28 @@
  
 -    // Core reset while a commit is open
 -    // The core cannot acknowledge in reset, so the commit must be taken once it ends.
-+    // Commit made while the core is in reset
-+    // The core acknowledges it in reset without a copy, so commit_open falls
-+    // before the reset ends and nothing is taken after it.
++    // Commit attempted while the core is in reset
++    // commit_open reads 1 once the acknowledge has crossed, so the update is
++    // refused, or it is accepted early in the reset and dropped. Either way
++    // nothing is taken, and the commit made after the reset runs once.
      begin
        realtime start;
++      logic [72:0] attempt_settings;
++      attempt_settings = with_keep({random_word(), random_word(), random_word()});
        core_reset_begin(start);
        plan_clear();
-       ring_commit(keep_settings);
+-      ring_commit(keep_settings);
 -      for (int i = 0; i < 3; i++) begin
 -        expect_status(1, 0, 0, "commit open while the core is in reset");
 -      end
-+      wait_status(73, 1'b0, 4, "commit made while the core is in reset");
-+      expect_status(0, 0, 0, "commit dropped while the core is in reset");
++      commit_in_reset(attempt_settings, 1'b0, "commit attempted while the core is in reset");
++      expect_status(1, 0, 0, "core still in reset after the attempt");
        core_reset_end(start, core_reset_length());
 -      wait_status(73, 1'b0, 20, "commit after the core reset ends");
++      core_reset_recovery("after a commit attempted in a core reset");
        wait_cycles(20);
 -      expect_status(0, 0, 1, "commit taken after the core reset");
-+      core_reset_recovery("after a core reset that dropped a commit");
++      expect_status(0, 0, 0, "nothing taken after the core reset");
        plan_add(short_case, 1, 0, 1'b0);
 -      plan_run("commit open across a core reset", 1'b0);
 +      plan_run("commit made again after the core reset", 1'b1);
@@ -873,7 +1018,7 @@
      plan_clear();
      ring_commit(keep_settings);
      wait_status(75, 1'b1, 20, "layer waiting for frames");
-@@ -1705,14 +1760,8 @@
+@@ -1705,14 +1807,8 @@
        end
        ring_release();
        wait_status(73, 1'b0, 20, "commit after a ring reset in the handshake");

@@ -55,25 +55,14 @@ proc report_registers {when} {
 }
 report_registers before
 
-# Core side: acknowledge a request in reset without copying it
+# Core side: hold the acknowledge high in reset
 # The acknowledge's next state outside reset is C1's, which is 0 in reset,
-# so the new one is core_reset & request_sync | C1's. An AO22 builds it
-# with C1's next state on both inputs of its second pair. The reset copy
-# is the one that C1's cone already reads.
+# so the new one is core_reset | C1's. An AO22 builds it with the reset
+# copy that C1's cone already reads on both inputs of one pair and C1's
+# next state on both of the other.
 set ack [rtl_register u_settings.ack]
 set at_ack [center $ack]
 set ack_next [[$ack findITerm D] getNet]
-set request_sync_n [[[rtl_register u_settings.request_sync] findITerm QN] getNet]
-set request_sync {}
-foreach iterm [loads $request_sync_n] {
-  set cell [$iterm getInst]
-  if {[string match INVx* [[$cell getMaster] getName]] && ![regexp {^spare_} [$cell getName]]} {
-    set request_sync [[$cell findITerm Y] getNet]
-  }
-}
-if {$request_sync eq {}} {
-  error "eco_c2: no inverter makes request_sync from [$request_sync_n getName]"
-}
 set reset_stage [rtl_register u_core_reset_sync.second_stage]
 set reset_copy {}
 set pending [list $ack_next]
@@ -97,8 +86,8 @@ while {[llength $pending] > 0 && $reset_copy eq {}} {
 if {$reset_copy eq {}} {
   error "eco_c2: no copy of core_reset in the cone of [$ack_next getName]"
 }
-puts "eco_c2: acknowledge [$ack getName], next state [$ack_next getName], request_sync [$request_sync getName], reset copy [$reset_copy getName]"
-set ack_mix [gate core AO22x $at_ack [list $reset_copy $request_sync $ack_next $ack_next] u_settings.ack_next "acknowledge next state, in reset too"]
+puts "eco_c2: acknowledge [$ack getName], next state [$ack_next getName], reset copy [$reset_copy getName]"
+set ack_mix [gate core AO22x $at_ack [list $reset_copy $reset_copy $ack_next $ack_next] u_settings.ack_next "acknowledge next state, high in reset"]
 attach [$ack findITerm D] $ack_mix
 
 # Ring side: keep the request through a ring reset
