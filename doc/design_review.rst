@@ -576,8 +576,11 @@ and its fix also closes R30 and R31. C2's bench runs are named by their plusargs
        (``constraints/cieza_ce_c2_shift.sdc``) and times ``scan_en``
        with the 3 ns outside delay at SS and FF. The settle time is in
        Cieza-CE integration notes, Scan.
-     - sign-off slack in shift at both corners
-     - see ``runs/c2_eco.rst``
+     - sign-off slack in shift at SS, TT and FF, and a run with a bound
+       tighter than the tree, which fails setup by 1.82 ns at SS
+     - setup passes with 4.68 ns at SS; hold misses by up to 0.156 ns
+       on 164 SE pins and stays open in ``signoff/pending``
+       (``runs/c2_eco.rst``)
    * - R30
      - An update in the last two ``clk`` periods before ``rst_n`` rises
        was taken while the plan said it was dropped, and the recovery

@@ -30,3 +30,5 @@ c0_eco_probe,a1296bd,eco_c0,6,,,,,,,,c0_closure.rst
 c0_signoff6,dc5a83c,signoff_c0_1200,6,0.0081,0,0.0013,0,0,69269,9344,c0_closure.rst
 c0_signoff7,ebe6d32,signoff_c0_1200,6,0.0067,0,-0.0001,0,0,69270,9344,c0_closure.rst
 c0_signoff8,3d8cc24,signoff_c0_1200,6,0.0067,0,0.0033,0,0,69270,9344,c0_closure.rst
+c2_signoff1,537c564,signoff_c2,6,0.1117,0,-0.1562,0,0,69270,9344,c2_eco.rst
+c2_signoff2,36cb9f7,signoff_c2,6,0.1117,0,-0.1562,0,0,69270,9344,c2_eco.rst

@@ -101,3 +101,37 @@ cieza_ce_c1_1200,setup_slack_ns,0.006676
 cieza_ce_c1_1200,synth_cells,55859
 cieza_ce_c1_1200,timed_endpoints,37486
 cieza_ce_c1_1200,wire_length_um,451265
+cieza_ce_c2,bench_cycles,148710
+cieza_ce_c2,bench_pass_cycles,18432
+cieza_ce_c2,bench_spatial_columns,6
+cieza_ce_c2,cell_area_um2,9343.68
+cieza_ce_c2,core_area_um2,57849.7
+cieza_ce_c2,die_area_um2,58372.7
+cieza_ce_c2,excepted_endpoints,343
+cieza_ce_c2,exceptions,31
+cieza_ce_c2,hold_slack_ns,-0.156239
+cieza_ce_c2,max_delays_ns,13.938
+cieza_ce_c2,pass_cycles_at_eight_columns,13824
+cieza_ce_c2,period_ns,0.938
+cieza_ce_c2,power_mw,72.5937
+cieza_ce_c2,setup_slack_ns,0.111676
+cieza_ce_c2,synth_cells,55861
+cieza_ce_c2,timed_endpoints,46182
+cieza_ce_c2,wire_length_um,451346
+cieza_ce_c2_1200,bench_cycles,148819
+cieza_ce_c2_1200,bench_pass_cycles,18432
+cieza_ce_c2_1200,bench_spatial_columns,6
+cieza_ce_c2_1200,cell_area_um2,9343.68
+cieza_ce_c2_1200,core_area_um2,57849.7
+cieza_ce_c2_1200,die_area_um2,58372.7
+cieza_ce_c2_1200,excepted_endpoints,343
+cieza_ce_c2_1200,exceptions,31
+cieza_ce_c2_1200,hold_slack_ns,-0.156239
+cieza_ce_c2_1200,max_delays_ns,13.833
+cieza_ce_c2_1200,pass_cycles_at_eight_columns,13824
+cieza_ce_c2_1200,period_ns,0.833
+cieza_ce_c2_1200,power_mw,81.5277
+cieza_ce_c2_1200,setup_slack_ns,0.006676
+cieza_ce_c2_1200,synth_cells,55861
+cieza_ce_c2_1200,timed_endpoints,46182
+cieza_ce_c2_1200,wire_length_um,451346
