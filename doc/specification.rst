@@ -1356,7 +1356,14 @@ C2's shift mode also times ``scan_en``. The mode constraints hold
 removes that value. The 3 ns outside delay of Cieza-CE integration notes,
 Port timing, then bounds the buffer tree from the pin to every scan
 flop's SE pin and every clock gate's test enable, at SS and FF, and the
-functional paths are timed at the shift clock as well.
+functional paths are timed at the shift clock as well. The same file
+gives the SE pins of the ring side's synchronizer first stages the shift
+period, since the crossing bound of one core period from every ``clk``
+launch would catch ``scan_en`` there, and C2's sign-off lists the reset
+crossing in both modes, since the resets' synchronizer inputs are traced
+in ``shift`` once ``scan_en`` is free. Hold from ``scan_en`` misses at
+the late-clocked requantizer registers (Cieza-CE integration notes,
+Scan).
 
 Verification
 ------------
