@@ -229,8 +229,8 @@ you wait until ``commit_open`` reads 0 and commit the layer settings
 again before the next layer, and after a ring reset you wait until
 ``commit_open`` reads 0 as after any update. The two resets need no
 order at power-up. You make the first commit once ``commit_open`` reads 0
-after both have been released. The weights in memory are kept, but a layer that does
-not keep them waits for a new load.
+after both have been released. The weights in memory are kept, but a
+layer that does not keep them waits for a new load.
 
 Steppings A0 to C1 take a request that is still high when the core reset
 ends and drop an open request at a ring reset (Cieza-CE interface, C2
@@ -588,10 +588,12 @@ Applying C2
 C2 is a metal-only respin of the routed C1 database that mends the
 settings handshake at both resets (Cieza-CE interface, Resets and C2
 stepping). It changes no pin, layer through M1, crossing constraint or
-scan chain of C1, so C1's abstract, constraints and chain table hold, and
-you take all of C2's views as for C1. Software written for C1 runs
-unchanged, and after a core reset it must commit again, as it had to
-before.
+scan chain of C1, so C1's abstract, functional constraints and chain
+table hold, and you take all of C2's views as for C1. The shift
+constraints gain ``constraints/cieza_ce_c2_shift.sdc``, read last, which
+times ``scan_en``. Software written for C1 runs unchanged if it polls
+``commit_open`` before each update and commits again after a core reset,
+as it had to before; C2 refuses updates while the core is in reset.
 
 To build C2 from a checkout, ``make eco_c2``, ``make views_c2``,
 ``make frozen_except_c2`` and ``make signoff_c2`` do for C2 what the C1

@@ -613,6 +613,9 @@ C2 stepping
 The C2 stepping is C1 with the settings handshake at both resets as
 Resets describes. Ports, timing, speed grades, settings, status bits and
 cycle counts are C1's, so a commit that meets no reset behaves as in C1.
+One difference shows outside a commit: ``commit_open`` reads 1, and
+``ring_update`` is refused, while the core is in reset and for up to
+three ``ring_clk`` cycles after it.
 
 Steppings A0 to C1 differ in two cases, in which software cannot tell
 from the status whether a commit will run:
