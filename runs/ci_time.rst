@@ -118,3 +118,11 @@ yet committed, an empty build folder and an empty HOME, run here with
 steps in 990 s (A0's placement 647 s, C0's ending 132 s after it). C1's
 bench at 1.066 GHz runs beside the placers and adds no time to the
 critical path.
+
+A clean clone of commit 85f56a3 (C2's bench at 1.066 GHz added beside
+C1's, and ``make rtl_c2 tb_c2``), with an empty build folder and an empty
+HOME, run here with ``CI_THREADS=6`` and nothing else running, passed 24
+of 24 steps in 924 s (A0's placement 578 s, C0's ending 128 s after it).
+A clone of commit 005a7f9 run beside C2's two sign-off runs and its
+mutant run passed the same 24 steps in about 1,480 s, A0's placement
+taking 970 s there.
