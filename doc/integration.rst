@@ -592,8 +592,10 @@ scan chain of C1, so C1's abstract, functional constraints and chain
 table hold, and you take all of C2's views as for C1. The shift
 constraints gain ``constraints/cieza_ce_c2_shift.sdc``, read last, which
 times ``scan_en``. Software written for C1 runs unchanged if it polls
-``commit_open`` before each update and commits again after a core reset,
-as it had to before; C2 refuses updates while the core is in reset.
+``commit_open`` before each update, commits again after a core reset,
+and after a ring reset commits nothing again but waits until
+``commit_open`` reads 0 (Cieza-CE interface, Resets). C2 refuses updates
+while the core is in reset.
 
 To build C2 from a checkout, ``make eco_c2``, ``make views_c2``,
 ``make frozen_except_c2`` and ``make signoff_c2`` do for C2 what the C1

@@ -324,7 +324,9 @@ Status
      - meaning
    * - 73
      - ``commit_open``
-     - a commit is open on the ring side; ``ring_update`` is refused
+     - a commit is open on the ring side, or the core is in reset or has
+       just left it, or the ring side settles after a ring reset (Resets);
+       ``ring_update`` is refused
    * - 74
      - ``pending_full``
      - the core holds a committed setting that it has not applied yet

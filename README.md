@@ -178,13 +178,7 @@ figure counts each memory's specified power on top of the kit model's own
 - C2 refuses `ring_update` until `commit_open` reads 0 after a core reset,
   which is up to three `ring_clk` cycles after the core leaves
   reset, so an update in the first ring cycle after a core reset is
-  refused and not taken. A first version took it, by having the
-  acknowledge follow the synchronized request in reset. That version
-  left a window of three `clk` periods around the rise of `rst_n` in
-  which an accepted commit could be taken or dropped, and its four-state
-  simulation kept `commit_open` and `ring_out` unknown after both resets,
-  since the request has no reset. Holding the acknowledge high in reset
-  mends both (`runs/c2_eco.rst`, design review R30 and R33).
+  refused and not taken.
 - C2's bench cannot set the ring segment's power-up state, so
   `c2_power_up` stands in with an update accepted while the core is in
   reset and `ring_clk` stopped, which the interface does not allow in
