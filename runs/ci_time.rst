@@ -126,3 +126,9 @@ of 24 steps in 924 s (A0's placement 578 s, C0's ending 128 s after it).
 A clone of commit 005a7f9 run beside C2's two sign-off runs and its
 mutant run passed the same 24 steps in about 1,480 s, A0's placement
 taking 970 s there.
+
+CI's run of the landing of commit 04e2a19 passed in 1,346 s, over the
+20-minute aim. Its log is not kept (CI keeps logs of failed runs only),
+so which step took the extra time on CI's machine is not known; the
+clean clone of commit 85f56a3 above, with the same steps, took 924 s
+here. No step was changed to shorten it.

@@ -201,6 +201,9 @@ figure counts each memory's specified power on top of the kit model's own
 - `make signoff` was not run as one command at the commits of C2. C2's
   figures come from `make signoff_c2` here, and A0 and B0 were not built
   again in this work.
+- CI's run of the landing of commit 04e2a19 took 1,346 s, over the
+  20-minute aim for `.ci/run`; its log is not kept, so the slow step is
+  not known (`runs/ci_time.rst`).
 
 RTL freeze is declared at commit cbfb8f2. One change went in after it,
 with its reason from a report: each temporal lane keeps its own copy of
