@@ -132,3 +132,9 @@ CI's run of the landing of commit 04e2a19 passed in 1,346 s, over the
 so which step took the extra time on CI's machine is not known; the
 clean clone of commit 85f56a3 above, with the same steps, took 924 s
 here. No step was changed to shorten it.
+
+A clean clone of commit 186b55a (documents only since 04e2a19), with an
+empty build folder and an empty HOME, run here with ``CI_THREADS=6`` and
+nothing else of this work running, passed 24 of 24 steps in 1,061 s
+(A0's placement step 659 s, C0's ending 140 s after it), within the aim
+here but 137 s slower than the same steps at commit 85f56a3.
